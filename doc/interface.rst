@@ -1,0 +1,575 @@
+Interface
+=========
+
+This chapter specifies what you see at every port and register of
+``whimbrel_fcc``. The datapath's values are defined in :doc:`datapath`.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     -
+     - Main clock, 137.5 MHz from the pilot-locked PLL
+   * - ``rst_n``
+     - in
+     - async
+     - Main domain reset, active low
+   * - ``adc_valid``
+     - in
+     - ``clk``
+     - ``adc_i`` and ``adc_q`` hold a sample
+   * - ``adc_i[11:0]``, ``adc_q[11:0]``
+     - in
+     - ``clk``
+     - Sample, two's complement
+   * - ``m_axis_tvalid``
+     - out
+     - ``clk``
+     - AXI4-Stream valid
+   * - ``m_axis_tready``
+     - in
+     - ``clk``
+     - AXI4-Stream ready
+   * - ``m_axis_tdata[31:0]``
+     - out
+     - ``clk``
+     - Output word, ``{re, im}``
+   * - ``m_axis_tlast``
+     - out
+     - ``clk``
+     - Last word of a block
+   * - ``m_axis_tdest[1:0]``
+     - out
+     - ``clk``
+     - Carrier number
+   * - ``pclk``
+     - in
+     -
+     - APB clock, 50 MHz
+   * - ``presetn``
+     - in
+     - async
+     - APB domain reset, active low
+   * - ``psel``, ``penable``, ``pwrite``, ``paddr[11:0]``, ``pwdata[31:0]``
+     - in
+     - ``pclk``
+     - APB3 request
+   * - ``prdata[31:0]``, ``pready``, ``pslverr``
+     - out
+     - ``pclk``
+     - APB3 response
+   * - ``tck``
+     - in
+     -
+     - Test clock, 25 MHz
+   * - ``trst_n``
+     - in
+     - async
+     - TAP reset, active low
+   * - ``tms``, ``tdi``
+     - in
+     - ``tck``
+     - IEEE 1149.1 mode select and data in, sampled on the rising edge
+   * - ``tdo``, ``tdo_en``
+     - out
+     - ``tck``
+     - Data out and its enable, changed on the falling edge
+   * - ``scan_mode``
+     - in
+     - static
+     - 1 for every scan test, 0 in functional use
+   * - ``scan_en``
+     - in
+     - ``clk``, ``pclk``
+     - 1 to shift the scan chains
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - see below
+     - Scan chains, 0 to 6 on ``clk``, 7 on ``pclk``
+
+In functional use, tie ``scan_mode`` and ``scan_en`` to 0. ``scan_out`` is
+then 0.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the block's registers. Every
+input is driven by a ``sg13g2_buf_4`` and every output drives 20 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Ports
+     - Input delay
+     - Output delay
+     - Clock and modes
+   * - ``adc_*``
+     - 2.9 ns
+     -
+     - ``clk``, func and mbist
+   * - ``m_axis_*``
+     - 3.3 ns
+     - 3.3 ns
+     - ``clk``, func and mbist
+   * - APB inputs and outputs
+     - 9.0 ns
+     - 9.0 ns
+     - ``pclk``, func and mbist
+   * - ``tms``, ``tdi``, ``tdo``, ``tdo_en``
+     - 10 ns
+     - 10 ns
+     - ``tck``, func and mbist
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - 10 ns
+     - 10 ns
+     - ``clk`` at 40 ns, shift
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - 10 ns
+     - 10 ns
+     - ``pclk`` at 40 ns, shift
+   * - ``scan_en``
+     - 10 ns
+     -
+     - ``clk`` and ``pclk`` at 40 ns, shift
+
+The test ports follow a tester at 25 MHz. A quarter of the 40 ns period is
+left to the tester on each side, which covers its skew and the pad delays.
+``tdo`` is launched on the falling edge, so it has half a period less. The
+APB budgets leave about 2 ns for a path from an APB input to an APB output,
+so ``prdata``, ``pready`` and ``pslverr`` come straight from flip-flops.
+
+Clocks and resets
+-----------------
+
+``clk``, ``pclk`` and ``tck`` are asynchronous to each other. Each domain
+has its own reset, asserted asynchronously and released through a two-stage
+synchronizer in its own domain. A domain's logic is in reset from the
+assertion of its reset pin until the second rising edge of its clock after
+the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Reset
+     - Minimum low time
+     - Effect
+   * - ``rst_n``
+     - 2 ``clk`` cycles
+     - Clears the datapath, the output buffers and their queues, the
+       weights-valid flag, the clk copy of the configuration bank and any
+       memory BIST. ``m_axis_tvalid`` is 0. ``adc_valid`` and
+       ``m_axis_tready`` are ignored. APB accesses that need the ``clk``
+       domain end with ``pslverr``.
+   * - ``presetn``
+     - 2 ``pclk`` cycles
+     - Returns every APB register to its reset value and ends the APB side
+       of every handshake. ``pready`` is 0 while the domain is in reset, so
+       an access that starts then waits and completes normally after it.
+       The ``clk`` side holds every carrier off from the assertion until a
+       fresh configuration bank has arrived.
+   * - ``trst_n``
+     - 2 ``tck`` cycles
+     - Puts the TAP in Test-Logic-Reset with IDCODE selected, clears the
+       BIST start, which aborts a running memory BIST, and sets ``tdo_en``
+       to 0.
+
+The minimum lengths are set by the clock that the reset must clock through
+its synchronizer. Every handshake partner sees a reset at once, because the
+state of each domain's reset reaches the other domains as a level that
+asserts asynchronously, so no longer reset is needed to clear a handshake.
+Any combination of the three resets, of any length at or above the minimum,
+leaves the block in the state that the separate resets define.
+
+After the ``clk`` domain leaves reset, the datapath starts:
+
+* The first sample accepted is sample 0. The first FFT block is taken when
+  256 samples are in the overlap buffer.
+* The ``clk`` side requests the whole configuration bank and keeps every
+  carrier off until it has arrived.
+* The weights-valid flag is 0, so every carrier stays off until software
+  sets it.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Mode
+     - Conditions
+   * - ``func``
+     - ``scan_mode = 0``, ``scan_en = 0``, all clocks at their own periods,
+       memory BIST off
+   * - ``shift``
+     - ``scan_mode = 1``, the tester drives ``clk`` and ``pclk`` at 40 ns
+       and ``scan_en``; ``tck`` clocks only the TAP
+   * - ``mbist``
+     - functional pins as in ``func``, ``clk`` at 7.272 ns with the
+       memories' BIST ports selected
+
+``scan_mode`` forces every clock gate on and takes each domain's reset
+straight from its pin, so the tester controls both.
+
+ADC input
+---------
+
+A sample is accepted at a rising edge of ``clk`` with ``adc_valid`` = 1, at
+most one every other cycle. A sample in the cycle right after an accepted one
+is discarded. Samples are discarded while the ``clk`` domain is in reset and
+while memory BIST holds the datapath. A block of 128 new samples is
+processed in 256 cycles, so the channelizer keeps up with a sample every
+other cycle indefinitely.
+
+Output stream
+-------------
+
+Each carrier produces one block of ``M/2`` words for every FFT block in
+which it is active. A block is sent as one packet: ``m_axis_tdest`` is the
+carrier, ``m_axis_tlast`` marks the last word, and the words are in time
+order. The stream follows AXI4-Stream. Once ``m_axis_tvalid`` is 1, it and
+the other outputs hold until a cycle with ``m_axis_tready`` = 1.
+
+Each carrier has an output buffer of 256 words and a queue of at most 16
+complete blocks. A block is queued only when all of its words are written,
+and it keeps the length it was written with.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Situation
+     - Outcome
+   * - Several carriers have queued blocks
+     - Whole blocks are sent in round-robin order of carriers, starting after
+       the carrier sent last.
+   * - ``m_axis_tready`` is low
+     - Blocks wait in the buffers. When a new block finds fewer than ``M/2``
+       free words or 16 queued blocks, the whole new block is dropped and
+       DROPn counts it. A queued block is never overwritten.
+   * - A carrier is disabled or resized with blocks queued
+     - The queued blocks are still sent, each with its own length. The new
+       setting applies from the next FFT block.
+   * - The IFFT writes a buffer in the cycle that the stream would read it
+     - The write takes the cycle and the read waits, so the stream can
+       pause between words of a packet.
+   * - Memory BIST starts during a packet
+     - The packet is finished through its last word, then the stream stops.
+       The datapath restarts after the test as after ``rst_n``, so blocks
+       still queued are discarded.
+
+APB
+---
+
+The APB3 slave has one wait state or more on every access: ``pready`` is 0 in
+the first cycle with ``penable`` = 1. ``prdata`` is 0 for writes and for
+accesses that end with ``pslverr``. Byte address bits ``paddr[1:0]`` are
+ignored. An access to an address outside the map ends with ``pslverr`` and
+has no effect. Writes to read-only registers are ignored without an error.
+
+Registers in the ``pclk`` domain answer after one wait state. Registers in
+the ``clk`` domain and the weight table are reached through a four-phase
+handshake with held data. Such an access ends:
+
+* normally, once the ``clk`` side has acknowledged it;
+* with ``pslverr``, at once, while the ``clk`` domain is in reset;
+* with ``pslverr``, after 128 ``pclk`` cycles without an acknowledge, for
+  example when ``clk`` is stopped;
+* with ``pslverr``, at once, while an earlier access that ended by time-out
+  still holds the handshake (see below);
+* with ``pslverr`` for a weight-table access while memory BIST holds the
+  memories.
+
+A request is never raised before the acknowledge of the previous one has
+been seen low. After a time-out, the request and its held address and data
+stay raised until that request's acknowledge has risen and fallen, or the
+``clk`` domain has been reset. The late result is discarded, and
+BANK_STATUS.ACCESS_STUCK is 1 meanwhile. This keeps a late acknowledge from
+being taken as that of a new access.
+
+If the ``clk`` domain is reset between its acknowledge and the end of the
+APB access, the access ends with ``pslverr`` and ``prdata`` = 0.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 10 10 50
+
+   * - Address
+     - Name
+     - Access
+     - Domain
+     - Reset value
+   * - 0x000
+     - ID
+     - RO
+     - ``pclk``
+     - 0x5746_0001
+   * - 0x004
+     - CTRL
+     - RW
+     - ``pclk``
+     - 0
+   * - 0x008
+     - PILOT
+     - RW
+     - ``pclk``
+     - 0
+   * - 0x00C
+     - GAIN
+     - RW
+     - ``pclk``
+     - 0
+   * - 0x010
+     - SLOPE_SET
+     - RW
+     - ``pclk``
+     - 0
+   * - 0x020 + 4n
+     - CARRIERn, n = 0 to 3
+     - RW
+     - ``pclk``
+     - 0x0000_0200
+   * - 0x030
+     - COMMAND
+     - WO
+     - ``pclk``
+     - reads 0
+   * - 0x034
+     - BANK_STATUS
+     - RO
+     - ``pclk``
+     - see fields
+   * - 0x040
+     - STATUS
+     - RO
+     - ``clk``
+     - 0
+   * - 0x044
+     - BIST_RESULT
+     - RO
+     - ``clk``
+     - 0
+   * - 0x048
+     - SLOPE
+     - RO
+     - ``clk``
+     - 0
+   * - 0x04C
+     - BLOCKS
+     - RO
+     - ``clk``
+     - 0
+   * - 0x050 + 4n
+     - DROPn, n = 0 to 3
+     - RO
+     - ``clk``
+     - 0
+   * - 0x400 + 4i
+     - WEIGHT[i], i = 0 to 255
+     - RW
+     - ``clk``
+     - undefined
+
+Fields not listed read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Register
+     - Bits
+     - Field
+   * - CTRL
+     - 0
+     - LOOP_EN: the phase loop steers the slope
+   * - PILOT
+     - 7:0
+     - BIN: pilot bin
+   * - GAIN
+     - 3:0
+     - KP: proportional gain, a left shift of the error
+   * - GAIN
+     - 11:8
+     - KI: integral gain, a left shift of the error
+   * - SLOPE_SET
+     - 23:0
+     - Slope used while LOOP_EN is 0, signed, 2^-24 turn per bin
+   * - CARRIERn
+     - 0
+     - EN: carrier enabled
+   * - CARRIERn
+     - 10:8
+     - SIZE: log2 of the carrier's bins ``M``. A write is limited to 2 ...
+       log2 ``IFFT_POINTS``, and reads return the value in use.
+   * - CARRIERn
+     - 23:16
+     - START: first bin ``S``
+   * - COMMAND
+     - 0
+     - WEIGHTS_VALID: write 1 to set the weights-valid flag with the next
+       bank transfer
+   * - BANK_STATUS
+     - 0
+     - PENDING: a bank transfer is waiting or in progress
+   * - BANK_STATUS
+     - 1
+     - CLK_RESET: the ``clk`` domain is in reset
+   * - BANK_STATUS
+     - 2
+     - ACCESS_STUCK: an access that timed out still holds the handshake
+   * - STATUS
+     - 0
+     - BANK_VALID: the ``clk`` side has a configuration bank
+   * - STATUS
+     - 1
+     - WEIGHTS_VALID: the weights-valid flag
+   * - STATUS
+     - 2
+     - BIST_ACTIVE: memory BIST holds the memories
+   * - STATUS
+     - 3
+     - BIST_DONE: the last memory BIST ran to its end
+   * - STATUS
+     - 4
+     - BIST_FAIL: a memory failed in that run
+   * - BIST_RESULT
+     - 10:0
+     - One fail bit per memory, in the order of the memory table below
+   * - SLOPE
+     - 31:0
+     - Slope in use, sign-extended
+   * - BLOCKS
+     - 31:0
+     - FFT blocks since the datapath started, the ``b`` of :doc:`datapath`
+   * - DROPn
+     - 15:0
+     - Blocks of carrier n dropped for want of room, saturating
+   * - WEIGHT[i]
+     - 15:0
+     - Weight, signed Q2.14; reads return it sign-extended. Entry
+       ``64 c + j`` weights bin ``j`` of carrier ``c``.
+
+Configuration
+~~~~~~~~~~~~~
+
+CTRL, PILOT, GAIN, SLOPE_SET, CARRIER0 to CARRIER3 and the weights-valid
+command form the configuration bank. The APB copy is the master. A write to
+any of them, and the end of either domain's reset, starts a transfer of the
+whole bank to the ``clk`` side, which applies it at the start of the next
+FFT block, so every block is processed with one consistent setting. A write
+during a transfer is carried by the next transfer. A carrier is active in a
+block when the ``clk`` side has a bank, its EN is 1 and the weights-valid
+flag is 1.
+
+The weights-valid flag is cleared by ``rst_n`` and by every memory BIST, and
+set by a bank transfer that carries the WEIGHTS_VALID command. Load the
+weight table first, then write COMMAND. A WEIGHTS_VALID command that has not
+reached the ``clk`` side when that domain is reset is discarded.
+
+Weight table
+~~~~~~~~~~~~
+
+An APB access to the weight table is carried out in a ``clk`` cycle in
+which the bin scheduler does not read the table, so it never disturbs a
+block. A weight written during a block is used from the first carrier bin
+read after the write, so for consistent blocks change weights only while
+the carrier is off or the weights-valid flag is clear. The contents are
+undefined after power-up and after memory BIST.
+
+Memory BIST and TAP
+-------------------
+
+The TAP is an IEEE 1149.1 controller with a 4-bit instruction register
+(capture value 0b0001).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 18 12 55
+
+   * - Code
+     - Instruction
+     - Length
+     - Data register
+   * - 0x1
+     - IDCODE
+     - 32
+     - 0x1574_6001; selected after reset
+   * - 0x8
+     - BIST_CTRL
+     - 12
+     - bit 0 START, bits 11:1 SELECT, one bit per memory
+   * - 0x9
+     - BIST_STATUS
+     - 13
+     - bit 0 DONE, bit 1 FAIL, bits 12:2 fail bit per memory
+   * - 0xF and others
+     - BYPASS
+     - 1
+     - captures 0
+
+BIST_CTRL captures its current value and takes the shifted value at
+Update-DR. ``tdo`` and ``tdo_en`` change on the falling edge of ``tck``;
+``tdo_en`` is 1 in Shift-IR and Shift-DR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 25 65
+
+   * - Bit
+     - Memory
+     - Use
+   * - 0
+     - ``u_ovl_mem0``
+     - overlap buffer, even samples
+   * - 1
+     - ``u_ovl_mem1``
+     - overlap buffer, odd samples
+   * - 2
+     - ``u_fdl_mem0``
+     - FFT 128-sample delay line, two ports
+   * - 3
+     - ``u_fdl_mem1``
+     - FFT 64-sample delay line, two ports
+   * - 4
+     - ``u_bin_mem0``
+     - bin buffer, first half of the ping-pong
+   * - 5
+     - ``u_bin_mem1``
+     - bin buffer, second half
+   * - 6
+     - ``u_wgt_mem``
+     - weight table
+   * - 7 to 10
+     - ``u_out_mem0`` to ``u_out_mem3``
+     - output buffers of carriers 0 to 3
+
+Setting START to 1 begins a test of the selected memories. The datapath is
+brought to rest first: the overlap buffer and the bin scheduler stop at the
+end of a block, the stream finishes its packet and stops, and the
+pipelines drain. The functional enables of every memory are then held low,
+and ``BIST_EN`` rises one cycle later. Each selected memory gets March C-
+(w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) with all-zero and
+all-one words, through port A and then port B of a two-port memory. At the
+end ``BIST_EN`` falls, the enables stay low one more cycle, DONE and FAIL
+are set, and the datapath restarts as after ``rst_n``. DONE and the result
+stay valid while START is 1, and clear when START returns to 0.
+
+Clearing START before DONE, or asserting ``trst_n``, aborts the test with
+the same exit sequence and without a result. Every BIST run leaves the
+memories' contents undefined and clears the weights-valid flag, so load the
+weights again after a test. An APB weight access during the test ends with
+``pslverr``. STATUS and BIST_RESULT show the same result over APB.
