@@ -243,7 +243,10 @@ the other outputs hold until a cycle with ``m_axis_tready`` = 1.
 
 Each carrier has an output buffer of 256 words and a queue of at most 16
 complete blocks. A block is queued only when all of its words are written,
-and it keeps the length it was written with.
+and it keeps the length it was written with. A word is free again once the
+stream has read it from the buffer, and a block leaves the queue when its
+last word has been read. Whether a block finds room is decided when the IFFT
+delivers its first value.
 
 .. list-table::
    :header-rows: 1
@@ -454,7 +457,8 @@ Fields not listed read 0 and ignore writes.
      - Slope in use, sign-extended
    * - BLOCKS
      - 31:0
-     - FFT blocks since the datapath started, the ``b`` of :doc:`datapath`
+     - FFT blocks processed since the datapath started, so during block
+       ``b`` of :doc:`datapath` it reads ``b``
    * - DROPn
      - 15:0
      - Blocks of carrier n dropped for want of room, saturating
@@ -470,7 +474,10 @@ CTRL, PILOT, GAIN, SLOPE_SET, CARRIER0 to CARRIER3 and the weights-valid
 command form the configuration bank. The APB copy is the master. A write to
 any of them, and the end of either domain's reset, starts a transfer of the
 whole bank to the ``clk`` side, which applies it at the start of the next
-FFT block, so every block is processed with one consistent setting. A write
+FFT block, so every block is processed with one consistent setting. Until the first
+bank arrives, blocks are processed with the registers' reset values: the
+loop is off, the slope is 0 and every carrier is off. The phase loop runs in
+every block, whether or not a carrier is active. A write
 during a transfer is carried by the next transfer. A carrier is active in a
 block when the ``clk`` side has a bank, its EN is 1 and the weights-valid
 flag is 1.

@@ -13,12 +13,12 @@ module wfcc_cmul (
   logic signed [16:0] sum_ab;
   logic signed [16:0] diff_sc;
   logic signed [16:0] sum_cs;
-  logic signed [16:0] c_q;
-  logic signed [16:0] a_q;
-  logic signed [16:0] b_q;
-  logic signed [33:0] k1;
-  logic signed [33:0] k2;
-  logic signed [33:0] k3;
+  logic signed [15:0] c_q;
+  logic signed [15:0] a_q;
+  logic signed [15:0] b_q;
+  logic signed [32:0] k1;
+  logic signed [32:0] k2;
+  logic signed [32:0] k3;
   logic signed [34:0] re_full;
   logic signed [34:0] im_full;
   logic signed [20:0] re_shift;
@@ -29,15 +29,15 @@ module wfcc_cmul (
     sum_ab <= 17'(a_re) + 17'(a_im);
     diff_sc <= 17'(s) - 17'(c);
     sum_cs <= 17'(c) + 17'(s);
-    c_q <= 17'(c);
-    a_q <= 17'(a_re);
-    b_q <= 17'(a_im);
+    c_q <= c;
+    a_q <= a_re;
+    b_q <= a_im;
   end
 
   // k1 = c (a + b), k2 = a (s - c), k3 = b (c + s)
-  wfcc_mult #(.AW(17), .BW(17)) u_k1 (.clk(clk), .a(sum_ab), .b(c_q), .p(k1));
-  wfcc_mult #(.AW(17), .BW(17)) u_k2 (.clk(clk), .a(a_q), .b(diff_sc), .p(k2));
-  wfcc_mult #(.AW(17), .BW(17)) u_k3 (.clk(clk), .a(b_q), .b(sum_cs), .p(k3));
+  wfcc_mult #(.AW(17), .BW(16)) u_k1 (.clk(clk), .a(sum_ab), .b(c_q), .p(k1));
+  wfcc_mult #(.AW(17), .BW(16)) u_k2 (.clk(clk), .a(diff_sc), .b(a_q), .p(k2));
+  wfcc_mult #(.AW(17), .BW(16)) u_k3 (.clk(clk), .a(sum_cs), .b(b_q), .p(k3));
 
   // Round to nearest, half up, at bit 14
   always_ff @(posedge clk) begin
