@@ -3,7 +3,7 @@
 package wfcc_pkg;
 
   // Sizing
-  localparam int IFFT_POINTS = 32;
+  localparam int IFFT_POINTS = 16;
   localparam int IFFT_LOG2 = $clog2(IFFT_POINTS);
   localparam int CARRIERS = 4;
   localparam int MEMORIES = 11;
