@@ -90,6 +90,7 @@
       "+test=reset_clk",
       "+test=reset_apb",
       "+test=reset_all +seed=1",
+      "+test=reset_all +seed=2",
       "+test=timeout",
       "+test=bist"
     ]

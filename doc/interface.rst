@@ -193,6 +193,10 @@ leaves the block in the state that the separate resets define.
 
 After the ``clk`` domain leaves reset, the datapath starts:
 
+* The datapath leaves reset one edge after the rest of the domain, so the
+  first sample that can be accepted is the one present at the fourth rising
+  edge of ``clk`` after ``rst_n`` rises. A sample at an earlier edge is
+  discarded.
 * The first sample accepted is sample 0. The first FFT block is taken when
   256 samples are in the overlap buffer.
 * The ``clk`` side requests the whole configuration bank and keeps every
@@ -291,8 +295,15 @@ handshake with held data. Such an access ends:
   example when ``clk`` is stopped;
 * with ``pslverr``, at once, while an earlier access that ended by time-out
   still holds the handshake (see below);
-* with ``pslverr`` for a weight-table access while memory BIST holds the
-  memories.
+* with ``pslverr`` for a weight-table access while a memory BIST run is in
+  progress (STATUS.BIST_ACTIVE).
+
+The APB side sees the state of the ``clk`` domain's reset through a
+synchronizer. It sees a reset from the ``pclk`` edge after the ``clk``
+domain entered it, and sees it end up to three ``pclk`` cycles after the
+``clk`` domain left it; BANK_STATUS.CLK_RESET shows that view. While it is
+set, clk-domain accesses end with ``pslverr`` as above, and a write of 1 to
+COMMAND.WEIGHTS_VALID ends with ``pslverr`` and has no effect.
 
 A request is never raised before the acknowledge of the previous one has
 been seen low. After a time-out, the request and its held address and data
@@ -442,7 +453,8 @@ Fields not listed read 0 and ignore writes.
      - WEIGHTS_VALID: the weights-valid flag
    * - STATUS
      - 2
-     - BIST_ACTIVE: memory BIST holds the memories
+     - BIST_ACTIVE: a memory BIST run is in progress, from the datapath stop
+       to the restart
    * - STATUS
      - 3
      - BIST_DONE: the last memory BIST ran to its end

@@ -46,3 +46,37 @@ reason = "scan flip-flops and chains are inserted by the flow after placement"
 [power]
 workload = "test=virus"
 mode = "func"
+
+# test ports, budgets from the specification: a quarter of the tester's 40 ns on each side
+[[timing.port]]
+name = ["tms", "tdi", "tdo", "tdo_en"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_en", "rst_n", "presetn", "trst_n"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+# functional ports keep their budgets in shift mode, where the tester drives them
+[[timing.port]]
+name = "adc_*"
+modes = ["shift"]
+input_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = ["psel", "penable", "pwrite", "paddr", "pwdata", "prdata", "pready", "pslverr"]
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
