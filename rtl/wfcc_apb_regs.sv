@@ -85,6 +85,7 @@ module wfcc_apb_regs (
   logic           local_write;
   logic           bank_write;
   logic           command_set;
+  logic           command_refused;
   logic [2:0]     size_limited;
   logic [31:0]    local_value;
 
@@ -171,7 +172,8 @@ module wfcc_apb_regs (
   // Qualify the first access cycle
   assign access = psel & penable & ~pready;
   assign start = access & ~waiting;
-  assign local_write = start & pwrite & hit_local;
+  assign command_refused = start & pwrite & hit_command & pwdata[0] & clk_down;
+  assign local_write = start & pwrite & hit_local & ~command_refused;
   assign remote_start = start & needs_clk & ~clk_down & ~stuck;
   assign bank_write = local_write & ~hit_id & ~hit_bank_status;
   assign command_set = local_write & hit_command & pwdata[0];
@@ -321,6 +323,10 @@ module wfcc_apb_regs (
       end else if (needs_clk) begin
         finish = clk_down | stuck;
         fail = clk_down | stuck;
+      end else if (command_refused) begin
+        // A weights-valid command cannot reach a clk domain in reset
+        finish = 1'b1;
+        fail = 1'b1;
       end else begin
         finish = 1'b1;
         value = pwrite ? '0 : local_value;

@@ -100,6 +100,7 @@ module wfcc_bin_buffer (
   ) u_bin_mem0 (
     .clk       (clk),
     .rst_n     (dp_rst_n),
+    .scan_mode (scan_mode),
     .wr_en     (mem_wr_en[0]),
     .wr_addr   (write_address),
     .wr_data   (write_data),
@@ -115,6 +116,7 @@ module wfcc_bin_buffer (
   ) u_bin_mem1 (
     .clk       (clk),
     .rst_n     (dp_rst_n),
+    .scan_mode (scan_mode),
     .wr_en     (mem_wr_en[1]),
     .wr_addr   (write_address),
     .wr_data   (write_data),

@@ -107,6 +107,7 @@ module wfcc_bin_path
   wfcc_weighting u_weighting (
     .clk           (clk),
     .dp_rst_n      (dp_rst_n),
+    .scan_mode     (scan_mode),
     .tag_bin       (tag_bin),
     .tag_negate    (tag_negate),
     .tag_carrier   (tag_carrier),

@@ -224,6 +224,7 @@ module wfcc_capture (
   ) u_ovl_mem0 (
     .clk       (clk),
     .rst_n     (dp_rst_n),
+    .scan_mode (scan_mode),
     .wr_en     (write_even),
     .wr_addr   (write_index[8:1]),
     .wr_data   (write_data),
@@ -239,6 +240,7 @@ module wfcc_capture (
   ) u_ovl_mem1 (
     .clk       (clk),
     .rst_n     (dp_rst_n),
+    .scan_mode (scan_mode),
     .wr_en     (write_odd),
     .wr_addr   (write_index[8:1]),
     .wr_data   (write_data),

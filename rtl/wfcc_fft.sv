@@ -95,6 +95,7 @@ module wfcc_fft (
   wfcc_sram_2p u_fdl_mem0 (
     .clk       (clk),
     .rst_n     (dp_rst_n),
+    .scan_mode (scan_mode),
     .wr_en     (fdl_wr_en[0]),
     .wr_addr   (fdl_wr_addr[0]),
     .wr_data   (fdl_wr_data[0]),
@@ -140,6 +141,7 @@ module wfcc_fft (
   wfcc_sram_2p u_fdl_mem1 (
     .clk       (clk),
     .rst_n     (dp_rst_n),
+    .scan_mode (scan_mode),
     .wr_en     (fdl_wr_en[1]),
     .wr_addr   (fdl_wr_addr[1]),
     .wr_data   (fdl_wr_data[1]),

@@ -166,6 +166,7 @@ module wfcc_output
   ) u_out_mem0 (
     .clk       (clk),
     .rst_n     (dp_rst_n),
+    .scan_mode (scan_mode),
     .wr_en     (mem_wr_en[0]),
     .wr_addr   (mem_wr_addr[0]),
     .wr_data   (mem_wr_data[0]),
@@ -181,6 +182,7 @@ module wfcc_output
   ) u_out_mem1 (
     .clk       (clk),
     .rst_n     (dp_rst_n),
+    .scan_mode (scan_mode),
     .wr_en     (mem_wr_en[1]),
     .wr_addr   (mem_wr_addr[1]),
     .wr_data   (mem_wr_data[1]),
@@ -196,6 +198,7 @@ module wfcc_output
   ) u_out_mem2 (
     .clk       (clk),
     .rst_n     (dp_rst_n),
+    .scan_mode (scan_mode),
     .wr_en     (mem_wr_en[2]),
     .wr_addr   (mem_wr_addr[2]),
     .wr_data   (mem_wr_data[2]),
@@ -211,6 +214,7 @@ module wfcc_output
   ) u_out_mem3 (
     .clk       (clk),
     .rst_n     (dp_rst_n),
+    .scan_mode (scan_mode),
     .wr_en     (mem_wr_en[3]),
     .wr_addr   (mem_wr_addr[3]),
     .wr_data   (mem_wr_data[3]),

@@ -22,7 +22,8 @@ module wfcc_phase_loop (
 
   logic signed [16:0] error;
   logic signed [16:0] error_q;
-  logic signed [16:0] error_d;
+  logic signed [31:0] error_ki;
+  logic signed [31:0] error_kp;
   logic signed [31:0] integrator;
   logic signed [32:0] integrator_sum;
   logic signed [32:0] slope_sum;
@@ -52,14 +53,16 @@ module wfcc_phase_loop (
   // Take the error from the rotated pilot
   assign error = pilot_negative ? -17'(pilot_im) : 17'(pilot_im);
 
+  // Shift by the gains a stage ahead of the sums
   always_ff @(posedge clk) begin
     error_q <= error;
-    error_d <= error_q;
+    error_ki <= 32'(error) <<< ki;
+    error_kp <= 32'(error_q) <<< kp;
   end
 
   // Integrate, then add the proportional path
-  assign integrator_sum = 33'(integrator) + 33'(32'(error_q) <<< ki);
-  assign slope_sum = 33'(integrator >>> 8) + 33'(32'(error_d) <<< kp);
+  assign integrator_sum = 33'(integrator) + 33'(error_ki);
+  assign slope_sum = 33'(integrator >>> 8) + 33'(error_kp);
 
   // Update the integrator, then the slope
   always_ff @(posedge clk or negedge dp_rst_n) begin

@@ -5,6 +5,7 @@ module wfcc_sram_1p #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_mode,
   input  logic                wr_en,
   input  logic [7:0]          wr_addr,
   input  logic [WIDTH-1:0]    wr_data,
@@ -81,11 +82,12 @@ module wfcc_sram_1p #(
     .WIDTH (WIDTH)
   ) u_collar (
     .clk     (clk),
-    .rst_n   (rst_n),
-    .bist_in (bist_in),
-    .bist_q  (bist_q),
-    .dout_q  (rd_data),
-    .fail    (bist_fail)
+    .rst_n     (rst_n),
+    .scan_mode (scan_mode),
+    .bist_in   (bist_in),
+    .bist_q    (bist_q),
+    .dout_q    (rd_data),
+    .fail      (bist_fail)
   );
 
 endmodule

@@ -3,6 +3,7 @@
 module wfcc_sram_2p (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_mode,
   input  logic                wr_en,
   input  logic [7:0]          wr_addr,
   input  logic [31:0]         wr_data,
@@ -86,11 +87,12 @@ module wfcc_sram_2p (
     .WIDTH (32)
   ) u_collar (
     .clk     (clk),
-    .rst_n   (rst_n),
-    .bist_in (bist_in),
-    .bist_q  (bist_q),
-    .dout_q  (check_q),
-    .fail    (bist_fail)
+    .rst_n     (rst_n),
+    .scan_mode (scan_mode),
+    .bist_in   (bist_in),
+    .bist_q    (bist_q),
+    .dout_q    (check_q),
+    .fail      (bist_fail)
   );
 
 endmodule

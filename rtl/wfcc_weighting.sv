@@ -5,6 +5,7 @@ module wfcc_weighting
 (
   input  logic                 clk,
   input  logic                 dp_rst_n,
+  input  logic                 scan_mode,
 
   // Tags of the read in this cycle
   input  logic                 tag_bin,
@@ -146,6 +147,7 @@ module wfcc_weighting
   ) u_wgt_mem (
     .clk       (clk),
     .rst_n     (dp_rst_n),
+    .scan_mode (scan_mode),
     .wr_en     (mem_wr_en),
     .wr_addr   (wt_addr_q),
     .wr_data   (wt_wdata_q),
