@@ -1,0 +1,208 @@
+# Stage setup and checks
+
+source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/config.tcl
+set build $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+
+proc step {text} {
+  puts "\n== [clock format [clock seconds] -format %H:%M:%S] $text"
+}
+
+# Print a result and keep it for the stage report
+set stage_notes {}
+proc note {text} {
+  global stage_notes
+  puts $text
+  lappend stage_notes $text
+}
+
+proc read_views {} {
+  global tech_lef stdcell_lef corner_names
+  read_lef $tech_lef
+  read_lef $stdcell_lef
+  foreach lef [memory_lefs] {
+    read_lef $lef
+  }
+  define_corners {*}$corner_names
+  foreach corner $corner_names {
+    foreach lib [corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc open_stage {name} {
+  global build platform_dir
+  read_views
+  read_db $build/$name.odb
+  source $platform_dir/setRC.tcl
+}
+
+proc save_stage {name} {
+  global build stage_notes
+  write_db $build/$name.odb
+  write_sdc -no_timestamp $build/$name.sdc
+  set report [open $build/$name.rpt w]
+  puts $report [join $stage_notes \n]
+  close $report
+  utl::redirectFileAppendBegin $build/$name.rpt
+  report_design_area
+  if {[llength [all_clocks]]} {
+    report_worst_slack -max
+    report_tns -max
+  }
+  utl::redirectFileEnd
+  puts "saved $build/$name.odb"
+}
+
+# Read a mode's constraints; any warning (a name that matches nothing) stops the stage
+proc read_constraints {mode} {
+  utl::teeStringBegin
+  set failed [catch {read_sdc constraints/$mode.sdc} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    error "constraints/$mode.sdc: $message"
+  }
+  set warnings [regexp -all -line {^\[WARNING [A-Z]+-[0-9]+\]} $log]
+  if {$warnings} {
+    error "constraints/$mode.sdc: $warnings warnings"
+  }
+  puts "read constraints/$mode.sdc"
+}
+
+proc check_constrained {} {
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+  set log [utl::teeStringEnd]
+  if {[regexp {[Ww]arning|unconstrained|no clock|loop} $log]} {
+    error "check_setup reports unconstrained or unclocked logic"
+  }
+  puts "check_setup clean"
+}
+
+# Memories by the wrapper instance in their path, found by master
+proc find_memories {} {
+  global memory_masters south_row north_row
+  set wrappers [lsearch -all -inline -glob [concat $south_row $north_row] u_*]
+  set found [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $memory_masters} continue
+    set names [lmap part [split [string map {\\ {}} [$inst getName]] /.] {
+      expr {$part in $wrappers ? $part : [continue]}
+    }]
+    if {[llength $names] != 1} {
+      error "memory [$inst getName] sits under none or several of the wrappers $wrappers"
+    }
+    set wrapper [lindex $names 0]
+    if {[dict exists $found $wrapper]} {
+      error "two memories under $wrapper"
+    }
+    dict set found $wrapper $inst
+  }
+  return $found
+}
+
+# Macros inside the core, on the site grid, and apart
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set macros [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] ? $inst : [continue]}
+  }]
+  set site_width [[lindex [$block getRows] 0] getSpacing]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set errors 0
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {![$inst isFixed]} {
+      puts "macro [$inst getName] is not fixed"
+      incr errors
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      puts "macro [$inst getName] leaves the core"
+      incr errors
+    }
+    if {([$box xMin] - [$core xMin]) % $site_width || [$box yMin] % $grid} {
+      puts "macro [$inst getName] is off the grid"
+      incr errors
+    }
+  }
+  foreach first $macros {
+    foreach second $macros {
+      if {[$first getName] >= [$second getName]} continue
+      set a [$first getBBox]
+      set b [$second getBBox]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        puts "macros [$first getName] and [$second getName] overlap"
+        incr errors
+      }
+    }
+  }
+  if {$errors} {
+    error "$errors illegal macro placements"
+  }
+  puts "[llength $macros] macros legal"
+}
+
+# Every supply pin on its net, and each net one connected grid; -floorplanning leaves unplaced cells out
+proc check_supplies {args} {
+  set errors 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+      if {$net eq "NULL" || [$net getName] ne $expected} {
+        if {$errors < 20} {
+          puts "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on $expected"
+        }
+        incr errors
+      }
+    }
+  }
+  if {$errors} {
+    error "$errors supply pins unconnected"
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net {*}$args
+  }
+  puts "supplies connected"
+}
+
+# The clock port behind a register, through clock gates, buffers and inverters
+proc clock_source {inst} {
+  set iterm [$inst findITerm CLK]
+  set inverted 0
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return [list "" 0]
+    }
+    foreach bterm [$net getBTerms] {
+      return [list [$bterm getName] $inverted]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return [list "" 0]
+    }
+    set cell [[$driver getInst] getMaster]
+    switch -glob [$cell getName] {
+      sg13g2_slgcp_* { set iterm [[$driver getInst] findITerm CLK] }
+      sg13g2_buf_* { set iterm [[$driver getInst] findITerm A] }
+      sg13g2_inv_* {
+        set iterm [[$driver getInst] findITerm A]
+        set inverted [expr {!$inverted}]
+      }
+      default { return [list "" 0] }
+    }
+  }
+  return [list "" 0]
+}

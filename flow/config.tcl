@@ -1,0 +1,58 @@
+# Flow settings
+
+set design whimbrel_fcc
+
+# Floorplan
+set core_utilization 0.52
+set core_aspect_ratio 4.5
+set core_margin 20.16
+set macro_halo 40.0
+set pin_gap_min 80.0
+
+# Memory rows from west to east, with the gaps that hold pins
+set south_row {u_ovl_mem0 adc u_ovl_mem1 - u_fdl_mem0 clock u_fdl_mem1 - u_wgt_mem}
+set north_row {u_out_mem0 - u_out_mem1 stream u_out_mem2 - u_out_mem3 - u_bin_mem0 - u_bin_mem1}
+set south_orient MX
+set north_orient R0
+
+# Ports by side
+set clock_ports {clk rst_n}
+set adc_ports {adc_valid adc_i[*] adc_q[*]}
+set stream_ports {m_axis_tvalid m_axis_tready m_axis_tdata[*] m_axis_tlast m_axis_tdest[*]}
+set west_ports {
+  pclk presetn psel penable pwrite paddr[*] pwdata[*] prdata[*] pready pslverr
+  tck trst_n tms tdi tdo tdo_en scan_en scan_mode scan_in[*] scan_out[*]
+}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# Routing
+set signal_layer_min Metal2
+set signal_layer_max Metal5
+set grid_layer_max TopMetal1
+
+# Power grid
+set rail_width 0.44
+set strap_width(Metal5) 2.0
+set strap_pitch(Metal5) 30.24
+set strap_width(TopMetal1) 4.0
+set strap_pitch(TopMetal1) 75.6
+set tap_fractions {0.1 0.3 0.5 0.7 0.9}
+set tap_width 20.0
+set strap_spacing 2.0
+set ring_width 5.0
+set ring_spacing 2.0
+set ring_offset 4.5
+
+# Scan
+set scan_chains_per_clock {clk 7 pclk 1}
+set scan_unscanned_clocks {tck}
+set scan_masters {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# Placement
+set place_density 0.60

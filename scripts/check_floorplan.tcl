@@ -1,0 +1,395 @@
+# Floorplan and scan targets
+
+source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/config.tcl
+set odb_file $::env(ODB)
+set build $::env(BUILD_DIR)
+
+# Targets
+set target_utilization 0.52
+set utilization_tolerance 0.03
+set target_aspect 4.5
+set aspect_tolerance 0.2
+set min_halo 40.0
+set south_order {u_ovl_mem0 u_ovl_mem1 u_fdl_mem0 u_fdl_mem1 u_wgt_mem}
+set north_order {u_out_mem0 u_out_mem1 u_out_mem2 u_out_mem3 u_bin_mem0 u_bin_mem1}
+set chain_clocks {clk clk clk clk clk clk clk pclk}
+set signal_layers {Metal2 Metal3 Metal4 Metal5}
+set forbidden_layers {TopMetal2}
+
+set failures 0
+proc result {name ok detail} {
+  global failures
+  puts [format "%-40s %-4s %s" $name [expr {$ok ? "ok" : "FAIL"}] $detail]
+  if {!$ok} {
+    incr failures
+  }
+}
+
+read_lef $tech_lef
+read_lef $stdcell_lef
+foreach lef [memory_lefs] {
+  read_lef $lef
+}
+read_db $odb_file
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+puts "checking $odb_file"
+
+# Flow settings
+result "setting: utilization" [expr {$core_utilization == $target_utilization}] $core_utilization
+result "setting: aspect ratio" [expr {$core_aspect_ratio == $target_aspect}] $core_aspect_ratio
+result "setting: memory halo" [expr {$macro_halo >= $min_halo}] "$macro_halo um"
+result "setting: signal layers" [expr {$signal_layer_min eq "Metal2" && $signal_layer_max eq "Metal5"}] \
+  "$signal_layer_min-$signal_layer_max"
+result "setting: grid top layer" [expr {$grid_layer_max eq "TopMetal1"}] $grid_layer_max
+result "setting: scan chains" [expr {$scan_chains_per_clock eq {clk 7 pclk 1} && "tck" in $scan_unscanned_clocks}] \
+  "$scan_chains_per_clock, unscanned $scan_unscanned_clocks"
+
+# Outline and utilization
+set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
+set aspect [expr {double([$core dx]) / [$core dy]}]
+result "core aspect ratio" [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] [format "%.2f" $aspect]
+set macro_area 0.0
+set logic_area 0.0
+set added_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_tie* [$master getName]]} {
+    set added_area [expr {$added_area + $area}]
+  } elseif {![$master isFiller]} {
+    set logic_area [expr {$logic_area + $area}]
+  }
+}
+set utilization [expr {($logic_area + $macro_area) / $core_area}]
+set placed [expr {($logic_area + $added_area + $macro_area) / $core_area}]
+result "utilization without buffers, ties" [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
+  [format "%.1f%% (placed with buffers and ties %.1f%%)" [expr {100 * $utilization}] [expr {100 * $placed}]]
+
+# Memories by wrapper, in their rows, flush with the core edge, pins towards the band
+set by_wrapper [dict create]
+foreach inst $macros {
+  foreach part [split [string map {\\ {}} [$inst getName]] /.] {
+    if {$part in [concat $south_order $north_order]} {
+      dict set by_wrapper $part $inst
+    }
+  }
+}
+result "memory count" [expr {[dict size $by_wrapper] == 11 && [llength $macros] == 11}] [lsort [dict keys $by_wrapper]]
+
+# Average height of a macro's signal pins within its own box, 0 at the bottom and 1 at the top
+proc pin_side {inst} {
+  set box [$inst getBBox]
+  set sum 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set shape [$iterm getBBox]
+    set sum [expr {$sum + (([$shape yMin] + [$shape yMax]) / 2.0 - [$box yMin]) / [$box getDY]}]
+    incr count
+  }
+  return [expr {$count ? $sum / $count : 0.5}]
+}
+
+foreach {row order edge} [list south $south_order bottom north $north_order top] {
+  set previous ""
+  foreach wrapper $order {
+    if {![dict exists $by_wrapper $wrapper]} {
+      result "$row row: $wrapper" 0 "missing"
+      continue
+    }
+    set inst [dict get $by_wrapper $wrapper]
+    set box [$inst getBBox]
+    set side [pin_side $inst]
+    if {$edge eq "bottom"} {
+      set flush [expr {[$box yMin] == [$core yMin]}]
+      set facing [expr {$side > 0.9}]
+    } else {
+      set flush [expr {[$box yMax] == [$core yMax]}]
+      set facing [expr {$side < 0.1}]
+    }
+    set in_order [expr {$previous eq "" || [$box xMin] >= [[[dict get $by_wrapper $previous] getBBox] xMax]}]
+    result "$row row: $wrapper" [expr {$flush && $facing && $in_order}] \
+      [format "%s at %.1f, flush %d, pins facing the band %d, order %d" [$inst getOrient] \
+        [expr {[$box xMin] / $dbu}] $flush $facing $in_order]
+    set previous $wrapper
+  }
+}
+
+# Keep-outs: a blockage over each halo and no cell inside it
+set halo [expr {round($min_halo * $dbu)}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set x0 [expr {max([$box xMin] - $halo, [$core xMin])}]
+  set y0 [expr {max([$box yMin] - $halo, [$core yMin])}]
+  set x1 [expr {min([$box xMax] + $halo, [$core xMax])}]
+  set y1 [expr {min([$box yMax] + $halo, [$core yMax])}]
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    if {[$area xMin] <= $x0 && [$area yMin] <= $y0 && [$area xMax] >= $x1 && [$area yMax] >= $y1 && ![$blockage isSoft]} {
+      set covered 1
+    }
+  }
+  set intruders 0
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] isBlock] || ![$other isPlaced]} continue
+    set cell [$other getBBox]
+    if {[$cell xMax] > $x0 && [$cell xMin] < $x1 && [$cell yMax] > $y0 && [$cell yMin] < $y1} {
+      incr intruders
+    }
+  }
+  result "keep-out: [$inst getName]" [expr {$covered && $intruders == 0}] "blockage $covered, cells inside $intruders"
+}
+
+# Pins by side
+proc pin_box {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    return {}
+  }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$box getTechLayer] getName]]
+    }
+  }
+  return {}
+}
+
+proc ports_matching {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
+proc check_side {label patterns side x_min x_max} {
+  global die signal_layers
+  set names [ports_matching $patterns]
+  set misplaced {}
+  foreach name $names {
+    set box [pin_box $name]
+    if {![llength $box]} {
+      lappend misplaced $name
+      continue
+    }
+    lassign $box x0 y0 x1 y1 layer
+    set centre [expr {($x0 + $x1) / 2}]
+    switch $side {
+      bottom { set ok [expr {$y0 == [$die yMin] && $centre >= $x_min && $centre <= $x_max}] }
+      top { set ok [expr {$y1 == [$die yMax] && $centre >= $x_min && $centre <= $x_max}] }
+      left { set ok [expr {$x0 == [$die xMin]}] }
+    }
+    if {!$ok || $layer ni $signal_layers} {
+      lappend misplaced $name
+    }
+  }
+  result "pins: $label" [expr {[llength $names] && ![llength $misplaced]}] \
+    "[llength $names] pins[expr {[llength $misplaced] ? ", misplaced [lrange $misplaced 0 5]" : ""}]"
+}
+
+set width [$die dx]
+check_side "clk, rst_n mid-south" {clk rst_n} bottom [expr {[$die xMin] + 0.4 * $width}] [expr {[$die xMin] + 0.6 * $width}]
+if {[dict exists $by_wrapper u_ovl_mem0] && [dict exists $by_wrapper u_ovl_mem1]} {
+  set west [[dict get $by_wrapper u_ovl_mem0] getBBox]
+  set east [[dict get $by_wrapper u_ovl_mem1] getBBox]
+  check_side "ADC between the overlap buffers" {adc_*} bottom [$west xMax] [$east xMin]
+}
+if {[dict exists $by_wrapper u_out_mem1] && [dict exists $by_wrapper u_out_mem2]} {
+  set west [[dict get $by_wrapper u_out_mem1] getBBox]
+  set east [[dict get $by_wrapper u_out_mem2] getBBox]
+  check_side "stream between out_mem1, out_mem2" {m_axis_*} top [$west xMax] [$east xMin]
+}
+check_side "APB and test on the west end" {pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr
+  tck trst_n tms tdi tdo tdo_en scan_en scan_mode scan_in* scan_out*} left 0 0
+set unplaced [lmap bterm [$block getBTerms] {expr {[llength [$bterm getBPins]] ? [continue] : [$bterm getName]}}]
+result "pins: all placed" [expr {![llength $unplaced]}] "[llength [$block getBTerms]] ports[expr {[llength $unplaced] ? ", unplaced [lrange $unplaced 0 5]" : ""}]"
+
+# Layers: signals on Metal2 to Metal5, nothing on TopMetal2
+set wrong {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set layer [expr {[$box isVia] ? "" : [[$box getTechLayer] getName]}]
+        if {$layer in $forbidden_layers} {
+          lappend wrong "[$net getName]:$layer"
+        }
+      }
+    }
+  } elseif {$wire ne "NULL"} {
+    foreach shape [$wire getGeometry] {
+      set layer [[$shape getTechLayer] getName]
+      if {$layer ni $signal_layers && $layer ne "Metal1"} {
+        lappend wrong "[$net getName]:$layer"
+      }
+    }
+  }
+}
+result "layers" [expr {![llength $wrong]}] \
+  "[expr {[llength $wrong] ? "[llength $wrong] shapes off their layers: [lrange [lsort -unique $wrong] 0 5]" : "signals Metal2-Metal5, grid up to TopMetal1"}]"
+
+# Scan chains traced from scan_in to scan_out
+proc next_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend loads {*}[next_loads [$output getNet]]
+        }
+      }
+    } else {
+      lappend loads [list iterm $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match {scan_out\[*} [$bterm getName]]} {
+      lappend loads [list bterm $bterm]
+    }
+  }
+  return $loads
+}
+
+proc driver_port {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      switch -glob [[$driver getMaster] getName] {
+        sg13g2_slgcp_* { set next [[$driver findITerm CLK] getNet] }
+        sg13g2_buf_* - sg13g2_inv_* { set next [[$driver findITerm A] getNet] }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+set synchronizers [dict create]
+if {[file exists $build/1_synth_sync.txt]} {
+  set handle [open $build/1_synth_sync.txt]
+  while {[gets $handle line] >= 0} {
+    if {[llength $line]} {
+      dict set synchronizers [lindex $line 0] 1
+    }
+  }
+  close $handle
+} else {
+  result "synchronizer list" 0 "$build/1_synth_sync.txt missing"
+}
+
+set scan_cells [dict values $scan_masters]
+set chained [dict create]
+set lengths {}
+for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
+  set clock [lindex $chain_clocks $chain]
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set loads [expr {$bterm eq "NULL" || [$bterm getNet] eq "NULL" ? {} : [next_loads [$bterm getNet]]}]
+  set count 0
+  set clocks {}
+  set problem ""
+  set last ""
+  while {1} {
+    if {[llength $loads] != 1} {
+      set problem "[llength $loads] loads after $count flops"
+      break
+    }
+    lassign [lindex $loads 0] kind load
+    if {$kind eq "bterm"} {
+      if {[$load getName] ne "scan_out\[$chain\]"} {
+        set problem "ends on [$load getName]"
+      }
+      break
+    }
+    set inst [$load getInst]
+    if {[[$load getMTerm] getName] ne "SCD" || [[$inst getMaster] getName] ni $scan_cells} {
+      set problem "reaches [$inst getName]/[[$load getMTerm] getName]"
+      break
+    }
+    if {[dict exists $chained [$inst getName]]} {
+      set problem "loops at [$inst getName]"
+      break
+    }
+    dict set chained [$inst getName] $chain
+    lappend clocks [clock_port $inst]
+    if {[driver_port [[$inst findITerm SCE] getNet]] ne "scan_en"} {
+      set problem "[$inst getName]/SCE is not on scan_en"
+      break
+    }
+    set last [$inst getName]
+    incr count
+    set loads [next_loads [[$inst findITerm Q] getNet]]
+    set loads [lmap load $loads {
+      lassign $load kind object
+      expr {$kind eq "bterm" || [[$object getMTerm] getName] eq "SCD" ? $load : [continue]}
+    }]
+  }
+  if {$problem eq "" && [lsort -unique $clocks] ne [list $clock]} {
+    set problem "clocks [lsort -unique $clocks]"
+  }
+  if {$problem eq "" && [dict exists $synchronizers [string map {\\ {}} $last]]} {
+    set problem "ends on synchronizer stage $last"
+  }
+  lappend lengths $count
+  result "scan chain $chain on $clock" [expr {$problem eq "" && $count > 0}] "$count flops $problem"
+}
+set clock_chains [lrange $lengths 0 6]
+set spread [expr {[tcl::mathfunc::max {*}$clock_chains] - [tcl::mathfunc::min {*}$clock_chains]}]
+result "scan chains balanced on clk" [expr {$spread <= 1}] "lengths $lengths"
+set loose 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $scan_cells && ![dict exists $chained [$inst getName]]} {
+    incr loose
+  }
+}
+result "every scan flop chained" [expr {$loose == 0}] "$loose left out"
+
+if {$failures} {
+  puts "check_floorplan: $failures failed"
+  exit 1
+}
+puts "check_floorplan: all passed"
+exit 0
