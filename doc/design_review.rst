@@ -69,7 +69,8 @@ First review
        and register slice hold.
      - Assertion in ``wfcc_sram_1p`` (never a read and a write in one
        cycle), and ``+test=backpressure``, which releases ``m_axis_tready``
-       at every cycle of a write window.
+       at each of 61 consecutive cycles around the widest carrier's buffer
+       writes.
    * - R6
      - An odd pilot bin reads P and -P on alternate blocks, so the
        proportional path kicks the slope every block.
@@ -114,7 +115,8 @@ First review
      - medium
      - Three-multiplier complex products and ``IFFT_POINTS`` set from the
        first synthesis.
-     - The first synthesis with its cell count per unit, in :doc:`../runs/index`.
+     - The first synthesis with its cell count per unit, in
+       runs/first_synthesis.rst (runs 1 to 3).
    * - R11
      - ``tck`` as every scan clock gives about 3.4 ns of insertion at the
        scan flip-flops against 0.5 ns at the TAP.

@@ -38,7 +38,7 @@ stage was not reached.
      - \-
      - \-
      - \-
-     - 3,605,331
+     - 3,605,325
    * - 3
      - e9781de
      - synthesis, 16 points
@@ -50,4 +50,36 @@ stage was not reached.
      - \-
      - \-
 
-Records: first_synthesis.rst (runs 1 to 3).
+   * - 4
+     - af6eedc
+     - placement, 16 points
+     - 58,511
+     - -0.238
+     - -4.098
+     - \-
+     - \-
+     - \-
+     - 3,381,225
+   * - 5
+     - 57b14b6
+     - synthesis, 16 points, clock gates
+     - 58,629
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 6
+     - 57b14b6
+     - placement, 16 points
+     - 58,629
+     - 0.426
+     - 0.000
+     - \-
+     - \-
+     - \-
+     - 3,386,768
+
+Records: first_synthesis.rst (runs 1 to 3), placement_16.rst (runs 4 to 6).
+Bench and mutant results are in doc/verification.rst.
