@@ -130,21 +130,23 @@ The bin scheduler starts a block when the bin buffer holds a complete one.
 It reads the pilot bin in the first cycle, and the new slope is in the slope
 register at most 11 cycles later, which an assertion in the phase loop
 checks in every block. Carrier bins are read after that, carrier by carrier.
-With ``IFFT_POINTS`` = 32 a block takes at most 12 cycles for the pilot,
-128 bin cycles and the gaps that the IFFT needs between blocks of
-decreasing size (at most 40 cycles each), well inside 256. At 64 points the
-carriers alone would fill the frame.
+With ``IFFT_POINTS`` = 16 a block takes at most 12 cycles for the pilot,
+64 bin cycles and the gaps that the IFFT needs between blocks of
+decreasing size (at most 20 cycles each), well inside 256; at 32 points it
+would still fit. At 64 points the carriers alone would fill the frame.
 
 Sizing
 ------
 
 ``IFFT_POINTS`` (16, 32 or 64, in ``rtl/wfcc_pkg.sv``) sets the widest
-carrier and most of the IFFT's area. The widest carrier at 32 points is 32
-bins, 8.59 MHz at 268.55 kHz a bin. The kit has no full-adder cell, so a
-pipelined 16 by 16 product costs about 900 cells, and every complex product
-uses three real multipliers. The first synthesis measures the cells of each
-unit, and ``IFFT_POINTS`` is the setting that comes nearest the planned
-33,000 cells. The measured counts are in runs/.
+carrier and most of the IFFT's area. The kit has no full-adder cell, and
+every complex product uses three real multipliers. The first synthesis
+measured 65,259 logic cells at 32 points and 58,511 at 16, against a plan
+of 33,000, because each of the 20 multipliers takes about 1,450 cells
+instead of the estimated 900. ``IFFT_POINTS`` is therefore 16, the setting
+nearest the plan, and the planned size is corrected to the measured count.
+The widest carrier is 16 bins, 4.30 MHz at 268.55 kHz a bin. The counts per
+unit are in runs/first_synthesis.rst.
 
 Timing plan
 -----------
