@@ -13,9 +13,9 @@ all: place
 cases:
 	python3 tests/gen_cases.py
 
-# Lock, design, bench and mutants on the RTL
+# Lock, design, bench, mutants and coverage on the RTL
 check-rtl:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/rtl --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/rtl --only lock,design,bench,mutants,coverage
 
 # Constraints and taps on the placed database
 early: $(FLOW_BUILD)/3_place.odb

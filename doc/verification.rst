@@ -132,8 +132,16 @@ as open weaknesses of the bench:
    * - scan bypass of the clk reset level in the APB unit
      - only visible in scan mode, which the functional bench does not run
 
+Coverage
+--------
+
+``signoff run --only coverage`` measured 98.0% of the RTL's lines and 94.3%
+of its branches over the twelve runs (commit c008ff0). Most of what is left
+is in the BIST sequencer's refusal paths and in saturation branches that the
+cases do not reach. CI runs it with the bench.
+
 Not run yet
 -----------
 
-Coverage, gate-level simulation, the scan shift simulation and the
-four-state simulation are not run yet; they need the final netlist.
+Gate-level simulation, the scan shift simulation and the four-state
+simulation are not run yet; they need the final netlist.

@@ -21,7 +21,7 @@ The RTL, the reference model, the testbench and the flow through detailed
 placement are complete at full size. The design is **not signed off**: the
 clock tree, routing, GDS and the whole sign-off run come next, and RTL freeze
 has not been declared. What CI checks passes: lock, design, the twelve bench
-runs and the mutants on the RTL, the flow through placement, the early
+runs, the mutants and coverage on the RTL, the flow through placement, the early
 sign-off run on the placed database and the floorplan check.
 
 | Target | Specification | Measured | Run, commit |
@@ -38,6 +38,7 @@ sign-off run on the placed database and the floorplan check.
 | Static IR per rail | at most 24 mV at 1.25 x virus power | not measured | - |
 | IR at clock buffers | at most 18 mV | not measured | - |
 | Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | signoff mutants, c008ff0 |
+| Coverage | 90% of lines and branches | 98.0% of lines, 94.3% of branches | signoff coverage, c008ff0 |
 | DRC, LVS | clean | not run (no GDS yet) | - |
 
 The planned 33,000 cells assumed 900 cells per real multiplier; the kit has
@@ -66,7 +67,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/whimbrel_fcc.toml --only lock,design,bench,mutants`
+It runs `signoff run signoff/whimbrel_fcc.toml --only lock,design,bench,mutants,coverage`
 beside the flow through placement (`make place`), then the early sign-off run
 on the placed database (`make early`) and the floorplan and scan check
 (`make check-floorplan`). The flow fails on an unconstrained endpoint, a
