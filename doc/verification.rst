@@ -123,7 +123,9 @@ as open weaknesses of the bench:
      - no stimulus drives that product past -32768; noise stays seven
        standard deviations below it
    * - validity flag of FFT stage 3 inverted
-     - not yet understood; every run passes with it
+     - not understood. Inverting that flag wherever stage 4 reads it fails
+       ``+test=virus`` at once, so the surviving change is narrower than
+       that, perhaps only its reset value, which the next frame overwrites
    * - one bit of the rotator's busy flag
      - it only delays ``path_idle`` by a cycle, which the BIST sequencer's
        seven idle cycles hide
