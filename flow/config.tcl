@@ -56,3 +56,25 @@ set scan_masters {
 
 # Placement
 set place_density 0.60
+set east_units {u_bin_path u_bin_buffer}
+set east_memories {u_bin_mem0 u_bin_mem1 u_wgt_mem}
+
+# Clock tree
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_cluster_size 8
+set clock_cluster_diameter 50
+set clock_buffer_distance 100
+set setup_margin 0.05
+set hold_margin 0.10
+
+# Global route; the cells' grid tracks are set at the floorplan
+# Metal4 keeps every track, because under the tap pairs' via stacks a cut of 0.15 left gcells without one
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.0 Metal5 0.15}
+set antenna_iterations 5
+set antenna_margin 10
+
+# Detailed route and finishing
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# The router's markers settle near 960 after eight iterations on this layout, so stop there
+set route_iterations 8

@@ -12,12 +12,18 @@ STAMP := flow/stamp.sh
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 FLOW_ENV := FLOW_DIR=flow BUILD_DIR=$(FLOW_BUILD) THREADS=$(THREADS)
 
-.PHONY: synth floorplan place check-floorplan FORCE
+.PHONY: synth floorplan place cts groute route eco final gds check-floorplan FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/3_grid.odb
 place: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/3_place_timing.rpt
+cts: $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/4_cts_modes.rpt
+groute: $(FLOW_BUILD)/5_groute.odb
+route: $(FLOW_BUILD)/5_route.odb
+eco: $(FLOW_BUILD)/6_eco.odb
+final: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final_modes.rpt
+gds: $(FLOW_BUILD)/6_final.gds
 
 # Synthesis
 $(FLOW_BUILD)/1_synth.stamp: FORCE
@@ -71,6 +77,73 @@ $(FLOW_BUILD)/3_place_timing.rpt: $(FLOW_BUILD)/3_place_timing.stamp
 	done
 	cat $(FLOW_BUILD)/3_place_timing_func.rpt $(FLOW_BUILD)/3_place_timing_mbist.rpt \
 	  $(FLOW_BUILD)/3_place_timing_shift.rpt > $@
+
+# Clock tree, then setup and hold repair on propagated clocks
+$(FLOW_BUILD)/4_cts.stamp: $(FLOW_BUILD)/3_place.odb FORCE
+	@$(STAMP) $@ $(FLOW_BUILD)/3_place.odb flow/cts.tcl constraints/func.sdc $(FLOW_COMMON) \
+	  -- THREADS=$(THREADS) $(TOOL_VERSIONS)
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.stamp
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_BUILD)/4_cts.log flow/cts.tcl
+
+# Global route, repair on routed estimates, antennas
+$(FLOW_BUILD)/5_groute.stamp: $(FLOW_BUILD)/4_cts.odb FORCE
+	@$(STAMP) $@ $(FLOW_BUILD)/4_cts.odb flow/groute.tcl constraints/func.sdc $(FLOW_COMMON) \
+	  -- THREADS=$(THREADS) $(TOOL_VERSIONS)
+
+$(FLOW_BUILD)/5_groute.odb: $(FLOW_BUILD)/5_groute.stamp
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_BUILD)/5_groute.log flow/groute.tcl
+
+# Fill and detailed route
+$(FLOW_BUILD)/5_route.stamp: $(FLOW_BUILD)/5_groute.odb FORCE
+	@$(STAMP) $@ $(FLOW_BUILD)/5_groute.odb flow/route.tcl constraints/func.sdc $(FLOW_COMMON) \
+	  -- THREADS=$(THREADS) $(TOOL_VERSIONS)
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.stamp
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_BUILD)/5_route.log flow/route.tcl
+
+# Repair on extracted wires where needed
+$(FLOW_BUILD)/6_eco.stamp: $(FLOW_BUILD)/5_route.odb FORCE
+	@$(STAMP) $@ $(FLOW_BUILD)/5_route.odb flow/eco.tcl constraints/func.sdc $(FLOW_COMMON) \
+	  -- THREADS=$(THREADS) $(TOOL_VERSIONS)
+
+$(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco.stamp
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_BUILD)/6_eco.log flow/eco.tcl
+
+# Final database, DEF, netlist, SPEF
+$(FLOW_BUILD)/6_final.stamp: $(FLOW_BUILD)/6_eco.odb FORCE
+	@$(STAMP) $@ $(FLOW_BUILD)/6_eco.odb flow/final.tcl constraints/func.sdc $(FLOW_COMMON) \
+	  -- THREADS=$(THREADS) $(TOOL_VERSIONS)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.stamp
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_BUILD)/6_final.log flow/final.tcl
+
+# GDS from the final DEF with the kit's layer map, cell and memory layouts
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
+MEMORY_MASTERS := RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+GDS_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(foreach master,$(MEMORY_MASTERS),$(KIT_REF)/sg13g2_sram/lef/$(master).lef)
+GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach master,$(MEMORY_MASTERS),$(KIT_REF)/sg13g2_sram/gds/$(master).gds)
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb scripts/write_gds.py
+	$(PYTHON_EXE) scripts/write_gds.py $(FLOW_BUILD)/6_final.def $@.tmp $(KIT_KLAYOUT)/sg13g2.lyt \
+	  $(KIT_KLAYOUT)/sg13g2.map whimbrel_fcc "$(GDS_LEFS)" "$(GDS_CELLS)" > $(FLOW_BUILD)/6_final_gds.log
+	mv $@.tmp $@
+
+# Timing and skew of a stage, one session for each mode
+.SECONDARY: $(FLOW_BUILD)/4_cts_modes.stamp $(FLOW_BUILD)/6_final_modes.stamp
+
+$(FLOW_BUILD)/%_modes.stamp: $(FLOW_BUILD)/%.odb FORCE
+	@$(STAMP) $@ $(FLOW_BUILD)/$*.odb flow/report_stage.tcl constraints/func.sdc constraints/shift.sdc \
+	  constraints/mbist.sdc $(FLOW_COMMON) -- THREADS=$(THREADS) $(TOOL_VERSIONS)
+
+$(FLOW_BUILD)/%_modes.rpt: $(FLOW_BUILD)/%_modes.stamp
+	for mode in func mbist shift; do \
+	  $(FLOW_ENV) STAGE=$* MODE=$$mode $(OPENROAD) -log $(FLOW_BUILD)/$*_$${mode}.log flow/report_stage.tcl || exit 1; \
+	done
+	cat $(FLOW_BUILD)/$*_func.rpt $(FLOW_BUILD)/$*_mbist.rpt $(FLOW_BUILD)/$*_shift.rpt > $@
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_BUILD)/3_place.odb

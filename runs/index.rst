@@ -80,6 +80,68 @@ stage was not reached.
      - \-
      - \-
      - 3,386,768
+   * - 7
+     - 2790d49
+     - placement, east fence
+     - 58,629
+     - 0.593
+     - 0.000
+     - \-
+     - \-
+     - \-
+     - 3,386,768
+   * - 8
+     - 2790d49
+     - clock tree
+     - 58,629
+     - 0.44
+     - 0.000
+     - 0.09
+     - \-
+     - \-
+     - 3,386,768
+   * - 9
+     - 2790d49
+     - clock tree, memory leaves
+     - 58,629
+     - 0.441
+     - 0.000
+     - 0.088
+     - \-
+     - \-
+     - 3,386,768
+   * - 10
+     - 2790d49
+     - global route
+     - 58,629
+     - 0.07
+     - 0.000
+     - 0.07
+     - 0
+     - \-
+     - 3,386,768
+   * - 11
+     - 2790d49
+     - detailed route, stopped
+     - 58,629
+     - \-
+     - \-
+     - \-
+     - 0
+     - 971
+     - 3,386,768
 
-Records: first_synthesis.rst (runs 1 to 3), placement_16.rst (runs 4 to 6).
+   * - 12
+     - 2790d49
+     - placement, east and west fences
+     - 58,629
+     - -8.236
+     - -101.278
+     - \-
+     - \-
+     - \-
+     - 3,386,768
+
+Records: first_synthesis.rst (runs 1 to 3), placement_16.rst (runs 4 to 6),
+layout_16.rst (runs 7 to 11).
 Bench and mutant results are in doc/verification.rst.

@@ -1,0 +1,53 @@
+# Global route
+
+source $::env(FLOW_DIR)/common.tcl
+
+open_stage 4_cts
+set ::clock_tree_built 1
+read_constraints func
+set_dont_use $dont_use_cells
+unset_case_analysis [get_ports scan_en]
+
+# Hold back part of Metal2 and Metal3, where the cells' pins crowd; detailed routing then converges faster
+step "routing resources"
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+step "global route"
+global_route -congestion_iterations 50 -congestion_report_file $build/5_groute_congestion.rpt -verbose
+
+step "timing on global routes"
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+step "repair timing"
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_groute_congestion_repair.rpt
+
+step "repair antennas"
+repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin
+check_placement -verbose
+check_antennas -report_file $build/5_groute_antennas.rpt
+
+step "checks"
+global_connect
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+check_macros
+check_supplies
+check_constrained
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+write_guides $build/5_groute.guide
+
+save_stage 5_groute
