@@ -11,8 +11,7 @@ The block is a rectangle of about 4.5:1. The ADC data enters on the south
 edge, near the west end, beside the overlap buffers. The clock and
 ``rst_n`` pins are at the middle of the south edge. The output stream leaves
 on the north edge, between the second and third output buffers. APB and the
-test pins are on the west end. The pin coordinates are in the LEF that the
-flow writes.
+test pins are on the west end. The pin coordinates are set by flow/floorplan.tcl.
 
 Clocks
 ------
@@ -53,6 +52,8 @@ BIST is run through the TAP (:doc:`interface`, Memory BIST and TAP).
 Hand-off views
 --------------
 
-``make views`` writes the GDS, LEF, Liberty timing models at the slow,
+The block is handed over as GDS, LEF, Liberty timing models at the slow,
 typical and fast corners, the gate-level netlist, the SPEF of each corner
-and the SDC of each mode into build/views/.
+and the SDC of each mode. The flow does not write them yet, because detailed
+routing has not converged (runs/layout_16.rst); until then only the
+constraints in constraints/ and the placed database are available.

@@ -77,7 +77,7 @@ all three modes.
 Finding for the next run
 ------------------------
 
-The layout picture (layout_place.png) shows the bin scheduler and the phase
+The layout picture of this run showed the bin scheduler and the phase
 loop at the west end, beside ``u_clk_ctrl``, while the rotator and the
 weighting sit at the east end beside the bin buffers, about 2.5 mm away.
 Counting the placed cells of ``u_bin_path`` by thirds of the die width:

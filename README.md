@@ -9,32 +9,37 @@ AXI4-Stream. A pilot-driven phase loop removes the residual clock offset of
 the fiber link. Configuration is over APB3; memory BIST and an IEEE 1149.1 TAP
 are built in. It has eleven SRAM macros and about 58,600 logic cells.
 
-![Placed layout, run 6](runs/layout_place.png)
+![Placed layout, run 7](runs/layout_place.png)
 
-*Placed layout of run 6 (commit c008ff0): memories in dark grey, FFT red,
-output and IFFT yellow, bin path green, capture blue, APB and clk control
-grey, BIST purple, TAP cyan. Die 3,812.64 x 888.30 um.*
+*Placed layout of run 7's flow, reproduced on commit 59af61b by the CI dry
+run: memories dark grey, FFT red, IFFT and output yellow, bin path green,
+capture blue, APB and clk control grey, BIST purple, TAP cyan. Die
+3,812.64 x 888.30 um. The east fence keeps the bin path beside the bin
+buffers, but the APB and clk control units have followed it east, away from
+their pins (runs/layout_16.rst); that is the next floorplan fix.*
 
 ## Status
 
-The RTL, the reference model, the testbench and the flow through detailed
-placement are complete at full size. The design is **not signed off**: the
-clock tree, routing, GDS and the whole sign-off run come next, and RTL freeze
-has not been declared. What CI checks passes: lock, design, the twelve bench
-runs, the mutants and coverage on the RTL, the flow through placement, the early
-sign-off run on the placed database and the floorplan check.
+The RTL, the reference model, the testbench and the flow through global
+routing are complete at full size. The design is **not signed off**: detailed
+routing stops at 971 router markers (run 11), so no final database, GDS or
+whole sign-off run exists yet, and RTL freeze has not been declared. What CI
+checks passes: lock, design, the twelve bench runs, the mutants and coverage
+on the RTL, the flow through placement, the early sign-off run on the placed
+database and the floorplan check. The open items are in signoff/pending.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Main clock | 137.5 MHz at slow, 1.08 V, 125 C | setup WNS +0.426 ns at placement, ideal clocks, func and mbist | run 6, c008ff0 |
-| Trial setup slack after placement | at least -0.36 ns | +0.426 ns func, +0.426 ns mbist, +8.40 ns shift | run 6, c008ff0 |
-| Hold at slow and fast | at least 0 ns | not measured (no clock tree yet) | - |
-| Clock skew | at most 0.6 ns | not measured (no clock tree yet) | - |
+| Main clock | 137.5 MHz at slow, 1.08 V, 125 C | setup WNS +0.07 ns after global route, flow's own estimate | run 10, 59af61b |
+| Trial setup slack after placement | at least -0.36 ns | +0.593 ns func and mbist, +7.41 ns shift | run 7, 59af61b |
+| Hold at slow and fast | at least 0 ns | +0.197 ns slow, +0.088 ns fast after the clock tree; +0.07 ns after global route | runs 9 and 10, 59af61b |
+| Clock skew | at most 0.6 ns | 0.538 ns slow, 0.247 ns fast (`clk`), flow's own measure | run 9, 59af61b |
 | Throughput | one block every 256 cycles | 256 cycles a block, no drop (`+test=virus`) | bench, c008ff0 |
 | Cell count | about 33,000 planned | 58,629 logic cells at 16 points, 65,259 at 32 | runs 5 and 1, c008ff0 and e9781de |
 | `IFFT_POINTS` | 16 to 64, nearest 33,000 cells | 16 | run 3, af6eedc |
 | Outline | about 4.5:1 | core 3,772.32 x 842.94 um (4.48:1) | run 6, c008ff0 |
 | Utilization | 52% at the start | 52.0% at floorplan | run 6, c008ff0 |
+| Routing | no overflow, no router marker | 0 overflow (run 10); 971 markers, 958 of them shorts to the grid under the tap pairs (run 11) | runs 10 and 11, 59af61b |
 | Static IR per rail | at most 24 mV at 1.25 x virus power | not measured | - |
 | IR at clock buffers | at most 18 mV | not measured | - |
 | Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | signoff mutants, c008ff0 |
@@ -72,8 +77,10 @@ beside the flow through placement (`make place`), then the early sign-off run
 on the placed database (`make early`) and the floorplan and scan check
 (`make check-floorplan`). The flow fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply.
-Other targets: `make synth`, `make floorplan`, `make cases` (regenerate the
-bench cases from the model), `make picture`. Set `THREADS` (default 8) to
+Other targets: `make synth`, `make floorplan`, `make cts`, `make groute`,
+`make route` (the `eco`, `final` and `gds` stages are written but have not run
+yet), `make cases` (regenerate the bench cases from the model) and
+`make picture`. Set `THREADS` (default 8) to
 pin the thread count; each stage reruns when the content of its inputs
 changes. Make `build/` a link to a cache folder if it should survive a new
 checkout.
