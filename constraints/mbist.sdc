@@ -72,9 +72,9 @@ set_input_delay {*}$outside -min 0.0 [get_ports {tms tdi}]
 set_output_delay {*}$outside -max 10.0 [get_ports {tdo tdo_en}]
 set_output_delay {*}$outside -min 0.0 [get_ports {tdo tdo_en}]
 
-# Scan ports carry test data only in shift mode, where their setup is checked; hold stays checked here
+# Scan inputs carry test data only in shift mode, where their setup is checked; hold stays checked here.
+# scan_out is gated by scan_en and so constant in this mode.
 set_false_path -setup -from [get_ports {scan_in[*]}]
-set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # Asynchronous resets: bound the path to each reset synchronizer and skip hold, since the synchronizer releases the reset
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 7.272

@@ -76,5 +76,5 @@ set antenna_margin 10
 
 # Detailed route and finishing
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-# The router's markers settle near 960 after eight iterations on this layout, so stop there
-set route_iterations 8
+# Upper bound on the router's iterations; it stops earlier once no marker is left
+set route_iterations 40

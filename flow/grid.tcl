@@ -32,16 +32,11 @@ add_pdn_ring -grid core -layers [list Metal5 $grid_layer_max] -widths $ring_widt
   -core_offsets $ring_offset
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins -extend_to_core_ring
 
-# Wide pairs under the chip's TopMetal2 crossings; a strap offset is its centre line from the core edge
+# Tap pair centres: the chip's TopMetal2 crossings land on them
 set pair_pitch [expr {$tap_width + $strap_spacing}]
 set tap_x {}
 foreach fraction $tap_fractions {
-  set x [expr {$die_x0 + $fraction * $die_width}]
-  lappend tap_x $x
-  add_pdn_stripe -grid core -layer $grid_layer_max -width $tap_width -spacing $strap_spacing \
-    -offset [on_grid [expr {$x - $pair_pitch / 2 - $core_x0}]] -pitch [on_grid $die_width] -number_of_straps 1 \
-    -starts_with POWER -extend_to_core_ring
-  note [format "tap pair centred at %.2f um" $x]
+  lappend tap_x [expr {$die_x0 + $fraction * $die_width}]
 }
 
 # Regular pairs between the taps, kept half a pitch clear of each wide pair
@@ -74,6 +69,15 @@ set width $strap_width(Metal5)
 define_pdn_grid -name straps -voltage_domains CORE
 add_pdn_stripe -grid straps -layer Metal5 -width $width -spacing [expr {$row_height - $width}] \
   -pitch $strap_pitch(Metal5) -offset [on_grid $vdd_rail] -starts_with POWER -extend_to_core_ring
+# Wide pairs under the chip's TopMetal2 crossings; a strap offset is its centre line from the core edge.
+# They join the Metal5 straps only: a stack down to every Metal1 rail across 20 um left the cells beneath
+# without Metal2 to Metal4 tracks, and the router shorted 958 signal wires to it (run 11).
+foreach x $tap_x {
+  add_pdn_stripe -grid straps -layer $grid_layer_max -width $tap_width -spacing $strap_spacing \
+    -offset [on_grid [expr {$x - $pair_pitch / 2 - $core_x0}]] -pitch [on_grid $die_width] -number_of_straps 1 \
+    -starts_with POWER -extend_to_core_ring
+  note [format "tap pair centred at %.2f um" $x]
+}
 add_pdn_connect -grid straps -layers [list Metal5 $grid_layer_max]
 
 # Join the memories' upright Metal4 supply pins to the Metal5 straps that cross them

@@ -115,6 +115,8 @@ proc stitch_scan_chains {sync_file chain_file} {
   }
 
   set scan_enable [port_net scan_en]
+  set master_and [[ord::get_db] findMaster sg13g2_and2_1]
+  set master_buffer [[ord::get_db] findMaster sg13g2_buf_4]
   set report [open $chain_file w]
   set chain 0
   foreach {clock count} $scan_chains_per_clock {
@@ -151,11 +153,28 @@ proc stitch_scan_chains {sync_file chain_file} {
         set previous [pin_net $inst Q]
         puts $report "$chain $clock [$inst getName]"
       }
+
+      # Gate the output with scan_en, so that scan_out stays 0 in functional use as the interface says
       set bterm [$block findBTerm "scan_out\[$chain\]"]
       set old [$bterm getNet]
       $bterm disconnect
-      $bterm connect $previous
       remove_dead_driver $old
+      set last_inst [lindex $order end 0]
+      lassign [instance_centre $last_inst] x y
+      set gate [odb::dbInst_create $block $master_and "scan_out_gate_$chain"]
+      [$gate findITerm A] connect $previous
+      [$gate findITerm B] connect $scan_enable
+      set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+      [$gate findITerm X] connect $gated
+      set buffer [odb::dbInst_create $block $master_buffer "scan_out_buffer_$chain"]
+      [$buffer findITerm A] connect $gated
+      set port_net [odb::dbNet_create $block "scan_out_$chain"]
+      [$buffer findITerm X] connect $port_net
+      $bterm connect $port_net
+      foreach inst [list $gate $buffer] {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+      }
       note [format "chain %d on %s: %d flops, %d lanes" $chain $clock [llength $order] $lanes]
       incr chain
     }
