@@ -243,7 +243,10 @@ Each carrier produces one block of ``M/2`` words for every FFT block in
 which it is active. A block is sent as one packet: ``m_axis_tdest`` is the
 carrier, ``m_axis_tlast`` marks the last word, and the words are in time
 order. The stream follows AXI4-Stream. Once ``m_axis_tvalid`` is 1, it and
-the other outputs hold until a cycle with ``m_axis_tready`` = 1.
+the other outputs hold until a cycle with ``m_axis_tready`` = 1. From a
+``clk`` reset until the first word, ``m_axis_tlast`` and ``m_axis_tdest``
+are 0, so that no control output of the stream is unknown. ``m_axis_tdata``
+is undefined until then.
 
 Each carrier has an output buffer of 256 words and a queue of at most 16
 complete blocks. A block is queued only when all of its words are written,

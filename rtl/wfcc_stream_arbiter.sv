@@ -54,7 +54,10 @@ module wfcc_stream_arbiter
   logic                  take;
 
   logic                  main_valid;
-  logic [34:0]           main_word;
+  logic [34:0]           next_word;
+  logic                  load_main;
+  logic [2:0]            main_tag;
+  logic [31:0]           main_data;
   logic                  skid_valid;
   logic [34:0]           skid_word;
 
@@ -178,9 +181,22 @@ module wfcc_stream_arbiter
     end
   end
 
+  // Load the output word only when a word enters it. TLAST and TDEST are
+  // reset, so that they read 0 from reset until the first word.
+  assign next_word = skid_valid ? skid_word : hold_head;
+  assign load_main = (!main_valid || m_axis_tready) && (skid_valid || take);
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      main_tag <= '0;
+    end else if (load_main) begin
+      main_tag <= next_word[34:32];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!main_valid || m_axis_tready) begin
-      main_word <= skid_valid ? skid_word : hold_head;
+    if (load_main) begin
+      main_data <= next_word[31:0];
     end
     if (!skid_valid) begin
       skid_word <= hold_head;
@@ -188,9 +204,9 @@ module wfcc_stream_arbiter
   end
 
   assign m_axis_tvalid = main_valid;
-  assign m_axis_tlast = main_word[34];
-  assign m_axis_tdest = main_word[33:32];
-  assign m_axis_tdata = main_word[31:0];
+  assign m_axis_tlast = main_tag[2];
+  assign m_axis_tdest = main_tag[1:0];
+  assign m_axis_tdata = main_data;
 
   assign idle = !active && !start && (occupancy == 3'd0);
 
