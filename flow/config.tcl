@@ -69,10 +69,10 @@ set setup_margin 0.05
 set hold_margin 0.10
 
 # Global route; the cells' grid tracks are set at the floorplan
-# Metal4 keeps every track, because under the tap pairs' via stacks a cut of 0.15 left gcells without one
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.0 Metal5 0.15}
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# A margin of 10% left 9 nets for repair after detailed routing, and each round reroutes the whole block
 set antenna_iterations 5
-set antenna_margin 10
+set antenna_margin 30
 
 # Detailed route and finishing
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

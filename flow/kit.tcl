@@ -17,6 +17,8 @@ set stdcell_corner(slow) slow_1p08V_125C
 set stdcell_corner(fast) fast_1p32V_m40C
 set memory_corner(slow) slow_1p08V_125C
 set memory_corner(fast) fast_1p32V_m55C
+set stdcell_corner(typ) typ_1p20V_25C
+set memory_corner(typ) typ_1p20V_25C
 
 proc corner_libs {corner} {
   global kit_dir memory_masters stdcell_corner memory_corner
