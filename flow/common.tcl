@@ -71,6 +71,16 @@ proc read_constraints {mode} {
   puts "read constraints/$mode.sdc"
 }
 
+# Free the test inputs for repair: held at 0, their nets would never be buffered, and scan_en's shift
+# paths would get no hold repair. Sign-off measures slew on them in every mode.
+proc free_test_inputs {} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+}
+
+proc hold_test_inputs {} {
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
+
 proc check_constrained {} {
   utl::teeStringBegin
   check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks

@@ -73,6 +73,8 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # A margin of 10% left 9 nets for repair after detailed routing, and each round reroutes the whole block
 set antenna_iterations 5
 set antenna_margin 30
+# A memory address pin missed its 0.595 ns slew limit by 3 ps on extracted wires (run 13)
+set electrical_margin 10
 
 # Detailed route and finishing
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -6,8 +6,7 @@ open_stage 3_place
 read_constraints func
 set_dont_use $dont_use_cells
 
-# Free scan_en so that shift paths get hold repair
-unset_case_analysis [get_ports scan_en]
+free_test_inputs
 
 # Build one tree per clock from its port. Liberty's fanout limit of 8 binds the tree too,
 # so leaves are clustered by 8 and the trunk from the mid-south clk pin is buffered every 100 um.
@@ -31,7 +30,7 @@ detailed_placement
 step "propagated clocks"
 set ::clock_tree_built 1
 read_constraints func
-unset_case_analysis [get_ports scan_en]
+free_test_inputs
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
@@ -50,7 +49,7 @@ estimate_parasitics -placement
 
 step "checks"
 global_connect
-set_case_analysis 0 [get_ports scan_en]
+hold_test_inputs
 check_macros
 check_supplies
 check_constrained

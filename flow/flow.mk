@@ -104,10 +104,11 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.stamp
 
 # Repair on extracted wires where needed
 $(FLOW_BUILD)/6_eco.stamp: $(FLOW_BUILD)/5_route.odb FORCE
-	@$(STAMP) $@ $(FLOW_BUILD)/5_route.odb flow/eco.tcl constraints/func.sdc $(FLOW_COMMON) \
+	@$(STAMP) $@ $(FLOW_BUILD)/5_route.odb flow/extract.tcl flow/eco.tcl constraints/func.sdc $(FLOW_COMMON) \
 	  -- THREADS=$(THREADS) $(TOOL_VERSIONS)
 
 $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco.stamp
+	$(FLOW_ENV) STAGE=5_route $(OPENROAD) -log $(FLOW_BUILD)/5_route_extract.log flow/extract.tcl
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_BUILD)/6_eco.log flow/eco.tcl
 
 # Final database, DEF, netlist, SPEF

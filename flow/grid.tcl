@@ -62,7 +62,10 @@ step "Metal5 straps"
 
 # Centre each Metal5 strap on a rail of its own net, so that it blocks no stack of the other net.
 # The straps form a grid of their own because pdngen takes Metal5 beside the rails for unrepairable channels.
-set row [lindex [$block getRows] 0]
+# The bottom row's orientation decides which rail is at the core edge; getRows does not list rows by height
+set row [lindex [lsort -integer -index 1 [lmap candidate [$block getRows] {
+  list $candidate [lindex [$candidate getOrigin] 1]
+}]] 0 0]
 set row_height [expr {[[$row getSite] getHeight] / double($dbu)}]
 set vdd_rail [expr {[$row getOrient] eq "R0" ? $row_height : 0.0}]
 set width $strap_width(Metal5)

@@ -6,7 +6,7 @@ open_stage 4_cts
 set ::clock_tree_built 1
 read_constraints func
 set_dont_use $dont_use_cells
-unset_case_analysis [get_ports scan_en]
+free_test_inputs
 
 # Hold back part of Metal2 and Metal3, where the cells' pins crowd; detailed routing then converges faster
 step "routing resources"
@@ -24,8 +24,9 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Keep a margin on slew and capacitance, since extraction after routing finds more than the estimate
 step "repair timing"
-repair_design
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
@@ -40,7 +41,7 @@ check_antennas -report_file $build/5_groute_antennas.rpt
 step "checks"
 global_connect
 estimate_parasitics -global_routing
-set_case_analysis 0 [get_ports scan_en]
+hold_test_inputs
 check_macros
 check_supplies
 check_constrained

@@ -7,8 +7,7 @@ open_stage 3_grid
 read_constraints func
 set_dont_use $dont_use_cells
 
-# Free scan_en for repair; held at 0, its net would never be buffered
-unset_case_analysis [get_ports scan_en]
+free_test_inputs
 
 step "buffer ports"
 buffer_ports
@@ -107,7 +106,7 @@ estimate_parasitics -placement
 
 step "checks"
 global_connect
-set_case_analysis 0 [get_ports scan_en]
+hold_test_inputs
 check_macros
 check_supplies
 check_constrained

@@ -144,8 +144,17 @@ proc stitch_scan_chains {sync_file chain_file} {
       }
       set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
-      # Connect scan_in, each Q to the next SCD, the last Q to scan_out, and every SCE to scan_en
-      set previous [port_net "scan_in\[$chain\]"]
+      # Buffer scan_in at its pin, since the unread port got no buffer from buffer_ports
+      set port [$block findBTerm "scan_in\[$chain\]"]
+      set pin_box [[lindex [$port getBPins] 0] getBBox]
+      set buffer [odb::dbInst_create $block $master_buffer "scan_in_buffer_$chain"]
+      [$buffer findITerm A] connect [port_net "scan_in\[$chain\]"]
+      set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+      [$buffer findITerm X] connect $previous
+      $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+      $buffer setPlacementStatus PLACED
+
+      # Connect each Q to the next SCD, the last Q to scan_out, and every SCE to scan_en
       foreach entry $order {
         set inst [lindex $entry 0]
         [$inst findITerm SCD] connect $previous

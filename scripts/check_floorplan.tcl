@@ -219,6 +219,7 @@ result "pins: all placed" [expr {![llength $unplaced]}] "[llength [$block getBTe
 
 # Layers: signals on Metal2 to Metal5, nothing on TopMetal2
 set wrong {}
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {[$net getSigType] in {POWER GROUND}} {
@@ -231,10 +232,11 @@ foreach net [$block getNets] {
       }
     }
   } elseif {$wire ne "NULL"} {
-    foreach shape [$wire getGeometry] {
-      set layer [[$shape getTechLayer] getName]
-      if {$layer ni $signal_layers && $layer ne "Metal1"} {
-        lappend wrong "[$net getName]:$layer"
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getName] ni $signal_layers && [$layer getName] ne "Metal1"} {
+        lappend wrong "[$net getName]:[$layer getName]"
       }
     }
   }
@@ -248,7 +250,15 @@ proc next_loads {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_antenna* $master]} continue
+
+    # Pass buffers, and the AND gate by which scan_en holds scan_out at 0
+    set through [string match sg13g2_buf_* $master]
+    if {[string match sg13g2_and2_* $master] && [[$iterm getMTerm] getName] eq "A"} {
+      set through [expr {[driver_port [[$inst findITerm B] getNet]] eq "scan_en"}]
+    }
+    if {$through} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend loads {*}[next_loads [$output getNet]]
