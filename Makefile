@@ -8,7 +8,8 @@ SIGNOFF_CORES ?= 6
 .PHONY: all cases check-rtl early ci picture signoff own-checks check-scan-shift check-four-state check-clock-skew \
   check-clock-drop check-layout check-topmetal2
 
-all: place
+.DEFAULT_GOAL := all
+all: gds final
 
 # Regenerate the bench's case files from the reference model
 cases:
@@ -27,8 +28,11 @@ ci:
 	$(MAKE) -j2 check-rtl place
 	$(MAKE) early check-floorplan
 
-# Layout picture of the placed design
-picture: $(FLOW_BUILD)/3_place.png
+# Layout pictures: the placed design by unit, and the routed GDS
+picture: $(FLOW_BUILD)/3_place.png $(FLOW_BUILD)/6_final.png
+
+$(FLOW_BUILD)/6_final.png: $(FLOW_BUILD)/6_final.gds scripts/draw_gds.py
+	$(PYTHON_EXE) scripts/draw_gds.py $(FLOW_BUILD)/6_final.gds $(KIT_KLAYOUT)/sg13g2.lyp $@ 2400
 
 $(FLOW_BUILD)/3_place.png: $(FLOW_BUILD)/3_place.odb flow/picture.tcl scripts/draw_layout.py
 	ODB=$(FLOW_BUILD)/3_place.odb BOXES=$(FLOW_BUILD)/3_place_boxes.txt $(OPENROAD) -log $(FLOW_BUILD)/3_place_picture.log flow/picture.tcl

@@ -73,12 +73,33 @@ proc read_constraints {mode} {
 
 # Free the test inputs for repair: held at 0, their nets would never be buffered, and scan_en's shift
 # paths would get no hold repair. Sign-off measures slew on them in every mode.
+# With scan_en free, scan_out carries the last flop of each chain against its 10 ns shift budget at
+# the functional period; its setup belongs to shift mode at 40 ns, so it is cut in the flow. Left in,
+# those paths read -3.99 ns, and hold repair stopped after 67 of about 7,000 buffers (run 15). Once
+# scan_en is held at 0 again, scan_out is constant and the cut has no effect.
 proc free_test_inputs {} {
   unset_case_analysis [get_ports {scan_en scan_mode}]
+  set_false_path -setup -to [get_ports {scan_out[*]}]
 }
 
 proc hold_test_inputs {} {
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
+
+# repair_timing -hold can stop with RSZ-0064 long before it runs out of room: in run 16 it left 1,140
+# endpoints at -0.77 ns after 67 buffers, and a second call on the same database met hold. So repeat
+# it while a round still gains.
+proc repair_hold {margin} {
+  set slack [expr {[sta::worst_slack_cmd min] * 1e9}]
+  for {set round 1} {$round <= 6 && $slack < $margin} {incr round} {
+    repair_timing -hold -hold_margin $margin
+    set previous $slack
+    set slack [expr {[sta::worst_slack_cmd min] * 1e9}]
+    note [format "hold repair round %d: worst hold slack %.3f ns" $round $slack]
+    if {$slack <= $previous} {
+      break
+    }
+  }
 }
 
 proc check_constrained {} {

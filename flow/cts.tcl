@@ -39,7 +39,7 @@ step "repair setup"
 repair_timing -setup -setup_margin $setup_margin
 
 step "repair hold"
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 step "detailed placement"
 detailed_placement

@@ -17,15 +17,32 @@ proc worst_slack {delay corner} {
   return [expr {[llength $path] ? [get_property [lindex $path 0] slack] : 1e9}]
 }
 
+# Pins over a limit, from the report, since sta::max_fanout_violation_count crashed here (run 17)
+proc limit_violations {check} {
+  utl::teeStringBegin
+  report_check_types -$check -violators
+  return [regexp -all {VIOLATED} [utl::teeStringEnd]]
+}
+
+# The smallest slew and capacitance slack as a share of its limit tells whether sign-off's slow corner,
+# with 12% more capacitance than the flow's extraction, is near a limit
+set eco_electrical_margin 15
+
 proc measure {label} {
+  global eco_electrical_margin
   set setup [worst_slack max slow]
   set hold [expr {min([worst_slack min slow], [worst_slack min fast])}]
-  set slew [sta::max_slew_violation_count]
-  set capacitance [sta::max_capacitance_violation_count]
-  set fanout [sta::max_fanout_violation_count]
+  set slew [limit_violations max_slew]
+  set capacitance [limit_violations max_capacitance]
+  set fanout [limit_violations max_fanout]
+  set slew_share [expr {100 * [sta::max_slew_check_slack_limit]}]
+  set capacitance_share [expr {100 * [sta::max_capacitance_check_slack_limit]}]
   note [format "%s: setup WNS %.3f ns at slow, hold WNS %.3f ns, slew %d, capacitance %d, fanout %d pins over" \
     $label $setup $hold $slew $capacitance $fanout]
-  return [expr {$setup < 0 || $hold < 0 || $slew || $capacitance || $fanout}]
+  note [format "%s: least slew slack %.1f%% and capacitance slack %.1f%% of the limit" $label $slew_share \
+    $capacitance_share]
+  return [expr {$setup < 0 || $hold < 0 || $slew_share < $eco_electrical_margin
+    || $capacitance_share < $eco_electrical_margin}]
 }
 
 # Connections of every signal net, to find the nets that the repair touched
@@ -49,9 +66,34 @@ if {[measure "extracted"]} {
   set before [net_signatures]
   remove_fillers
   global_route -start_incremental
-  repair_design
+
+  # The timer counts antenna diodes as loads, and the kit's fanout rule does not. Nets over the limit
+  # only through their diodes are held, since in runs 17 and 18 the weak fanout buffers that repair put
+  # on the BIST bus broke the capacitance limit (405 fF against 300).
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    set loads 0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+        if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+          incr diodes
+        }
+      }
+    }
+    if {$diodes && $loads > 8 && $loads - $diodes <= 8} {
+      lappend held [$net getName]
+      $net setDoNotTouch 1
+    }
+  }
+  note "[llength $held] nets over the fanout limit only through antenna diodes are held"
+  repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin 0.02
+  repair_hold 0.02
+  foreach name $held {
+    [[ord::get_db_block] findNet $name] setDoNotTouch 0
+  }
   detailed_placement
 
   # Reroute every net whose pins changed or moved
@@ -68,6 +110,16 @@ if {[measure "extracted"]} {
   note "$rerouted nets to reroute"
   global_route -end_incremental
   detailed_route -output_drc $build/6_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+
+  # Rerouted nets can break antenna rules again
+  set rounds 0
+  while {[check_antennas -report_file $build/6_eco_antennas.rpt] && $rounds < 2} {
+    repair_antennas -iterations 1
+    global_connect
+    detailed_route -output_drc $build/6_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+    incr rounds
+  }
+  note "antenna repair rounds after the change: $rounds"
   filler_placement $fill_cells
   global_connect
   note "repaired; the final stage's report measures the result"

@@ -52,7 +52,10 @@ def main(def_path, gds_path, tech_path, map_path, top_name, lef_list, gds_list):
     if errors:
         sys.exit(f"{errors} errors, {gds_path} not written")
 
-    result.write(gds_path)
+    # Name the format, since the file is written under a temporary name first
+    save_options = db.SaveLayoutOptions()
+    save_options.format = "GDS2"
+    result.write(gds_path, save_options)
     print(f"wrote {gds_path}: {result.cells()} cells")
 
 
