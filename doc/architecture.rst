@@ -265,9 +265,13 @@ The grid uses Metal1 to TopMetal1 and nothing above, and signals route on
 Metal2 to Metal5. The chip's TopMetal2 straps cross the strip at 10, 30, 50,
 70 and 90% of the die width, and each gives one tap per rail at
 mid-height. The block's TopMetal1 straps run north to south, with a wide
-VDD and VSS pair under each crossing. Metal5 straps run east to west and
-carry current from the tap columns along the strip; they also cross the
-memories' Metal4 supply pins in macro grids. Metal1 rails follow the rows.
+VDD and VSS pair under each crossing. Metal5 straps run east to west, each
+centred on a rail of its own net, and carry current from the tap columns
+along the strip; they also cross the memories' Metal4 supply pins in macro
+grids. The wide pairs join only the Metal5 straps, because via stacks down
+to every rail across 20 um would leave the cells beneath without tracks;
+the regular 4 um pairs carry the stacks to the Metal1 rails, which follow
+the rows.
 ``VDDARRAY!`` of every memory joins VDD.
 
 The static drop on each rail stays at or below 24 mV (2% of 1.2 V) at 1.25

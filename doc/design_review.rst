@@ -125,6 +125,8 @@ First review
        only the TAP, no scan-clock multiplexer, each scan port against its
        own chain's clock.
      - The ``shift`` mode of the whole sign-off run (constraints/shift.sdc).
+       Run 19 passes setup, hold, port budgets and clock checks in that
+       mode at every corner (runs/route_signoff.rst).
 
 Second review
 -------------

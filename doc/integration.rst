@@ -52,8 +52,7 @@ BIST is run through the TAP (:doc:`interface`, Memory BIST and TAP).
 Hand-off views
 --------------
 
-The block is handed over as GDS, LEF, Liberty timing models at the slow,
-typical and fast corners, the gate-level netlist, the SPEF of each corner
-and the SDC of each mode. The flow does not write them yet, because detailed
-routing has not converged (runs/layout_16.rst); until then only the
-constraints in constraints/ and the placed database are available.
+The block is handed over as GDS, the gate-level netlist, the SPEF and the
+SDC of each mode, all written by ``make`` into build/flow/ (6_final.gds,
+6_final.v, 6_final.spef, constraints/). A LEF abstract and Liberty timing
+models at the slow, typical and fast corners are not written yet.

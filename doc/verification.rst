@@ -110,7 +110,7 @@ Mutants
 -------
 
 ``signoff run --only mutants`` caught 27 of 30 mutants over all modules and
-18 of 20 in control logic (commit c008ff0). The survivors are listed here
+18 of 20 in control logic (commit ce515c6, and c008ff0 before it). The survivors are listed here
 as open weaknesses of the bench:
 
 .. list-table::
@@ -138,12 +138,69 @@ Coverage
 --------
 
 ``signoff run --only coverage`` measured 98.0% of the RTL's lines and 94.3%
-of its branches over the twelve runs (commit c008ff0). Most of what is left
+of its branches over the twelve runs (commit ce515c6, and c008ff0 before it). Most of what is left
 is in the BIST sequencer's refusal paths and in saturation branches that the
 cases do not reach. CI runs it with the bench.
 
-Not run yet
------------
+Checks on the layout
+--------------------
 
-Gate-level simulation, the scan shift simulation and the four-state
-simulation are not run yet; they need the final netlist.
+The whole sign-off of run 19 passes the twelve bench runs on the
+synthesized and the final netlist, from three random starts and from all
+ones (24 of 24 gatesim items), and equivalence between them. Its results
+and the own checks' figures are in runs/route_signoff.rst.
+
+``make signoff`` runs the whole sign-off on the final layout and then the
+project's own checks, which cover what the sign-off command does not
+measure. Each check runs to the end even when an earlier one fails, and
+each prints a single PASS or FAIL line last.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Target
+     - What it does
+     - Seen to fail on
+   * - ``check-scan-shift``
+     - Traces all eight chains in the final netlist against the
+       stitcher's chain file, then shifts random data through every chain
+       in Verilator with cells from the kit's Liberty and checks that each
+       ``scan_out`` repeats its ``scan_in`` after exactly the chain's
+       length.
+     - two links swapped, a cut ``scan_in``, a clock gate's test enable
+       tied low, two flops reordered
+   * - ``check-four-state``
+     - Runs the final netlist in Icarus from an unknown state, with the
+       resets at their minimum lengths, and fails on any unknown value of
+       ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tdest``, ``pready``,
+       ``pslverr``, ``prdata`` (in the access phase), ``tdo_en``, or
+       ``tdo`` while enabled, and on an unknown memory control.
+     - the reset of a state flop behind TVALID tied off; the netlists of
+       runs 9 and 13, whose stream tag had no reset
+   * - ``check-clock-skew``
+     - Measures the spread of clock latency over every register and memory
+       clock pin of each clock, at slow, typical and fast, in each mode, one
+       corner to a session, on extracted wires. The limit is 0.6 ns.
+     - one flop's clock pin moved to the clock root
+   * - ``check-clock-drop``
+     - Scales the sign-off drop map to 1.25 times the virus power and
+       holds every clock-tree cell's drop on each rail to 18 mV. It also
+       prints the drop of both rails together.
+     - a clock buffer at 1.17 V in a copy of the map; a missing VSS map
+   * - ``check-layout``
+     - Holds the final layout to the floorplan and scan targets:
+       utilization, outline, memory rows and orientation, keep-outs, pin
+       sides, routing layers and the chains.
+     - a memory turned the wrong way
+   * - ``check-topmetal2``
+     - Applies the kit's TM2.bR (5 um between TopMetal2 lines where one
+       is wider than 5 um over a run of more than 50 um) to the GDS. The
+       block draws no TopMetal2, so it finds nothing there.
+     - two 6 um lines 4 um apart over 60 um
+
+The constraints set no ``set_max_transition -clock_path``, so no own
+clock-slew check is needed; sign-off's clocks check holds the clock pins to
+150 ps at typical. The skew check extracts with the flow's nominal rules
+at every corner, where sign-off scales them by 1.12 and 0.88.
+

@@ -142,6 +142,81 @@ stage was not reached.
      - \-
      - 3,386,768
 
+   * - 13
+     - 051be83
+     - GDS, trial on the RTL before the freeze
+     - 58,629
+     - +0.718
+     - 0.000
+     - +0.021
+     - 0
+     - 0 router; sign-off 9,747 (patches dropped)
+     - 3,386,768
+   * - 14
+     - 3577ebd
+     - detailed route, stopped
+     - 58,629
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 3,386,768
+   * - 15
+     - 1b25903
+     - clock tree, stopped
+     - 58,629
+     - -3.993
+     - -137.7
+     - -0.768
+     - \-
+     - \-
+     - 3,386,768
+   * - 16
+     - 1b25903 and the scan_out cut
+     - clock tree, stopped
+     - 58,629
+     - +0.30
+     - 0.000
+     - -0.768
+     - \-
+     - \-
+     - 3,386,768
+   * - 17
+     - f81f822, first ECO script
+     - GDS, first whole sign-off (stopped in DRC)
+     - 58,629
+     - +0.660
+     - 0.000
+     - +0.038
+     - 0
+     - 0 router; antenna 2 nets
+     - 3,386,768
+   * - 18
+     - f81f822, second ECO script
+     - ECO again on run 17's route
+     - 58,629
+     - +0.660
+     - 0.000
+     - +0.037
+     - 0
+     - 0 router
+     - 3,386,768
+   * - 19
+     - f81f822
+     - ECO again, whole sign-off of record
+     - 58,629
+     - +0.660
+     - 0.000
+     - +0.037
+     - 0
+     - 0 router; see record
+     - 3,386,768
+
 Records: first_synthesis.rst (runs 1 to 3), placement_16.rst (runs 4 to 6),
-layout_16.rst (runs 7 to 11).
+layout_16.rst (runs 7 to 11), route_signoff.rst (runs 13 to 19). Runs 13
+to 19 give the flow's own slack on extracted wires where they reached the
+ECO stage, and the worst hold over both corners; runs 15 and 16 give the
+figures after clock-tree repair. Run 12 and the runs before it give
+placement estimates.
 Bench and mutant results are in doc/verification.rst.

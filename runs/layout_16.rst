@@ -53,7 +53,7 @@ The worst path is now in the FFT's last stage
 cell of the scheduler (1,218), the phase loop (1,609), the rotator (8,956)
 and the weighting (3,874) is now in the east third of the die.
 
-The layout picture shows a new fault. ``u_apb`` and ``u_clk_ctrl`` follow
+The layout picture (layout_place.png, by unit) shows a new fault. ``u_apb`` and ``u_clk_ctrl`` follow
 the bin path east and sit south of the fence, about 3.3 mm from the APB
 pins, and the TAP and the BIST sequencer sit mid-strip, while the FFT
 fills the west end. Timing still meets, but the plan puts these units at

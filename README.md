@@ -9,42 +9,58 @@ AXI4-Stream. A pilot-driven phase loop removes the residual clock offset of
 the fiber link. Configuration is over APB3; memory BIST and an IEEE 1149.1 TAP
 are built in. It has eleven SRAM macros and about 58,600 logic cells.
 
-![Placed layout, run 7](runs/layout_place.png)
+![Routed layout, run 19](runs/layout_route.png)
 
-*Placed layout of run 7's flow, reproduced on commit 59af61b by the CI dry
-run: memories dark grey, FFT red, IFFT and output yellow, bin path green,
-capture blue, APB and clk control grey, BIST purple, TAP cyan. Die
-3,812.64 x 888.30 um. The east fence keeps the bin path beside the bin
-buffers, but the APB and clk control units have followed it east, away from
-their pins (runs/layout_16.rst); that is the next floorplan fix.*
+*GDS of run 19 (commit f81f822), drawn with the kit's layer colours by
+scripts/draw_gds.py: the eleven memories in their rows along the south and
+north edges, the TopMetal1 straps with the five wide tap pairs, and the
+routed standard cells between. Die 3,812.64 x 888.30 um.*
 
 ## Status
 
-The RTL, the reference model, the testbench and the flow through global
-routing are complete at full size. The design is **not signed off**: detailed
-routing stops at 971 router markers (run 11), so no final database, GDS or
-whole sign-off run exists yet, and RTL freeze has not been declared. What CI
-checks passes: lock, design, the twelve bench runs, the mutants and coverage
-on the RTL, the flow through placement, the early sign-off run on the placed
-database and the floorplan check. The open items are in signoff/pending.
+The design has been taken through every stage to a GDS, and the whole
+sign-off has been run on it in the `func`, `shift` and `mbist` modes. It is
+**not signed off**: the run of record (run 19) ends SIGNOFF OPEN or worse,
+with the misses listed in signoff/pending. Setup and hold pass in every mode
+and corner, as do IR drop, power, routing, antennas, crossings, clocks, the
+gate-level runs and equivalence with synthesis. Two pins miss an electrical
+limit at the slow corner, and the RTL comparison cannot match the FFT's
+flip-flop delay lines by name (runs/route_signoff.rst). The project's own
+checks pass on the same layout.
 
-| Target | Specification | Measured | Run, commit |
+**RTL freeze** is declared at commit ce515c6 (rtl/ and design.json). From
+there on, an RTL change needs a reason from a report, a review or a failing
+test, stated in its commit message.
+
+**Outline at freeze.** The frozen netlist has 1,036,870 um2 of cells with
+scan flip-flops and 616,568 um2 of memories. At 52% utilization and about
+4.5:1 this gives a core of 3,772.32 x 842.94 um (4.48:1) and a die of
+3,812.64 x 888.30 um, 3,386,768 um2 (3.39 mm2). The floorplan derives it
+from the netlist (build/flow/2_floorplan.rpt), and the floorplan check holds
+the layout to it.
+
+Figures below are from run 19 on commit f81f822 unless the row says
+otherwise. "Sign-off" is `signoff run signoff/whimbrel_fcc.toml` (1.6d,
+build/signoff/whimbrel_fcc/report.json), "flow" the flow's own reports.
+
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| Main clock | 137.5 MHz at slow, 1.08 V, 125 C | setup WNS +0.07 ns after global route, flow's own estimate | run 10, 59af61b |
-| Trial setup slack after placement | at least -0.36 ns | +0.593 ns func and mbist, +7.41 ns shift | run 7, 59af61b |
-| Hold at slow and fast | at least 0 ns | +0.197 ns slow, +0.088 ns fast after the clock tree; +0.07 ns after global route | runs 9 and 10, 59af61b |
-| Clock skew | at most 0.6 ns | 0.538 ns slow, 0.247 ns fast (`clk`), flow's own measure | run 9, 59af61b |
-| Throughput | one block every 256 cycles | 256 cycles a block, no drop (`+test=virus`) | bench, c008ff0 |
-| Cell count | about 33,000 planned | 58,629 logic cells at 16 points, 65,259 at 32 | runs 5 and 1, c008ff0 and e9781de |
-| `IFFT_POINTS` | 16 to 64, nearest 33,000 cells | 16 | run 3, af6eedc |
-| Outline | about 4.5:1 | core 3,772.32 x 842.94 um (4.48:1) | run 6, c008ff0 |
-| Utilization | 52% at the start | 52.0% at floorplan | run 6, c008ff0 |
-| Routing | no overflow, no router marker | 0 overflow (run 10); 971 markers, 958 of them shorts to the grid under the tap pairs (run 11) | runs 10 and 11, 59af61b |
-| Static IR per rail | at most 24 mV at 1.25 x virus power | not measured | - |
-| IR at clock buffers | at most 18 mV | not measured | - |
-| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | signoff mutants, c008ff0 |
-| Coverage | 90% of lines and branches | 98.0% of lines, 94.3% of branches | signoff coverage, c008ff0 |
-| DRC, LVS | clean | not run (no GDS yet) | - |
+| Main clock | 137.5 MHz at slow, 1.08 V, 125 C | setup met in every mode and corner (63 of 63 slack items); flow: setup WNS +0.660 ns at slow | sign-off slack; build/flow/6_final_modes.rpt |
+| Hold at slow and fast | at least 0 ns | met in every mode and corner; flow: +0.037 ns func, +0.001 ns shift at fast | sign-off slack; flow |
+| Clock skew | at most 0.6 ns | 0.540 ns slow, 0.310 ns typical, 0.199 ns fast (`clk`) | `make check-clock-skew` |
+| Port timing and clock pins | port budgets, 150 ps clock-pin slew | met (33 of 33 clocks items) | sign-off clocks |
+| Static IR per rail | at most 24 mV at 1.25 x virus power | 5.25 mV VDD, 5.54 mV VSS at virus power (0.46%), so 6.9 mV at 1.25 x | sign-off ir |
+| IR at clock-tree cells | at most 18 mV at 1.25 x virus power | 6.92 mV on one rail, 13.5 mV both rails together, over 2,118 cells | `make check-clock-drop` |
+| Electrical | Liberty's slew, capacitance, fanout | 2 pins over at slow: a memory address slew 0.6046 ns (limit 0.5952), one ECO buffer at 317 fF (limit 300) | sign-off electrical, open |
+| Routing | no marker, Metal2 to Metal5 | 0 markers, 0 antenna violations, no wire above Metal5 | sign-off routing, antenna |
+| DRC, LVS | clean | see runs/route_signoff.rst for the run's result | sign-off drc, lvs |
+| Throughput | one block every 256 cycles | 256 cycles a block, no drop (`+test=virus`) | sign-off bench |
+| Cell count | about 33,000 planned | 58,629 logic cells at 16 points, 65,259 at 32 | runs 5 and 1 |
+| `IFFT_POINTS` | 16 to 64, nearest 33,000 cells | 16 | run 3 |
+| Outline | about 4.5:1 | core 3,772.32 x 842.94 um (4.48:1) | floorplan |
+| Utilization | 52% at the start | 52.0% at floorplan, 51.9% of logic and memories in the final layout, 58.1% with buffers | floorplan, `make check-layout` |
+| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | sign-off mutants |
+| Coverage | 90% of lines and branches | 98.0% of lines, 94.3% of branches | sign-off coverage |
 
 The planned 33,000 cells assumed 900 cells per real multiplier; the kit has
 no full-adder cell, and each of the 20 multipliers takes about 1,450. The
@@ -62,7 +78,7 @@ the measured count (runs/first_synthesis.rst).
 | tb/ | testbench and the memory models with a fault hook |
 | constraints/ | SDC for the `func`, `shift` and `mbist` modes |
 | flow/ | Yosys and OpenROAD scripts, one per stage, and the make fragment |
-| scripts/ | floorplan check, table generators, layout picture |
+| scripts/ | own checks, table generators, GDS writer, layout pictures |
 | signoff/ | sign-off configuration, locked limits and the open items |
 | runs/ | runs table and run records |
 
@@ -77,15 +93,20 @@ beside the flow through placement (`make place`), then the early sign-off run
 on the placed database (`make early`) and the floorplan and scan check
 (`make check-floorplan`). The flow fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply.
-Other targets: `make synth`, `make floorplan`, `make cts`, `make groute`,
-`make route` (the `eco`, `final` and `gds` stages are written but have not run
-yet), `make cases` (regenerate the bench cases from the model) and
-`make picture`. Set `THREADS` (default 8) to
-pin the thread count; each stage reruns when the content of its inputs
-changes. Make `build/` a link to a cache folder if it should survive a new
-checkout.
+
+`make` builds the GDS (build/flow/6_final.gds) and the final timing report.
+`make signoff` runs the whole sign-off on it and then the project's own
+checks (`make own-checks`): scan shift through every chain, the four-state
+simulation, clock skew at every corner and mode, the drop at every
+clock-tree cell, the floorplan and scan targets on the final layout, and the
+TopMetal2 spacing rule. It takes about two hours, most of it in DRC. Other
+targets: `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`,
+`eco`, `final`, `gds`, `cases` (regenerate the bench cases from the model)
+and `picture`. Set `THREADS` (default 8) to pin the thread count; each stage
+reruns when the content of its inputs changes. Make `build/` a link to a
+cache folder if it should survive a new checkout.
 
 Tools: the machine's `signoff` command (the project's sign-off, 1.6d), Yosys
-with `read_slang`, OpenROAD, Verilator 5, Python 3 with numpy, KLayout's
-Python module (`$PYTHON_EXE`) for the picture, and the IHP SG13G2 kit under
-`$PDK_ROOT`.
+with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog 12 or later, Python
+3 with numpy, KLayout's Python module (`$PYTHON_EXE`) for the GDS and the
+pictures, and the IHP SG13G2 kit under `$PDK_ROOT`.
