@@ -2,14 +2,18 @@
 
 source $::env(FLOW_DIR)/common.tcl
 
-open_stage 5_route
+# One round from ECO_FROM to ECO_TO; the flow runs two, each on freshly extracted wires
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+open_stage $from
+file delete -force $build/${to}_drc.rpt
 set ::clock_tree_built 1
 read_constraints func
 set_dont_use $dont_use_cells
 
 # Measure on the extracted wires of the routed stage, with the test inputs free as in shift mode
 step "read parasitics"
-read_spef $build/5_route.spef
+read_spef $build/$from.spef
 free_test_inputs
 
 proc worst_slack {delay corner} {
@@ -109,14 +113,14 @@ if {[measure "extracted"]} {
   }
   note "$rerouted nets to reroute"
   global_route -end_incremental
-  detailed_route -output_drc $build/6_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  detailed_route -output_drc $build/${to}_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
   # Rerouted nets can break antenna rules again
   set rounds 0
-  while {[check_antennas -report_file $build/6_eco_antennas.rpt] && $rounds < 2} {
+  while {[check_antennas -report_file $build/${to}_antennas.rpt] && $rounds < 2} {
     repair_antennas -iterations 1
     global_connect
-    detailed_route -output_drc $build/6_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+    detailed_route -output_drc $build/${to}_drc.rpt -droute_end_iter $route_iterations -verbose 1
     incr rounds
   }
   note "antenna repair rounds after the change: $rounds"
@@ -136,8 +140,8 @@ if {![design_is_routed]} {
   error "unrouted nets remain"
 }
 set violations 0
-if {[file exists $build/6_eco_drc.rpt]} {
-  set report [open $build/6_eco_drc.rpt]
+if {[file exists $build/${to}_drc.rpt]} {
+  set report [open $build/${to}_drc.rpt]
   set violations [regexp -all {violation type} [read $report]]
   close $report
 }
@@ -146,4 +150,4 @@ if {$violations} {
   error "$violations router violations after the change"
 }
 
-save_stage 6_eco
+save_stage $to
