@@ -213,8 +213,19 @@ stage was not reached.
      - 0 router; see record
      - 3,386,768
 
+   * - 20
+     - 5af5408
+     - second ECO round on run 19's route, trial checks
+     - 58,629
+     - +0.660
+     - 0.000
+     - +0.037
+     - 0
+     - 0 router
+     - 3,386,768
+
 Records: first_synthesis.rst (runs 1 to 3), placement_16.rst (runs 4 to 6),
-layout_16.rst (runs 7 to 11), route_signoff.rst (runs 13 to 19). Runs 13
+layout_16.rst (runs 7 to 11), route_signoff.rst (runs 13 to 20). Runs 13
 to 19 give the flow's own slack on extracted wires where they reached the
 ECO stage, and the worst hold over both corners; runs 15 and 16 give the
 figures after clock-tree repair. Run 12 and the runs before it give

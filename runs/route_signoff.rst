@@ -244,3 +244,25 @@ netlist with a state flop's reset tied off and on run 13's netlist.
 The clock skew of 0.540 ns at slow leaves 60 ps to the target, and the
 shift mode's hold at fast is +0.001 ns by the flow's measure; sign-off's
 slack check passes there.
+
+Run 20: a second ECO round (trial)
+----------------------------------
+
+An ECO round sizes its new buffers on placement estimates of their nets,
+so flow/flow.mk now runs two rounds, each on freshly extracted wires. Run 20
+repeated the ECO on run 19's routed database in its own folder. The second
+round found the capacitance at 5.0% of its limit and the least slew slack
+at 8.3%, held 7 diode nets, repaired 4 slew and 1 capacitance violations
+and rerouted 110 nets. Only the placement, antenna, electrical, slack,
+routing and clocks checks were run on it: all pass but electrical, which
+keeps the one pin below. The whole sign-off has not been run on run 20, so
+run 19 stays the run of record.
+
+::
+
+    fail slew/func/slow_1p08V_125C: 1 pins over; worst
+      u_bin_path/u_weighting/u_wgt_mem/g_w16.u_sram/A_ADDR[1] 0.6046 ns (at most 0.5952)
+
+That pin is driven by the hold buffer ``hold21968``, an ``sg13g2_buf_1``
+226 um away from it, which neither ECO round resizes. Upsizing or moving it
+is the next ECO step.

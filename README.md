@@ -26,7 +26,10 @@ and corner, as do IR drop, power, routing, antennas, crossings, clocks, the
 gate-level runs and equivalence with synthesis. Two pins miss an electrical
 limit at the slow corner, and the RTL comparison cannot match the FFT's
 flip-flop delay lines by name (runs/route_signoff.rst). The project's own
-checks pass on the same layout.
+checks pass on the same layout. The flow at HEAD adds a second ECO round
+(commit 5af5408), tried on run 19's routed database as run 20 with the
+timing, routing and electrical checks only; the whole sign-off has not been
+run on it.
 
 **RTL freeze** is declared at commit ce515c6 (rtl/ and design.json). From
 there on, an RTL change needs a reason from a report, a review or a failing
@@ -51,9 +54,12 @@ build/signoff/whimbrel_fcc/report.json), "flow" the flow's own reports.
 | Port timing and clock pins | port budgets, 150 ps clock-pin slew | met (33 of 33 clocks items) | sign-off clocks |
 | Static IR per rail | at most 24 mV at 1.25 x virus power | 5.25 mV VDD, 5.54 mV VSS at virus power (0.46%), so 6.9 mV at 1.25 x | sign-off ir |
 | IR at clock-tree cells | at most 18 mV at 1.25 x virus power | 6.92 mV on one rail, 13.5 mV both rails together, over 2,118 cells | `make check-clock-drop` |
-| Electrical | Liberty's slew, capacitance, fanout | 2 pins over at slow: a memory address slew 0.6046 ns (limit 0.5952), one ECO buffer at 317 fF (limit 300) | sign-off electrical, open |
+| Electrical | Liberty's slew, capacitance, fanout | 2 pins over at slow: a memory address slew 0.6046 ns (limit 0.5952), one ECO buffer at 317 fF (limit 300); the second ECO round of run 20 (5af5408, trial checks) clears the second | sign-off electrical, open |
 | Routing | no marker, Metal2 to Metal5 | 0 markers, 0 antenna violations, no wire above Metal5 | sign-off routing, antenna |
 | DRC, LVS | clean | see runs/route_signoff.rst for the run's result | sign-off drc, lvs |
+| Scan | 8 chains, each shifting | 7 chains of 1,224 or 1,225 flops on `clk`, 266 on `pclk`, all shift | `make check-scan-shift` |
+| Four-state | no unknown control output after reset | none | `make check-four-state` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | the block draws no TopMetal2 | `make check-topmetal2` |
 | Throughput | one block every 256 cycles | 256 cycles a block, no drop (`+test=virus`) | sign-off bench |
 | Cell count | about 33,000 planned | 58,629 logic cells at 16 points, 65,259 at 32 | runs 5 and 1 |
 | `IFFT_POINTS` | 16 to 64, nearest 33,000 cells | 16 | run 3 |
