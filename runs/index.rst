@@ -210,7 +210,7 @@ stage was not reached.
      - 0.000
      - +0.037
      - 0
-     - 0 router; see record
+     - 0 router; sign-off DRC and LVS clean
      - 3,386,768
 
    * - 20
@@ -230,4 +230,6 @@ to 19 give the flow's own slack on extracted wires where they reached the
 ECO stage, and the worst hold over both corners; runs 15 and 16 give the
 figures after clock-tree repair. Run 12 and the runs before it give
 placement estimates.
+runs/signoff.csv holds the main figures of run 19, written by
+``signoff run --record``; later whole runs are held to them within 2%.
 Bench and mutant results are in doc/verification.rst.

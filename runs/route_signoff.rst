@@ -193,8 +193,11 @@ repair followed.
      - met
      - met
 
-Run 19 is the run of record. In the whole sign-off, every check passes but
-these:
+Run 19 is the run of record. Its whole sign-off ends SIGNOFF OPEN: 27
+checks pass, DRC (the kit's main and extra rules, 52 minutes) and LVS among
+them, and two stay open (runs/signoff_run19.txt). Sign-off reads setup
++0.669 ns and hold +0.024 ns as the worst over every mode and corner, 140.4
+mW at the virus load and 0.46% of static drop. The open checks:
 
 * electrical: ``u_wgt_mem``'s ``A_ADDR[1]`` reaches 0.6046 ns against its
   0.5952 ns at slow, and the ECO's own buffer ``load_slew27567`` drives

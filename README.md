@@ -20,10 +20,11 @@ routed standard cells between. Die 3,812.64 x 888.30 um.*
 
 The design has been taken through every stage to a GDS, and the whole
 sign-off has been run on it in the `func`, `shift` and `mbist` modes. It is
-**not signed off**: the run of record (run 19) ends SIGNOFF OPEN or worse,
-with the misses listed in signoff/pending. Setup and hold pass in every mode
-and corner, as do IR drop, power, routing, antennas, crossings, clocks, the
-gate-level runs and equivalence with synthesis. Two pins miss an electrical
+**not signed off**: the run of record (run 19) ends SIGNOFF OPEN, with 27
+checks passed and two open, which signoff/pending lists
+(runs/signoff_run19.txt). Setup and hold pass in every mode
+and corner, as do DRC, LVS, IR drop, power, routing, antennas, crossings,
+clocks, the gate-level runs and equivalence with synthesis. Two pins miss an electrical
 limit at the slow corner, and the RTL comparison cannot match the FFT's
 flip-flop delay lines by name (runs/route_signoff.rst). The project's own
 checks pass on the same layout. The flow at HEAD adds a second ECO round
@@ -48,15 +49,16 @@ build/signoff/whimbrel_fcc/report.json), "flow" the flow's own reports.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Main clock | 137.5 MHz at slow, 1.08 V, 125 C | setup met in every mode and corner (63 of 63 slack items); flow: setup WNS +0.660 ns at slow | sign-off slack; build/flow/6_final_modes.rpt |
-| Hold at slow and fast | at least 0 ns | met in every mode and corner; flow: +0.037 ns func, +0.001 ns shift at fast | sign-off slack; flow |
+| Main clock | 137.5 MHz at slow, 1.08 V, 125 C | setup met in every mode and corner (63 of 63 slack items), worst +0.669 ns | sign-off slack |
+| Hold at slow and fast | at least 0 ns | met in every mode and corner, worst +0.024 ns | sign-off slack |
 | Clock skew | at most 0.6 ns | 0.540 ns slow, 0.310 ns typical, 0.199 ns fast (`clk`) | `make check-clock-skew` |
 | Port timing and clock pins | port budgets, 150 ps clock-pin slew | met (33 of 33 clocks items) | sign-off clocks |
 | Static IR per rail | at most 24 mV at 1.25 x virus power | 5.25 mV VDD, 5.54 mV VSS at virus power (0.46%), so 6.9 mV at 1.25 x | sign-off ir |
 | IR at clock-tree cells | at most 18 mV at 1.25 x virus power | 6.92 mV on one rail, 13.5 mV both rails together, over 2,118 cells | `make check-clock-drop` |
 | Electrical | Liberty's slew, capacitance, fanout | 2 pins over at slow: a memory address slew 0.6046 ns (limit 0.5952), one ECO buffer at 317 fF (limit 300); the second ECO round of run 20 (5af5408, trial checks) clears the second | sign-off electrical, open |
 | Routing | no marker, Metal2 to Metal5 | 0 markers, 0 antenna violations, no wire above Metal5 | sign-off routing, antenna |
-| DRC, LVS | clean | see runs/route_signoff.rst for the run's result | sign-off drc, lvs |
+| DRC, LVS | clean | clean: the kit's main and extra rules (52 min), and every pin of every instance | sign-off drc, lvs |
+| Power at the virus load | - | 140.4 mW at typical | sign-off power |
 | Scan | 8 chains, each shifting | 7 chains of 1,224 or 1,225 flops on `clk`, 266 on `pclk`, all shift | `make check-scan-shift` |
 | Four-state | no unknown control output after reset | none | `make check-four-state` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | the block draws no TopMetal2 | `make check-topmetal2` |
