@@ -33,10 +33,59 @@ proc read_views {} {
 }
 
 proc open_stage {name} {
-  global build platform_dir
+  global build
   read_views
   read_db $build/$name.odb
-  source $platform_dir/setRC.tcl
+  set_corner_rc
+}
+
+# The platform's wire and via RC for each corner, with the capacitance scaled as sign-off scales it.
+# Repair on the unscaled values left a memory pin 10 ps over its slew limit at slow (run 19).
+proc set_corner_rc {} {
+  global platform_dir corner_names corner_cap_scale
+  set handle [open $platform_dir/setRC.tcl]
+  set lines [split [read $handle] \n]
+  close $handle
+  foreach corner $corner_names {
+    foreach line $lines {
+      if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line -> command arguments]} continue
+      set flags [lmap word $arguments {expr {$word in {-signal -clock} ? $word : [continue]}}]
+      set options [lmap word $arguments {expr {$word in {-signal -clock} ? [continue] : $word}}]
+      if {[dict exists $options -capacitance]} {
+        dict set options -capacitance [expr {[dict get $options -capacitance] * $corner_cap_scale($corner)}]
+      }
+      $command {*}$flags {*}$options -corner $corner
+    }
+  }
+}
+
+# SPEF of each corner from the nominal extraction, scaled by its C_UNIT header as sign-off does
+proc write_corner_spefs {nominal} {
+  global corner_names corner_cap_scale
+  foreach corner $corner_names {
+    set source [open $nominal]
+    set target [open "[file rootname $nominal]_$corner.spef" w]
+    while {[gets $source line] >= 0} {
+      if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> value unit]} {
+        puts $target "*C_UNIT [expr {$value * $corner_cap_scale($corner)}] $unit"
+        break
+      }
+      puts $target $line
+    }
+    if {[eof $source]} {
+      error "$nominal has no C_UNIT line"
+    }
+    fcopy $source $target
+    close $source
+    close $target
+  }
+}
+
+proc read_corner_spefs {nominal} {
+  global corner_names
+  foreach corner $corner_names {
+    read_spef -corner $corner "[file rootname $nominal]_$corner.spef"
+  }
 }
 
 proc save_stage {name} {

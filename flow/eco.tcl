@@ -13,7 +13,7 @@ set_dont_use $dont_use_cells
 
 # Measure on the extracted wires of the routed stage, with the test inputs free as in shift mode
 step "read parasitics"
-read_spef $build/$from.spef
+read_corner_spefs $build/$from.spef
 free_test_inputs
 
 proc worst_slack {delay corner} {
@@ -28,9 +28,9 @@ proc limit_violations {check} {
   return [regexp -all {VIOLATED} [utl::teeStringEnd]]
 }
 
-# The smallest slew and capacitance slack as a share of its limit tells whether sign-off's slow corner,
-# with 12% more capacitance than the flow's extraction, is near a limit
-set eco_electrical_margin 15
+# Repair when the smallest slew or capacitance slack is under this share of its limit. The corners'
+# SPEFs are scaled as sign-off's, so the margin covers only what rerouting may add.
+set eco_electrical_margin 10
 
 proc measure {label} {
   global eco_electrical_margin

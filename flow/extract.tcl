@@ -8,3 +8,4 @@ open_stage $stage
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/$stage.spef
+write_corner_spefs $build/$stage.spef

@@ -6,7 +6,7 @@ step "read netlist"
 read_views
 read_verilog $build/1_synth.v
 link_design $design
-source $platform_dir/setRC.tcl
+set_corner_rc
 read_constraints func
 check_constrained
 

@@ -1,8 +1,8 @@
 # Physical flow
 
 THREADS ?= 8
-# Die as "x0 y0 x1 y1" in um; left empty, the floorplan sizes it from the netlist
-DIE_AREA ?=
+# Die as "x0 y0 x1 y1" in um, frozen with the RTL at 52% utilization; left empty, the floorplan sizes it
+DIE_AREA ?= 0 0 3812.64 888.30
 
 FLOW_BUILD := build/flow
 RTL_FILES ?= rtl/wfcc_pkg.sv $(filter-out rtl/wfcc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -78,13 +78,21 @@ $(FLOW_BUILD)/3_place_timing.rpt: $(FLOW_BUILD)/3_place_timing.stamp
 	cat $(FLOW_BUILD)/3_place_timing_func.rpt $(FLOW_BUILD)/3_place_timing_mbist.rpt \
 	  $(FLOW_BUILD)/3_place_timing_shift.rpt > $@
 
-# Clock tree, then setup and hold repair on propagated clocks
-$(FLOW_BUILD)/4_cts.stamp: $(FLOW_BUILD)/3_place.odb FORCE
+# Clock tree, memory clock schedule, then setup and hold repair on propagated clocks
+$(FLOW_BUILD)/4_1_cts.stamp: $(FLOW_BUILD)/3_place.odb FORCE
 	@$(STAMP) $@ $(FLOW_BUILD)/3_place.odb flow/cts.tcl constraints/func.sdc $(FLOW_COMMON) \
 	  -- THREADS=$(THREADS) $(TOOL_VERSIONS)
 
+$(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/4_1_cts.stamp
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_BUILD)/4_1_cts.log flow/cts.tcl
+
+# Hold repair in shift mode
+$(FLOW_BUILD)/4_cts.stamp: $(FLOW_BUILD)/4_1_cts.odb FORCE
+	@$(STAMP) $@ $(FLOW_BUILD)/4_1_cts.odb flow/hold_shift.tcl constraints/shift.sdc $(FLOW_COMMON) \
+	  -- THREADS=$(THREADS) $(TOOL_VERSIONS)
+
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.stamp
-	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_BUILD)/4_cts.log flow/cts.tcl
+	$(FLOW_ENV) SHIFT_FROM=4_1_cts SHIFT_TO=4_cts $(OPENROAD) -log $(FLOW_BUILD)/4_cts.log flow/hold_shift.tcl
 
 # Global route, repair on routed estimates, antennas
 $(FLOW_BUILD)/5_groute.stamp: $(FLOW_BUILD)/4_cts.odb FORCE

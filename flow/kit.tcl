@@ -41,13 +41,18 @@ proc memory_lefs {} {
 # Cells that repair never adds
 set dont_use_cells {
   sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
-  sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 }
 
-# Scan flops come in at scan replacement, never from synthesis
+# Delay cells serve hold repair only; scan flops come in at scan replacement
 set synth_dont_use_cells [concat $dont_use_cells {
+  sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
   sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1
 }]
+
+# Wire capacitance of each corner against the extraction rules, as sign-off scales its SPEF (C_UNIT)
+set corner_cap_scale(slow) 1.12
+set corner_cap_scale(fast) 0.88
+set corner_cap_scale(typ) 1.0
 
 # Cells that count as neither logic nor registers
 set buffer_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}

@@ -15,7 +15,8 @@ if {[[ord::get_db_block] designIsRouted 0]} {
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build/${stage}_${mode}.spef
-  read_spef $build/${stage}_${mode}.spef
+  write_corner_spefs $build/${stage}_${mode}.spef
+  read_corner_spefs $build/${stage}_${mode}.spef
 } else {
   set parasitics "placement estimates"
   estimate_parasitics -placement

@@ -21,6 +21,13 @@ read_slang --top $top --keep-hierarchy --ignore-assertions -D SYNTHESIS \
   --blackboxed-module wfcc_clock_gate {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
+# Map the FFT's flip-flop delay lines to registers word by word. Left to synth, the words are merged
+# into one wide memory and every bit is named line[0][N], so sign-off cannot pair them with the RTL.
+yosys proc
+memory_collect wfcc_fft_delay_reg*
+memory_map wfcc_fft_delay_reg*
+opt_clean
+
 # Map clock gates onto the gate with test enable
 log -stdout "synth: mapping [llength [tee -q -s result.string select -list t:wfcc_clock_gate]] clock gates"
 techmap -map $::env(FLOW_DIR)/clock_gate_map.v

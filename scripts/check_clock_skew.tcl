@@ -29,7 +29,25 @@ define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set spef [file rootname $report_file].spef
 write_spef $spef
-read_spef $spef
+
+# Scale the capacitance to the corner, as sign-off's SPEF does by its C_UNIT
+set source [open $spef]
+set header {}
+while {[gets $source line] >= 0 && ![regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> value unit]} {
+  lappend header $line
+}
+if {[eof $source]} {
+  error "$spef has no C_UNIT line"
+}
+set scaled [file rootname $report_file]_$corner.spef
+set target [open $scaled w]
+puts $target [join $header \n]
+puts $target "*C_UNIT [expr {$value * $corner_cap_scale($corner)}] $unit"
+fcopy $source $target
+close $source
+close $target
+file delete $spef
+read_spef $scaled
 
 # Latency of a clock pin, midway between its early and late arrival, per clock
 proc sink_latencies {pin} {
