@@ -215,6 +215,171 @@ rtl/ (``wfcc_clock_gate``, ``wfcc_sync``, ``wfcc_reset_sync``,
 constraints by a ``set_max_delay -ignore_clock_latency`` of one ``clk``
 period or less, with its hold check removed.
 
+Constraints
+-----------
+
+Each mode has its own SDC in constraints/, arranged by clock and then by
+interface. The three files share the clocks, derates, drivers and port
+budgets. They differ in the case analyses that set the mode and in the
+bound on each crossing, which is one ``clk`` period in ``func`` and
+``mbist`` and one 40 ns shift period in ``shift``. No file holds a
+multicycle path or a clock group.
+
+Sign-off counts 44 exceptions over the three files: 6 case analyses and 38
+path exceptions. In run 19 (commit f81f822) the path exceptions covered
+21,876 of the 70,217 endpoints timed in the three modes at the slow corner.
+An endpoint is counted once for every exception whose ``-from``,
+``-through`` and ``-to`` points match its setup or hold paths, in the same
+way as sign-off counts. Each bound and its hold removal cover the same
+endpoints, so every endpoint except the eight scan inputs is counted twice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Mode
+     - Case analysis
+     - Reason
+   * - ``func``, ``mbist``
+     - ``scan_en`` and ``scan_mode`` at 0
+     - Scan is off. Only the tester drives these pins.
+   * - ``mbist``
+     - ``A_BIST_EN`` and ``B_BIST_EN`` of the eleven memories at 1
+     - Selects every memory's BIST port. The BIST collars drive these pins,
+       and only this mode holds them at 1.
+   * - ``shift``
+     - ``scan_mode`` at 1
+     - Test mode. ``scan_en`` stays free, so that both shift and capture
+       paths are timed.
+
+The table gives each path exception with the endpoints that it covered in
+run 19, by mode, and the reason for it. The ``func`` and ``mbist`` files
+hold the same path exceptions, four lines apart, and ``shift`` holds only the
+eight crossing lines. A dash means that the mode has no such line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 8 8 46
+
+   * - Exception
+     - ``func``
+     - ``shift``
+     - ``mbist``
+     - Reason
+   * - ``set_false_path -setup -from scan_in[*]``
+     - 8
+     - \-
+     - 8
+     - Scan data is captured only in shift mode. The case analysis holds
+       ``SCE`` of the first flip-flop of each chain at 0, so its ``SCD``
+       input is never captured. Hold stays checked.
+   * - ``set_max_delay 7.272 -from rst_n``
+     - 4
+     - \-
+     - 4
+     - The reset asserts asynchronously. The bound covers the two
+       ``RESET_B`` pins of the ``clk`` reset synchronizer and the inputs of
+       the ``scan_mode`` reset multiplexers, where the path ends because
+       ``scan_mode`` is 0.
+   * - ``set_false_path -hold -from rst_n``
+     - 4
+     - \-
+     - 4
+     - The reset is released through the synchronizer. The pin has no
+       input delay in these modes, so there is no hold check to remove. The
+       line stands with the bound, as the sign-off rule for asynchronous
+       inputs requires.
+   * - ``set_max_delay 7.272 -from presetn``
+     - 3
+     - \-
+     - 3
+     - As for ``rst_n``, at the ``pclk`` reset synchronizer.
+   * - ``set_false_path -hold -from presetn``
+     - 3
+     - \-
+     - 3
+     - As for ``rst_n``.
+   * - ``set_max_delay 7.272 -from trst_n``
+     - 4
+     - \-
+     - 4
+     - As for ``rst_n``, at the ``tck`` reset synchronizer. One endpoint is
+       an antenna diode on the reset net.
+   * - ``set_false_path -hold -from trst_n``
+     - 4
+     - \-
+     - 4
+     - As for ``rst_n``.
+   * - ``set_max_delay`` ``pclk`` to ``clk``, 7.272 ns (40 ns in
+       ``shift``)
+     - 120
+     - 10,066
+     - 120
+     - Configuration bank and weight-table access: the data is held until
+       it is acknowledged. In ``shift``, ``rst_n``, ``presetn`` and
+       ``scan_en`` are also timed against ``pclk`` (9,948 endpoints in the
+       ``clk`` domain), besides the 118 handshake registers.
+   * - ``set_false_path -hold`` ``pclk`` to ``clk``
+     - 120
+     - 10,066
+     - 120
+     - Hold removal of the bound above.
+   * - ``set_max_delay`` ``clk`` to ``pclk``, 7.272 ns (40 ns in
+       ``shift``)
+     - 38
+     - 454
+     - 38
+     - Status and read-data handshakes, data held until acknowledged. In
+       ``shift`` the ports timed against ``clk`` reach 418 endpoints in the
+       ``pclk`` domain, besides 36 handshake registers.
+   * - ``set_false_path -hold`` ``clk`` to ``pclk``
+     - 38
+     - 454
+     - 38
+     - Hold removal of the bound above.
+   * - ``set_max_delay`` ``tck`` to ``clk``, 7.272 ns (40 ns in
+       ``shift``)
+     - 12
+     - 12
+     - 12
+     - BIST start and select, a synchronized start level with the select
+       held while it is high.
+   * - ``set_false_path -hold`` ``tck`` to ``clk``
+     - 12
+     - 12
+     - 12
+     - Hold removal of the bound above.
+   * - ``set_max_delay`` ``clk`` to ``tck``, 7.272 ns (40 ns in
+       ``shift``)
+     - 12
+     - 12
+     - 12
+     - BIST done and results, synchronized levels that are stable once
+       done is set.
+   * - ``set_false_path -hold`` ``clk`` to ``tck``
+     - 12
+     - 12
+     - 12
+     - Hold removal of the bound above.
+   * - Endpoints covered, of those timed
+     - 394 of 20,456
+     - 21,088 of 29,305
+     - 394 of 20,456
+     -
+
+No path exception in any mode covers a path between two registers of one
+clock, a memory pin or a path that starts at a memory. Every bound and
+hold removal runs between different clocks or starts at an asynchronous
+reset pin. The false path on ``scan_in`` is the only exception inside one
+clock, from a port to a flip-flop of ``clk`` (seven chains) or ``pclk``
+(chain 7). It needs no further proof, because the timer itself finds
+``SCE`` constant 0 at each of its eight endpoints under the mode's case
+analysis. ``make check-exceptions`` reports all of this from the final
+layout, one openroad session per mode at the slow corner, and fails on any
+other exception inside one clock and on any memory path. The figures above
+are from its run on the layout and parasitics of run 19
+(runs/exceptions_run19.rst).
+
 Floorplan
 ---------
 

@@ -547,6 +547,43 @@ BIST_CTRL captures its current value and takes the shifted value at
 Update-DR. ``tdo`` and ``tdo_en`` change on the falling edge of ``tck``;
 ``tdo_en`` is 1 in Shift-IR and Shift-DR.
 
+Of the IEEE 1149.1 instructions, the TAP implements BYPASS and IDCODE.
+BIST_CTRL and BIST_STATUS are private instructions. Every code other than
+0x1, 0x8 and 0x9 selects the bypass register, the all-ones code 0xF among
+them. The IDCODE value holds version 0x1 and part number 0x5746, and its
+manufacturer field (bits 11:1) is 0, so the chip's own IDCODE must carry
+the JEDEC code.
+
+The block has no pads, so it has no boundary-scan register. SAMPLE/PRELOAD
+and EXTEST, which the standard requires of every compliant component, belong
+to the chip's boundary-scan TAP, which owns the pads and their boundary
+cells, as do CLAMP and HIGHZ if the chip offers them. The block's TAP is
+therefore not a compliant component on its own. It is a complete controller
+with its own state machine, which a chip-level TAP reaches in either of two
+ways:
+
+* In series. ``tck``, ``tms`` and ``trst_n`` are shared with the chip's
+  TAP, the block's ``tdi`` takes the serial output of the chip's TAP, and
+  the block's ``tdo`` drives the chip's TDO. The chain's instruction
+  register is then the chip's plus four bits. The block's captures 0b0001,
+  so its two bits nearest ``tdo`` hold the 01 that the standard asks of
+  every instruction register. To reach BIST_CTRL or BIST_STATUS, load the
+  chip's TAP with BYPASS, so that one bit is added to each data register.
+* Selected by a private instruction of the chip's TAP, which passes ``tms``
+  to the block and connects its ``tdi`` and ``tdo`` to the chip's pins
+  only while that instruction is in force. Otherwise the block's ``tms`` is
+  held at 0, so that its controller stays in Run-Test/Idle and a BIST run
+  that it started goes on. Switch between TAPs only while all of them are
+  in Run-Test/Idle, so that they stay in step.
+
+In both cases, use ``tdo_en`` as the output enable of a shared TDO line or
+as the select of the chip's TDO multiplexer. Drive ``trst_n`` from the
+chip's TRST* pin, or from its power-on reset if the chip has none, so that
+the TAP starts in Test-Logic-Reset and no memory BIST runs in functional
+use. The bench's ``+test=bist`` run checks these instructions and the
+memory BIST on the RTL and on the final netlist (:doc:`verification`,
+Memory BIST and the TAP on the final netlist).
+
 .. list-table::
    :header-rows: 1
    :widths: 10 25 65

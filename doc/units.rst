@@ -100,11 +100,15 @@ Datapath signals
        ``j``, contiguous. ``ifft_first`` at ``j`` = 0, ``ifft_last`` at
        ``j = M - 1``.
 
-Between two carrier blocks, if the new size ``M`` is smaller than the
-previous ``M'``, the bin path leaves at least ``(M' - M) + 4 (log2 M' - log2
+Within an FFT block, the bin path sends the active carriers in order of
+carrier number. Between two carrier blocks, if the new size ``M`` is smaller
+than the previous ``M'``, it leaves exactly ``(M' - M) + 4 (log2 M' - log2
 M)`` idle cycles after the previous block's last value. Otherwise the new
-block may start in the next cycle. The IFFT relies on this rule, so that a
-block that skips leading stages never meets the tail of the block before it.
+block starts in the next cycle. The IFFT relies on this rule, so that a block
+that skips leading stages never meets the tail of the block before it. The
+bin path, the IFFT and the write side of the output buffers are fixed
+pipelines, so a carrier block's first write into its output buffer follows
+its first value by a number of cycles that depends only on its size.
 
 Control signals
 ---------------

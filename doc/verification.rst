@@ -69,7 +69,9 @@ twelve take about 4 s of simulation together.
    * - ``+test=track``
      - the stream and the slope under a drifting delay, with an odd pilot bin
    * - ``+test=sizes``
-     - every size word by word, and the linear-convolution references
+     - every size word by word, the linear-convolution references, and the
+       idle gap before a smaller carrier to the cycle (carriers of 4, 16
+       and 4 bins reach their output buffers 40 cycles apart)
    * - ``+test=upper``
      - upper-half and bin-128-crossing carriers against the fractional delay,
        and the pilot above bin 127
@@ -83,7 +85,8 @@ twelve take about 4 s of simulation together.
    * - ``+test=reset_clk``
      - ``rst_n`` alone in traffic, at its minimum length, in each cycle of a
        bank transfer and between acknowledge and the end of an APB read;
-       accesses and samples in the first cycles after it
+       accesses and samples in the first cycles after it; in scan mode,
+       BANK_STATUS.CLK_RESET and clk-domain accesses following ``rst_n``
    * - ``+test=reset_apb``
      - ``presetn`` alone in traffic, released while ``rst_n`` is low, during
        a pending weight access, at its minimum length, in each cycle of a
@@ -100,39 +103,81 @@ twelve take about 4 s of simulation together.
        a stuck-at fault in each memory in turn, and an abort by ``trst_n``
 
 The memory models in tb/models/ have the kit's ports and behaviour, a
-fault hook, and checks of the kit's rule of no access next to a
-``BIST_EN`` change, of write-through on a single port and of a read of the
-address being written on a two-port memory. The RTL adds assertions: one
-access a cycle in every memory wrapper, the 11-cycle slope deadline, the
-block length and the BIST enable order.
+fault hook, a record of functional write times, and checks of the kit's
+rule of no access next to a ``BIST_EN`` change, of write-through on a
+single port and of a read of the address being written on a two-port
+memory. The RTL adds assertions: one access a cycle in every memory
+wrapper, the 11-cycle slope deadline, the block length and the BIST enable
+order.
 
 Mutants
 -------
 
-``signoff run --only mutants`` caught 27 of 30 mutants over all modules and
-18 of 20 in control logic (commit ce515c6, and c008ff0 before it). The survivors are listed here
-as open weaknesses of the bench:
+Sign-off draws 30 mutants over all modules and 20 in control logic. On the
+frozen RTL (commit ce515c6) with the bench of this chapter,
+``signoff run --only bench,mutants,coverage,gatesim`` catches 27 of 30
+(90%) and 20 of 20 (100%). Run 19's sign-off (commit f81f822) left five
+survivors with the same draw. Two are now caught, and the other three are
+equivalent to the RTL, which the proofs in tb/proofs/ show. The numbers are
+those of sign-off's mutants.csv:
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 55
+   :widths: 30 50 20
 
-   * - Survivor
-     - Why the bench misses it
-   * - twiddle saturation compare after FFT stage 4, bit 3
-     - no stimulus drives that product past -32768; noise stays seven
-       standard deviations below it
-   * - validity flag of FFT stage 3 inverted
-     - not understood. Inverting that flag wherever stage 4 reads it fails
-       ``+test=virus`` at once, so the surviving change is narrower than
-       that, perhaps only its reset value, which the next frame overwrites
-   * - one bit of the rotator's busy flag
-     - it only delays ``path_idle`` by a cycle, which the BIST sequencer's
-       seven idle cycles hide
-   * - reset value of the scheduler's gap counter
-     - it changes the first gap after reset, which the IFFT tolerates
-   * - scan bypass of the clk reset level in the APB unit
-     - only visible in scan mode, which the functional bench does not run
+   * - Mutant
+     - Answer
+     - Result
+   * - 12: in the twiddle product after FFT stage 2
+       (``u_fft.u_twiddle2.u_cmul``), bit 3 of ``im_shift`` inverted at the
+       input of ``im_shift < -32768`` only
+     - Equivalent. The compare with -2^15 depends only on bits 20 to 15 of
+       the 21-bit value, so bit 3 never changes its result. A check of
+       all 2^21 values finds no difference.
+     - survives, equivalent
+   * - 18: the valid flag of FFT stage 3 (``u_fft.u_stage3.u_frame``)
+       inverted wherever it is read, its own hold path included
+     - Equivalent. While it holds, the flag toggles every cycle. Stage 4
+       reads it only at its own last position, which is always 17 cycles
+       after stage 3 loaded it at position 32, because every FFT position
+       is a fixed offset of the input counter and that counter restarts
+       only at 0. After an odd number of toggles the inverted read returns
+       the loaded value. The proof covers the frames from the input counter
+       to stage 4 with any samples, block starts and resets.
+     - survives, equivalent
+   * - 19: ``valid_pipe[3]`` left out of the rotator's ``pipe_busy``
+       (``u_bin_path.u_rotator``)
+     - Equivalent. ``valid_pipe`` holds the carrier-bin tag of the last 11
+       cycles, and carrier bins come in runs of at least four cycles
+       because SIZE is at least 2. Whenever bit 3 is set, bit 2 or bit 4 is
+       set too. The proof covers the bin scheduler, phase loop and rotator
+       with any configuration that APB can write, from any state of the
+       registers without a reset.
+     - survives, equivalent
+   * - 98: bit 1 of the bin scheduler's next ``gap_count`` inverted in
+       every cycle without a carrier bin (its reset value is unchanged)
+     - The smaller carrier after a larger one starts two cycles early. The
+       IFFT tolerates that, and the stream arbiter hides it, because the
+       larger carrier's packet is still leaving. ``+test=sizes`` therefore
+       times the output-buffer writes of carriers of 4, 16 and 4 bins
+       against the exact gap of :doc:`units`.
+     - caught, ``+test=sizes`` (38 cycles, expected 40)
+   * - 105: the scan-mode bypass of the clk reset level in the APB unit
+       (``u_apb.u_clk_state``) inverted
+     - ``+test=reset_clk`` runs in scan mode at its end, where the APB side
+       must see the clk domain out of reset while ``rst_n`` is high.
+     - caught, ``+test=reset_clk`` (CLK_RESET 1 with ``rst_n`` high)
+
+The exact gap and the order of the carriers were added to :doc:`units` for
+this test. Run the proofs with ``tb/proofs/prove.sh build/proofs``. Each
+proof is a PDR run (yosys-abc) on a miter of the RTL and the mutated logic,
+and each is shown to fail on a nearby change: stage 4 one cycle longer
+fails at frame 253, and SIZE 0 or 1 allowed fails at frame 18. The proofs
+and the twiddle check pass, and ``prove.sh`` prints PASS last. Sign-off's
+own proof leaves all three undecided, so they still count as survivors
+there. The same sign-off run also passes ``bench``, ``coverage`` (98.0% of
+lines, 94.6% of branches) and ``gatesim``, so both new checks hold on the
+synthesized and the final netlist, scan mode included.
 
 Coverage
 --------
@@ -198,9 +243,73 @@ each prints a single PASS or FAIL line last.
        is wider than 5 um over a run of more than 50 um) to the GDS. The
        block draws no TopMetal2, so it finds nothing there.
      - two 6 um lines 4 um apart over 60 um
+   * - ``check-exceptions``
+     - Lists every path exception of each mode with the endpoints that it
+       covers, at the slow corner, and fails on an exception over a path
+       between two registers of one clock, over a memory pin or a path
+       from a memory, or on a false or multicycle path from a port inside
+       one clock whose endpoint no held scan enable explains
+       (:doc:`architecture`, Constraints).
+     - a false path between the two flip-flops of a reset synchronizer, a
+       multicycle path to a memory address pin, a setup false path from
+       ``adc_valid``; a clock group it cannot read
 
 The constraints set no ``set_max_transition -clock_path``, so no own
 clock-slew check is needed; sign-off's clocks check holds the clock pins to
 150 ps at typical. The skew check extracts with the flow's nominal rules
 at every corner, where sign-off scales them by 1.12 and 0.88.
 
+Memory BIST and the TAP on the final netlist
+--------------------------------------------
+
+Memory BIST and the TAP must be shown passing in simulation on the final
+netlist. Sign-off's gatesim check runs every bench run, ``+test=bist``
+among them, on the netlist that it writes from the routed database, with
+the kit's cells and no delays, and with the memories replaced by the
+bench's models and their fault hook. Each run starts three times from
+random state and once from all ones. In the whole sign-off of run 19
+(commit f81f822) all four ``+test=bist`` runs on the final netlist passed
+with 109 checks each. runs/bist_final_netlist.rst keeps their lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Part of the run
+     - What the bench does
+     - Run 19, final netlist
+   * - TAP instructions
+     - reads IDCODE after ``trst_n``, then shifts BYPASS (0xF), the
+       unused code 0x5, IDCODE (0x1), BYPASS, a reset by TMS, and then
+       BIST_CTRL (0x8) and BIST_STATUS (0x9) throughout
+     - IDCODE 0x1574_6001 after ``trst_n``, after the instruction and after
+       the TMS reset, instruction capture 0b0001, one bit of delay in
+       BYPASS and for 0x5, both BIST registers 0 after reset
+   * - March C-
+     - starts BIST on all eleven memories while TREADY holds a packet,
+       and counts each model's BIST operations
+     - 2,560 operations (ten for each of 256 words) on every port of every
+       memory, port A first
+   * - A fault in each memory
+     - eleven more runs, each with one stuck-at bit in one memory
+     - each run flags exactly the faulty memory in BIST_STATUS, STATUS
+       and BIST_RESULT
+   * - Abort by ``trst_n``
+     - pulses ``trst_n`` while BIST runs
+     - BIST_ACTIVE falls, DONE stays 0, START is cleared, and the stream
+       matches the model again after new weights
+   * - Result
+     -
+     - BENCH PASS on all four starts
+
+The bench also prints each memory's operation count and how often each
+instruction was shifted. Run 19's logs predate those lines, so their
+figures will first come from the next run of record. ``make bist-record``
+takes the lines from the gatesim folder of the last whole sign-off
+(``GATESIM_OUT=`` for another) and fails when a run did not pass or lacks
+the IDCODE, BYPASS, BIST register, March C-, abort or fault line of any
+memory. It fails on a log with one memory's fault line removed.
+
+The gate-level runs have no delays, so the timing of the BIST paths rests
+on the ``mbist`` mode of static timing. The memories are the bench's
+models of the kit's macros.
