@@ -415,9 +415,20 @@ the south half of the band, from the overlap buffers past its delay lines
 to the bin buffers at the north-east end. Weighting, rotator and phase loop
 sit at the east end between ``u_bin_mem*`` and ``u_wgt_mem``. The IFFT runs
 back west through the north half to the output buffers, and the stream
-arbiter sits at the stream pins. APB, TAP, BIST sequencer and the crossings
-sit at the west end beside their pins. The ADC pins are in a gap of the
-south row next to the overlap buffers, and the clock pin is at mid-south.
+arbiter sits at the stream pins. The APB registers sit at the east end
+with the ``clk``-side control, south of the bin path and about 3 mm from
+the APB pins. The APB port is the narrowest cut between those pins and
+the datapath, with 71 wires against 154 from the APB registers to the
+``clk``-side control and 190 from there to the bin path. The port wires
+therefore run along the strip, from pin to flip-flop within the APB
+budgets. With the APB registers fenced at the west end, 151 wires of
+about 2.7 mm ran between flip-flops instead, against the 1 mm rule of the
+timing plan (APB placement trial, placement only, on run 19 at commit
+f81f822). The TAP and the BIST sequencer are not fenced, and placement
+puts them together mid-strip, since the sequencer drives the collars of
+all eleven memories and the TAP has 24 wires to it against 6 pins. The
+ADC pins are in a gap of the south row next to the overlap buffers, and
+the clock pin is at mid-south.
 
 Macro placement, pin placement, keep-outs and the grid are scripts in
 flow/ that find memories, ports and nets by query and derive every
