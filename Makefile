@@ -6,10 +6,10 @@ SIGNOFF_CONFIG := signoff/whimbrel_fcc.toml
 SIGNOFF_CORES ?= 6
 
 .PHONY: all cases check-rtl early ci picture signoff own-checks check-scan-shift check-four-state check-clock-skew \
-  check-clock-drop check-layout check-topmetal2
+  check-clock-drop check-layout check-topmetal2 check-exceptions bist-record check-proofs
 
 .DEFAULT_GOAL := all
-all: gds final
+all: gds final views
 
 # Regenerate the bench's case files from the reference model
 cases:
@@ -25,7 +25,7 @@ early: $(FLOW_BUILD)/3_place.odb
 
 # What CI runs: the RTL checks beside the flow through placement
 ci:
-	$(MAKE) -j2 check-rtl place
+	$(MAKE) -j2 check-rtl check-proofs place
 	$(MAKE) early check-floorplan
 
 # Layout pictures: the placed design by unit, and the routed GDS
@@ -41,7 +41,8 @@ $(FLOW_BUILD)/3_place.png: $(FLOW_BUILD)/3_place.odb flow/picture.tcl scripts/dr
 # Whole sign-off on the final layout, then the project's own checks; every check runs even after a failure
 CHECKS := build/checks
 SIGNOFF_OUT := build/signoff/whimbrel_fcc
-OWN_CHECKS := check-scan-shift check-four-state check-clock-skew check-clock-drop check-layout check-topmetal2
+OWN_CHECKS := check-scan-shift check-four-state check-clock-skew check-clock-drop check-layout check-topmetal2 \
+  check-exceptions check-proofs check-views
 
 signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final_modes.rpt
 	status=0; \
@@ -86,6 +87,132 @@ check-clock-drop: $(FLOW_BUILD)/6_final.odb
 check-layout: $(FLOW_BUILD)/6_final.odb
 	$(FLOW_ENV) ODB=$(FLOW_BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
 
+# Equivalence proofs of the mutants that no test can kill
+check-proofs:
+	bash tb/proofs/prove.sh $(CHECKS)/proofs
+
 # TopMetal2 wide-line spacing in the GDS
 check-topmetal2: $(FLOW_BUILD)/6_final.gds
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(FLOW_BUILD)/6_final.gds whimbrel_fcc
+
+# ---------------------------------------------------------------------------
+# Timing exceptions and the BIST record
+
+# Endpoints under each path exception of every mode at the slow corner. Fails on a register-to-register
+# path inside one clock, a memory path, or a false path from a port that no scan enable holds off
+EXCEPTIONS_ODB ?= $(FLOW_BUILD)/6_final.odb
+EXCEPTIONS_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+check-exceptions: $(FLOW_BUILD)/6_final.odb
+	mkdir -p $(CHECKS)/exceptions
+	rm -f $(CHECKS)/exceptions/*.rpt
+	status=0; \
+	for mode in func shift mbist; do \
+	  FLOW_DIR=flow ODB=$(EXCEPTIONS_ODB) SPEF=$(EXCEPTIONS_SPEF) SDC=constraints/$$mode.sdc MODE=$$mode \
+	    REPORT=$(CHECKS)/exceptions/$$mode.rpt $(OPENROAD) \
+	    -log $(CHECKS)/exceptions/$$mode.log scripts/report_exceptions.tcl || status=1; \
+	done; \
+	python3 scripts/sum_exceptions.py $(CHECKS)/exceptions/func.rpt $(CHECKS)/exceptions/shift.rpt \
+	  $(CHECKS)/exceptions/mbist.rpt || status=1; \
+	exit $$status
+
+# TAP and memory BIST lines of the gate-level bist runs on the final netlist
+GATESIM_OUT ?= $(SIGNOFF_OUT)/gatesim/final
+bist-record:
+	python3 scripts/bist_record.py $(GATESIM_OUT)
+
+# ---------------------------------------------------------------------------
+# Integration views: pin table, drop maps, clock insertion delay, power at a typical workload
+
+# These read the final layout and sign-off's output as they stand and rebuild neither; RUN names the run in them
+INTEGRATION := build/integration
+RUN ?= commit $(shell git rev-parse --short HEAD)
+TYPICAL_WORKLOAD := test=track
+
+.PHONY: integration pin-table ir-maps clock-insertion power-typical
+
+integration: pin-table ir-maps clock-insertion
+
+# Pins and tap pairs of the final layout into doc/pin_table.rst, and the outline that the drop maps draw
+pin-table:
+	mkdir -p $(INTEGRATION)
+	$(FLOW_ENV) ODB=$(FLOW_BUILD)/6_final.odb RUN="$(RUN)" TABLE=doc/pin_table.rst OUTLINE=$(INTEGRATION)/outline.txt \
+	  $(OPENROAD) -log $(INTEGRATION)/pin_table.log scripts/pin_table.tcl
+
+# Drop maps and worst points at 1.25 times the virus power, from sign-off's drop maps
+ir-maps: pin-table
+	FLOW_DIR=flow ODB=$(FLOW_BUILD)/6_final.odb LIST=$(INTEGRATION)/clock_cells.txt $(OPENROAD) \
+	  -log $(INTEGRATION)/clock_cells.log scripts/list_clock_cells.tcl
+	$(PYTHON_EXE) scripts/draw_ir_maps.py --ir $(SIGNOFF_OUT)/ir --report $(SIGNOFF_OUT)/report.json \
+	  --config $(SIGNOFF_CONFIG) --outline $(INTEGRATION)/outline.txt --clock-cells $(INTEGRATION)/clock_cells.txt \
+	  --scale 1.25 --rail-limit 24 --clock-limit 18 --run "$(RUN)" --out runs
+
+# Insertion delay of clk, pclk and tck at each corner, on sign-off's copy of the layout, whose names match its SPEF
+clock-insertion:
+	mkdir -p $(INTEGRATION)
+	for corner in slow typ fast; do \
+	  FLOW_DIR=flow ODB=$(SIGNOFF_OUT)/layout/final.odb PARASITICS=$(SIGNOFF_OUT)/parasitics CORNER=$$corner \
+	    REPORT=$(INTEGRATION)/clock_insertion_$$corner.txt $(OPENROAD) \
+	    -log $(INTEGRATION)/clock_insertion_$$corner.log scripts/clock_insertion.tcl || exit 1; \
+	done
+	cat $(INTEGRATION)/clock_insertion_slow.txt $(INTEGRATION)/clock_insertion_typ.txt \
+	  $(INTEGRATION)/clock_insertion_fast.txt | tee $(INTEGRATION)/clock_insertion.txt
+
+# Sign-off's power check on a typical workload instead of the virus: the configuration with its workload replaced
+power-typical:
+	mkdir -p $(INTEGRATION)
+	sed 's/^workload = .*/workload = "$(TYPICAL_WORKLOAD)"/' $(SIGNOFF_CONFIG) > $(INTEGRATION)/whimbrel_fcc.toml
+	grep -q '^workload = "$(TYPICAL_WORKLOAD)"$$' $(INTEGRATION)/whimbrel_fcc.toml
+	signoff run $(INTEGRATION)/whimbrel_fcc.toml -j $(SIGNOFF_CORES) --only power --out $(INTEGRATION)/signoff_typical
+
+# Regenerate the maps, the pin table and the insertion delays after every whole sign-off
+own-checks: ir-maps clock-insertion
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+
+# Written from the final database into VIEWS; each step reruns when the content of its inputs changes
+VIEWS := build/views
+VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift mbist
+VIEW_ENV := $(FLOW_ENV) VIEWS_DIR=$(VIEWS)
+VIEW_LAYOUT := $(VIEWS)/whimbrel_fcc.lef $(VIEWS)/whimbrel_fcc.v $(VIEWS)/whimbrel_fcc_physical.v \
+  $(VIEW_CORNERS:%=$(VIEWS)/whimbrel_fcc_%.spef)
+
+.PHONY: views check-views
+.SECONDARY: $(VIEWS)/work/layout.stamp $(VIEW_MODES:%=$(VIEWS)/work/sdc_%.stamp) \
+  $(VIEW_CORNERS:%=$(VIEWS)/work/model_%.stamp)
+
+views: $(VIEWS)/whimbrel_fcc.gds $(VIEW_LAYOUT) $(VIEW_MODES:%=$(VIEWS)/whimbrel_fcc_%.sdc) \
+  $(VIEW_CORNERS:%=$(VIEWS)/whimbrel_fcc_%.lib)
+
+# GDS as sign-off reads it
+$(VIEWS)/whimbrel_fcc.gds: $(FLOW_BUILD)/6_final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+# Abstract, netlists, parasitics of each corner
+$(VIEWS)/work/layout.stamp: $(FLOW_BUILD)/6_final.odb FORCE
+	@$(STAMP) $@ $(FLOW_BUILD)/6_final.odb flow/views.tcl $(FLOW_COMMON) -- THREADS=$(THREADS) $(TOOL_VERSIONS)
+
+$(VIEW_LAYOUT) &: $(VIEWS)/work/layout.stamp
+	$(VIEW_ENV) $(OPENROAD) -log $(VIEWS)/work/layout.log flow/views.tcl
+
+# Constraints of each mode with every number resolved
+$(VIEWS)/work/sdc_%.stamp: $(VIEW_LAYOUT) FORCE
+	@$(STAMP) $@ $(FLOW_BUILD)/6_final.odb $(VIEW_CORNERS:%=$(VIEWS)/whimbrel_fcc_%.spef) constraints/$*.sdc \
+	  flow/views_sdc.tcl $(FLOW_COMMON) -- THREADS=$(THREADS) $(TOOL_VERSIONS)
+
+$(VIEWS)/whimbrel_fcc_%.sdc: $(VIEWS)/work/sdc_%.stamp
+	$(VIEW_ENV) MODE=$* $(OPENROAD) -log $(VIEWS)/work/sdc_$*.log flow/views_sdc.tcl
+
+# Timing model of each corner in func mode, with the block's own port timing beside it
+$(VIEWS)/work/model_%.stamp: $(VIEWS)/whimbrel_fcc_func.sdc $(VIEWS)/whimbrel_fcc_%.spef FORCE
+	@$(STAMP) $@ $(FLOW_BUILD)/6_final.odb $(VIEWS)/whimbrel_fcc_$*.spef $(VIEWS)/work/whimbrel_fcc_func_model.sdc \
+	  flow/views_model.tcl $(FLOW_COMMON) -- THREADS=$(THREADS) $(TOOL_VERSIONS)
+
+$(VIEWS)/whimbrel_fcc_%.lib: $(VIEWS)/work/model_%.stamp
+	$(VIEW_ENV) CORNER=$* $(OPENROAD) -log $(VIEWS)/work/model_$*.log flow/views_model.tcl
+
+# Views against one another, the die, the taps and the port timing
+check-views: views
+	python3 scripts/check_views.py $(VIEWS) $(FLOW_BUILD) $(SIGNOFF_CONFIG)

@@ -3,15 +3,33 @@ Integration notes
 
 This chapter is for the chip team that places ``whimbrel_fcc`` in the
 remote unit's strip between the ADC front end and the fronthaul framer.
+Unless a figure names another run, figures come from run 19 (commit
+f81f822), the latest layout with a whole sign-off. The run of record is not
+made yet. Once it is, ``make integration RUN="run N, commit C"`` regenerates
+the pin table and the drop maps from the final layout and the sign-off
+output, and writes the insertion delays to
+build/integration/clock_insertion.txt.
 
 Placement in the strip
 ----------------------
 
-The block is a rectangle of about 4.5:1. The ADC data enters on the south
-edge, near the west end, beside the overlap buffers. The clock and
-``rst_n`` pins are at the middle of the south edge. The output stream leaves
-on the north edge, between the second and third output buffers. APB and the
-test pins are on the west end. The pin coordinates are set by flow/floorplan.tcl.
+The block is a rectangle of 3,812.64 x 888.30 um (about 4.3:1). The ADC data
+enters on the south edge, near the west end, beside the overlap buffers. The
+clock and ``rst_n`` pins are at the middle of the south edge. The output
+stream leaves on the north edge, between the second and third output
+buffers. APB and the test pins are on the west end. The east edge has no
+pins.
+
+Every signal pin is a 0.20 um wide shape at the die edge, reaching 0.72 um
+into the block: Metal2 on the north and south edges, Metal3 on the west edge.
+Pin coordinates are the centres of these shapes, in um from the lower-left
+corner of the die. The table is written from the final layout by
+scripts/pin_table.tcl (``make pin-table``), and the ports' functions are in
+:doc:`interface`, Ports.
+
+.. include:: pin_table.rst
+   :start-after: .. signal pins
+   :end-before: .. tap pairs
 
 Clocks
 ------
@@ -21,14 +39,141 @@ mid-south pin; the block's clock tree starts there. ``pclk`` (50 MHz) and
 ``tck`` (25 MHz) are asynchronous to ``clk`` and to each other. The block
 needs no phase relation between them.
 
+The table gives the insertion delay from the rising edge at each clock pin
+to the clock pins of the registers and memories at each corner: 8,585 sinks
+of ``clk`` (13 of them memory clock pins), 266 of ``pclk`` and 96 of
+``tck``. The delays are nominal, with the SDC's 5% early and late derates
+removed, on sign-off's extracted parasitics of that corner. The register mean
+leaves out the memories. It is the clock arrival from which the port budgets
+count, so balance the chip's tree to it. The figures are from run 19
+(commit f81f822), made by scripts/clock_insertion.tcl
+(``make clock-insertion``).
+
+.. list-table:: Clock insertion delay in ns, run 19
+   :header-rows: 1
+   :widths: 16 12 18 18 18
+
+   * - Corner
+     - Clock
+     - Shortest
+     - Register mean
+     - Longest
+   * - slow
+     - ``clk``
+     - 2.424
+     - 2.770
+     - 3.017
+   * - slow
+     - ``pclk``
+     - 1.259
+     - 1.411
+     - 1.455
+   * - slow
+     - ``tck``
+     - 0.807
+     - 0.827
+     - 0.846
+   * - typical
+     - ``clk``
+     - 1.524
+     - 1.729
+     - 1.874
+   * - typical
+     - ``pclk``
+     - 0.817
+     - 0.912
+     - 0.942
+   * - typical
+     - ``tck``
+     - 0.508
+     - 0.522
+     - 0.537
+   * - fast
+     - ``clk``
+     - 1.022
+     - 1.162
+     - 1.257
+   * - fast
+     - ``pclk``
+     - 0.560
+     - 0.625
+     - 0.647
+   * - fast
+     - ``tck``
+     - 0.337
+     - 0.348
+     - 0.361
+
+The longest ``clk`` path ends at a memory clock pin (``u_bin_mem0``).
+
+Port budgets
+------------
+
+The budgets in :doc:`interface`, Port budgets, are the chip's share of each
+path. An input delay is the latest time after the clock edge at which the
+chip's data may arrive at the pin, and an output delay is the time that the
+chip's path from the pin to its capturing register needs, setup included.
+Both count from the mean clock arrival at the block's registers in the table
+above, at every corner and in every mode. The chip must therefore launch
+and capture with a clock that arrives with that mean, and any skew against
+it comes out of the chip's share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``adc_valid``, ``adc_i``, ``adc_q``
+     - ``clk``
+     - 2.9 ns
+     -
+   * - ``m_axis_*``
+     - ``clk``
+     - 3.3 ns (``m_axis_tready``)
+     - 3.3 ns
+   * - APB
+     - ``pclk``
+     - 9.0 ns
+     - 9.0 ns
+   * - ``tms``, ``tdi``, ``tdo``, ``tdo_en``
+     - ``tck``
+     - 10 ns
+     - 10 ns
+
+The block is timed with a ``sg13g2_buf_4`` driving every input and 20 fF
+on every output, at the uncertainties of the specification (220 ps setup,
+50 ps hold). A weaker driver or a larger load makes the block's own part of
+the path slower than it was signed off with. The scan ports' budgets are in
+:doc:`interface`, Port budgets.
+
 Resets
 ------
 
 Each reset is asynchronous and active low, and the block synchronizes its
-release. The minimum lengths are in :doc:`interface`, Clocks and resets.
-``rst_n`` may be held low until the PLL has locked. APB stays usable
-meanwhile: registers in the ``pclk`` domain answer, and accesses to the
-``clk`` domain end with ``pslverr``.
+release in the reset's own domain. Hold each reset low for at least two
+cycles of its own clock, with that clock running (``rst_n`` on ``clk``,
+``presetn`` on ``pclk``, ``trst_n`` on ``tck``), because the reset must
+clock through its synchronizer. :doc:`interface`, Clocks and resets, gives
+what each reset clears.
+
+The resets need no order. Any combination of them, each at or above its
+minimum length, leaves the block in the state that the separate resets
+define. At power-up, the usual order is:
+
+1. Hold all three resets low while the clocks start.
+2. Release ``presetn`` once ``pclk`` runs. APB is then usable: registers in
+   the ``pclk`` domain answer, and accesses to the ``clk`` domain end with
+   ``pslverr``.
+3. Release ``rst_n`` once the PLL has locked. The first sample is accepted
+   at the fourth rising edge of ``clk`` after the release.
+4. Load the weights and the configuration, then set the weights-valid flag
+   (:doc:`interface`, Configuration and Weight table).
+
+If the chip does not use the TAP, hold ``trst_n`` low. The TAP then stays in
+Test-Logic-Reset, and memory BIST can not start.
 
 Power
 -----
@@ -36,18 +181,157 @@ Power
 The block has one supply, VDD at 1.2 V, and ground VSS. Its grid uses
 Metal1 to TopMetal1. The chip's TopMetal2 straps must cross the block at 10,
 30, 50, 70 and 90% of its width, each with a via array onto the block's
-TopMetal1 pair at mid-height. No other TopMetal2 connection is needed. The
-block draws no TopMetal2 itself, so chip straps may pass over it.
+TopMetal1 pair at mid-height. No other TopMetal2 connection is needed. Each
+pair is a VDD strap on the west and a VSS strap on the east, both 20 um wide
+and 2 um apart, running nearly the whole height of the block.
+
+.. include:: pin_table.rst
+   :start-after: .. tap pairs
+   :end-before: .. end of tables
+
+The chip's VDD and VSS TopMetal2 lines over a pair run side by side over the
+block's height, so the kit's TM2.bR applies to them: two TopMetal2 lines run
+side by side for over 50 um where one is wider than 5 um must be at least
+5 um apart. Over a pair, that leaves at most 18.5 um for each line if it
+stays within its TopMetal1 strap, with the 5 um gap centred on the pair.
+
+Power was computed by sign-off at the typical corner (1.2 V, 25 C), with
+extracted parasitics, on the activity of the final netlist in a simulated
+workload. The virus is the bench's ``+test=virus`` run: full-scale
+uncorrelated noise, four carriers of the widest size at full weight and the
+phase loop slewing. The typical workload is ``+test=track``: four carriers
+of 16, 16, 8 and 4 bins with shaped weights, each on band-limited noise of
+200 LSB rms, and a pilot tone that the loop follows. Its figure comes from sign-off's power
+check run on that workload alone (``make power-typical``), and is not part
+of the sign-off. Both leave out glitch power, because the activity comes
+from a simulation without cell delays. The block's current flows in on VDD
+and back on VSS, so both rails carry it.
+
+.. list-table:: Power at the typical corner, run 19
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Workload
+     - Total mW
+     - Clock tree mW
+     - Registers mW
+     - Logic mW
+     - Memories mW
+     - VDD and VSS mA
+   * - Virus
+     - 140.4
+     - 35.2
+     - 63.8
+     - 19.7
+     - 21.7
+     - 117.0
+   * - Virus, 1.25 times
+     - 175.4
+     -
+     -
+     -
+     -
+     - 146.2
+   * - Typical (``track``)
+     - 136.0
+     - 35.2
+     - 62.0
+     - 17.1
+     - 21.8
+     - 113.3
+
+The typical load is only 3% below the virus, because the clock tree and the
+registers draw most of the power whatever the data.
+
+Static IR drop is judged at 1.25 times the virus power: at most 24 mV on
+each rail, and 18 mV at every clock-tree cell. The block's figures assume
+ideal supplies at the five tap points. The drop in the chip's grid up to
+those points adds to them, so the chip's share and the block's together
+must stay within the chip's budget.
+
+.. list-table:: Static drop at 1.25 times the virus power, run 19
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Where
+     - VDD
+     - VSS
+     - Limit
+   * - Worst cell pin
+     - 6.57 mV
+     - 6.92 mV
+     - 24 mV
+   * - Worst of 2,118 clock-tree cells
+     - 6.57 mV
+     - 6.92 mV
+     - 18 mV
+
+The worst point on both rails is the clock buffer ``delaybuf_74_clk`` at
+(793, 292) um, between the first two taps. runs/ir_maps.rst lists the worst
+cell between each pair of taps and the worst clock-tree cells, and holds the
+maps, which scripts/draw_ir_maps.py (``make ir-maps``) draws from sign-off's
+drop maps.
+
+.. figure:: ../runs/ir_vdd.png
+   :alt: VDD drop map
+
+   VDD drop at 1.25 times the virus power, run 19. Red frames are the VDD
+   straps of the tap pairs, blue frames the VSS straps, and the small squares
+   sign-off's feed points.
+
+.. figure:: ../runs/ir_vss.png
+   :alt: VSS drop map
+
+   VSS drop at 1.25 times the virus power, run 19.
+
+.. figure:: ../runs/ir_clock_cells.png
+   :alt: drop at the clock-tree cells
+
+   Drop on each rail at every clock-tree cell at 1.25 times the virus power,
+   coloured against the 18 mV limit, run 19.
+
+Keep-outs
+---------
+
+The block uses Metal1 to TopMetal1 over its whole outline: signals route on
+Metal2 to Metal5, and the grid and its ring use Metal1, Metal5 and TopMetal1.
+Place no chip cells and route no chip wires inside the outline below
+TopMetal2. TopMetal2 is the chip's: the block draws none (``make
+check-topmetal2``), so chip straps and wires may cross it on TopMetal2 under
+the spacing rule above.
 
 Test
 ----
 
-In functional use, tie ``scan_mode`` and ``scan_en`` low. For scan, set
-``scan_mode`` high, drive ``clk`` and ``pclk`` from the tester at 25 MHz,
-and shift through ``scan_in[7:0]`` and ``scan_out[7:0]`` with ``scan_en``
-high; chains 0 to 6 are clocked by ``clk`` and chain 7 by ``pclk``. Memory
-BIST is run through the TAP (:doc:`interface`, Memory BIST and TAP).
-``tdo_en`` is the output enable for a shared TDO line.
+In functional use, tie ``scan_mode`` and ``scan_en`` low. ``scan_out`` is
+then 0.
+
+For scan, set ``scan_mode`` high, which turns every clock gate on and takes
+each domain's reset straight from its pin. The tester drives ``clk`` and
+``pclk`` at 25 MHz and shifts with ``scan_en`` high; with ``scan_en`` low
+the next edge captures. Both are timed at 40 ns in shift mode. The ``tck``
+domain and the memories are not scanned; the memories are tested by BIST.
+
+.. list-table:: Scan chains, run 19
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chain
+     - Clock
+     - Flip-flops
+   * - 0 to 6
+     - ``clk``
+     - 1,224 in chains 0, 2 and 4, 1,225 in chains 1, 3, 5 and 6
+   * - 7
+     - ``pclk``
+     - 266
+
+Memory BIST is reached through the TAP: instruction BIST_CTRL selects the
+memories and starts March C-, and BIST_STATUS returns done, fail and a fail
+bit per memory (:doc:`interface`, Memory BIST and TAP). It runs on ``clk``
+at its functional period, so ``clk`` must run and ``rst_n`` be high. APB
+shows the same result in STATUS and BIST_RESULT. ``tdo_en`` is the output
+enable for a shared TDO line.
 
 Hand-off views
 --------------
@@ -56,3 +340,18 @@ The block is handed over as GDS, the gate-level netlist, the SPEF and the
 SDC of each mode, all written by ``make`` into build/flow/ (6_final.gds,
 6_final.v, 6_final.spef, constraints/). A LEF abstract and Liberty timing
 models at the slow, typical and fast corners are not written yet.
+
+What is not signed off
+----------------------
+
+* The run of record has not been made. Every figure here is from run 19,
+  whose whole sign-off ends SIGNOFF OPEN: two pins miss an electrical limit
+  at the slow corner, and the comparison with the RTL can not match the
+  FFT's flip-flop delay lines by name (runs/signoff_run19.txt).
+* The insertion delays are the project's own figures, not judged by
+  sign-off.
+* The typical-workload power comes from a separate run of sign-off's power
+  check, outside the sign-off. Power is known at the typical corner only,
+  and without glitch power.
+* The drop is static only. Dynamic drop has not been analysed.
+* The LEF abstract and the Liberty models are not written yet.

@@ -118,3 +118,44 @@ Tools: the machine's `signoff` command (the project's sign-off, 1.6d), Yosys
 with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog 12 or later, Python
 3 with numpy, KLayout's Python module (`$PYTHON_EXE`) for the GDS and the
 pictures, and the IHP SG13G2 kit under `$PDK_ROOT`.
+
+## Hand-off views
+
+`make views` writes the views for chip integration from the final database
+(build/flow/6_final.odb) into build/views/. `make` builds them too, and
+`make signoff` builds and checks them. None is committed.
+
+| View | Make target | Path in build/views/ |
+|---|---|---|
+| GDS, the file that sign-off checks | `views` | whimbrel_fcc.gds |
+| LEF abstract | `views` | whimbrel_fcc.lef |
+| Liberty timing model, `func` mode, slow, typical and fast | `views` | whimbrel_fcc_slow.lib, whimbrel_fcc_typ.lib, whimbrel_fcc_fast.lib |
+| Netlist without physical-only cells | `views` | whimbrel_fcc.v |
+| Netlist with the fill, decap and antenna cells | `views` | whimbrel_fcc_physical.v |
+| SPEF of each corner | `views` | whimbrel_fcc_slow.spef, whimbrel_fcc_typ.spef, whimbrel_fcc_fast.spef |
+| SDC of each mode | `views` | whimbrel_fcc_func.sdc, whimbrel_fcc_shift.sdc, whimbrel_fcc_mbist.sdc |
+| Agreement of the views | `check-views` | work/ (logs and the port timing that the models are held to) |
+
+Each file is also a make target of its own. The abstract has the die
+outline, every signal pin, obstructions over Metal1 to TopMetal1, and VDD and
+VSS on the TopMetal1 ring and straps, including the five 20 um tap pairs where the
+chip's TopMetal2 lands. TopMetal2 is left free.
+
+The timing models come from OpenROAD's `write_timing_model`, one corner to a
+session, on the `func` constraints without their driving cells. They carry no
+derate, so apply the chip's own derates to them as to any cell. Their
+clock-to-output tables take the wire to an output port as a load on the cell
+that drives it, which puts them up to 0.1 ns either side of the block's own
+timing on a long port wire. The SPEF of a corner is the flow's extraction with the capacitance
+scaled in its `*C_UNIT` header, as sign-off scales it: 1.12 at slow, 1 at
+typical and 0.88 at fast. It names the antenna cells, so read it with the
+physical netlist. The SDC files source nothing and have every number written
+out. Their port budgets count from a named register clock pin, so read them
+with a netlist.
+
+`make check-views` (scripts/check_views.py) holds the LEF's pins and size to
+the netlist and the die, the tap pins to sign-off's supply points, the
+models' pins and clock pins to the netlist and the constraints, and their
+port arcs to the block's own port timing at each corner: 2 ps for setup and
+hold, 0.1 ns for clock-to-output. It then reads the netlists, the SPEF, the
+SDC of every mode and the models into OpenSTA, where any warning fails.
