@@ -41,12 +41,14 @@ $(FLOW_BUILD)/3_place.png: $(FLOW_BUILD)/3_place.odb flow/picture.tcl scripts/dr
 # Whole sign-off on the final layout, then the project's own checks; every check runs even after a failure
 CHECKS := build/checks
 SIGNOFF_OUT := build/signoff/whimbrel_fcc
+# --record for a run of record, which renews runs/signoff.csv; without it the figures are held to that file
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-scan-shift check-four-state check-clock-skew check-clock-drop check-layout check-topmetal2 \
   check-exceptions check-proofs check-views
 
 signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final_modes.rpt
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 

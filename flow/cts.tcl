@@ -13,7 +13,9 @@ free_test_inputs
 step "detach memory clocks"
 set block [ord::get_db_block]
 set memory_clock_pins {}
-foreach inst [dict values [find_memories]] {
+set memory_wrappers [dict create]
+dict for {wrapper inst} [find_memories] {
+  dict set memory_wrappers [$inst getName] $wrapper
   foreach iterm [$inst getITerms] {
     if {![string match *CLK [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
     if {[[$iterm getNet] getName] ne "clk"} {
@@ -156,11 +158,12 @@ dict for {name pins} $memory_clock_pins {
     error "no tree net within $memory_clock_reach um of $name"
   }
 
-  set buffer [odb::dbInst_create $block $buffer_master "clock_$name"]
+  set wrapper [dict get $memory_wrappers $name]
+  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_$wrapper"]
   $buffer setLocation $pin_x $place_y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $source
-  set net [odb::dbNet_create $block "clock_$name"]
+  set net [odb::dbNet_create $block "clknet_$wrapper"]
   $net setSigType CLOCK
   [$buffer findITerm X] connect $net
   foreach mterm $pins {

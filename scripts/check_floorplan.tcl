@@ -62,7 +62,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
-  } elseif {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_tie* [$master getName]]} {
+  } elseif {[regexp {^sg13g2_(buf|dlygate|tie)} [$master getName]]} {
     set added_area [expr {$added_area + $area}]
   } elseif {![$master isFiller]} {
     set logic_area [expr {$logic_area + $area}]
@@ -253,8 +253,8 @@ proc next_loads {net} {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_antenna* $master]} continue
 
-    # Pass buffers, and the AND gate by which scan_en holds scan_out at 0
-    set through [string match sg13g2_buf_* $master]
+    # Pass buffers and hold delay cells, and the AND gate by which scan_en holds scan_out at 0
+    set through [regexp {^sg13g2_(buf|dlygate)} $master]
     if {[string match sg13g2_and2_* $master] && [[$iterm getMTerm] getName] eq "A"} {
       set through [expr {[driver_port [[$inst findITerm B] getNet]] eq "scan_en"}]
     }
@@ -283,7 +283,7 @@ proc driver_port {net} {
     }
     set next ""
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      if {[$iterm isOutputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
         set next [[[$iterm getInst] findITerm A] getNet]
       }
     }
