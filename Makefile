@@ -102,7 +102,7 @@ check-topmetal2: $(FLOW_BUILD)/6_final.gds
 
 # Endpoints under each path exception of every mode at the slow corner. Fails on a register-to-register
 # path inside one clock, a memory path, or a false path from a port that no scan enable holds off
-EXCEPTIONS_ODB ?= $(FLOW_BUILD)/6_final.odb
+EXCEPTIONS_ODB ?= $(SIGNOFF_OUT)/layout/final.odb
 EXCEPTIONS_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 check-exceptions: $(FLOW_BUILD)/6_final.odb
 	mkdir -p $(CHECKS)/exceptions
@@ -158,6 +158,7 @@ clock-insertion:
 	done
 	cat $(INTEGRATION)/clock_insertion_slow.txt $(INTEGRATION)/clock_insertion_typ.txt \
 	  $(INTEGRATION)/clock_insertion_fast.txt | tee $(INTEGRATION)/clock_insertion.txt
+	python3 scripts/insertion_table.py $(INTEGRATION)/clock_insertion.txt "$(RUN)" doc/clock_insertion.rst
 
 # Sign-off's power check on a typical workload instead of the virus: the configuration with its workload replaced
 power-typical:
@@ -166,8 +167,13 @@ power-typical:
 	grep -q '^workload = "$(TYPICAL_WORKLOAD)"$$' $(INTEGRATION)/whimbrel_fcc.toml
 	signoff run $(INTEGRATION)/whimbrel_fcc.toml -j $(SIGNOFF_CORES) --only power --out $(INTEGRATION)/signoff_typical
 
-# Regenerate the maps, the pin table and the insertion delays after every whole sign-off
-own-checks: ir-maps clock-insertion
+# Margins by corner and mode for the clocking section, from sign-off's report and the skew check
+.PHONY: margins-table
+margins-table:
+	python3 scripts/margins_table.py $(SIGNOFF_OUT)/report.json $(CHECKS)/clock_skew "$(RUN)" doc/margins_table.rst
+
+# Regenerate the maps, the pin table, the insertion delays and the margins after every whole sign-off
+own-checks: ir-maps clock-insertion margins-table
 
 # ---------------------------------------------------------------------------
 # Hand-off views

@@ -49,60 +49,7 @@ count, so balance the chip's tree to it. The figures are from run 19
 (commit f81f822), made by scripts/clock_insertion.tcl
 (``make clock-insertion``).
 
-.. list-table:: Clock insertion delay in ns, run 19
-   :header-rows: 1
-   :widths: 16 12 18 18 18
-
-   * - Corner
-     - Clock
-     - Shortest
-     - Register mean
-     - Longest
-   * - slow
-     - ``clk``
-     - 2.424
-     - 2.770
-     - 3.017
-   * - slow
-     - ``pclk``
-     - 1.259
-     - 1.411
-     - 1.455
-   * - slow
-     - ``tck``
-     - 0.807
-     - 0.827
-     - 0.846
-   * - typical
-     - ``clk``
-     - 1.524
-     - 1.729
-     - 1.874
-   * - typical
-     - ``pclk``
-     - 0.817
-     - 0.912
-     - 0.942
-   * - typical
-     - ``tck``
-     - 0.508
-     - 0.522
-     - 0.537
-   * - fast
-     - ``clk``
-     - 1.022
-     - 1.162
-     - 1.257
-   * - fast
-     - ``pclk``
-     - 0.560
-     - 0.625
-     - 0.647
-   * - fast
-     - ``tck``
-     - 0.337
-     - 0.348
-     - 0.361
+.. include:: clock_insertion.rst
 
 The longest ``clk`` path ends at a memory clock pin (``u_bin_mem0``).
 
