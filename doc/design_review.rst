@@ -181,3 +181,232 @@ Second review
      - ``+test=timeout``: ``clk`` stopped during a weight access, a second
        access while the first is stuck, and the write read back after
        ``clk`` resumes.
+
+Clock plan review
+-----------------
+
+Commit 1611a16 changes the clock plan. The memories leave ``clk`` while the
+register tree is built. Each is then hung on the tree through its own
+``sg13g2_buf_4``, fed from the tree net whose arrival puts its clock pins
+about 50 ps ahead of the earliest flip-flop that writes it at slow, on
+placement estimates. Hold repair may use the delay cells
+``sg13g2_dlygate4sd*_1``, hold is repaired in shift mode too, and every
+stage scales the wire capacitance per corner as sign-off does (1.12 at
+slow, 0.88 at fast). In run 19 (commit f81f822) the memories sat on a
+macro tree of their own and arrived after their writers at slow.
+
+The change was worked through on run 21, the first flow run with it (flow
+commit 1611a16), against run 19. Unless a row says otherwise, a figure
+comes from a timing session on the run's final database with the flow's
+libraries and the flow's extraction scaled per corner. In the run 21
+sessions the eleven memory clock nets were renamed so that the SPEF
+annotates them (C2). These sessions are not sign-off. They read run 19's
+worst setup at slow as 0.455 ns where sign-off reads 0.669 ns, and its
+worst shift hold at fast as -0.010 ns where sign-off reads +0.024 ns (C10).
+Unlike the rows of the earlier reviews, C2 (in part), C3 and C10 are still
+open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Run 19
+     - Run 21
+   * - ``clk`` skew by scripts/check_clock_skew.tcl of 1611a16 at slow,
+       typical and fast, the same in every mode
+     - 0.542, 0.310, 0.203 ns
+     - 0.478, 0.281, 0.202 ns
+   * - The same with the memory clock nets annotated
+     - as above
+     - 0.482, 0.267, 0.191 ns
+   * - Memories with a clock pin after their earliest writer at slow
+     - 11 of 11, by up to 0.44 ns
+     - 4 of 11, by up to 0.44 ns
+   * - Worst hold at fast in func and mbist (a memory pin in both runs),
+       and in shift
+     - +0.025, -0.010 ns
+     - +0.021, +0.021 ns
+   * - Worst setup at slow
+     - 0.455 ns
+     - 0.562 ns
+   * - Worst read path at slow, from a memory clock to the register that
+       captures the output
+     - 0.68 ns
+     - 1.10 ns
+   * - Worst setup at a memory input at slow
+     - 2.74 ns
+     - 2.89 ns
+   * - Delay cells and ``sg13g2_buf_1`` cells
+     - 0 and 11,166
+     - 1,145 and 4,837
+   * - Area of every buffer and delay cell
+     - 137,800 um2
+     - 107,900 um2
+   * - Clock-tree cells (scripts/list_clock_cells.tcl)
+     - 2,118
+     - 2,057
+   * - Worst clock-tree cell drop at 1.25 times the virus power, one rail
+       and both
+     - 6.92, 13.5 mV
+     - 6.75, 13.17 mV
+   * - Power at the virus load (sign-off)
+     - 140.4 mW
+     - 138.1 mW
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The memory clocks are placed against their writers at slow only. At
+       typical and fast ``u_fdl_mem0`` (1.539 and 1.033 ns) and at fast
+       ``u_ovl_mem1`` (1.042 ns) arrive up to 25 ps before the earliest
+       register (1.551 and 1.058 ns) and set the low end of the spread. At
+       slow the memory clock pins (2.471 to 2.836 ns) sit inside the
+       registers' 2.412 to 2.894 ns.
+     - low
+     - None needed for the skew target, which keeps 118 ps at slow.
+     - Run 21 (1611a16): scripts/check_clock_skew.tcl in every mode and
+       corner as ``make check-clock-skew`` runs it, all pass (table above).
+       Sign-off's clock figure on run 21 is 0.481 ns. Latencies are
+       midpoints of early and late arrival, measured.
+   * - C2
+     - Each memory clock buffer and its net were named after the memory's
+       path (``clock_u_fft/u_fdl_mem0/u_sram``) at the top level. The
+       timer reads the slash as a hierarchy divider, so every SPEF read
+       drops the eleven nets and the buffer inputs: 177 net and 22 pin
+       warnings per corner in the ECO rounds and the final report, and the
+       same in the skew check and scripts/memory_paths.tcl, which all
+       pass. Annotated, the memory clock pins of the routed stage arrive
+       18 to 40 ps later at slow with up to 28 ps more slew, and on the
+       final database the worst hold at fast falls from +0.05 ns to
+       +0.021 ns at ``u_bin_mem1`` ``A_ADDR[7]``. A Verilog netlist cannot
+       hold a cell and a net of one name either.
+     - medium
+     - Commit cd8b5c2 names them ``clkbuf_<wrapper>`` and
+       ``clknet_<wrapper>``, without the divider. Open: a SPEF read in the
+       flow or in the project's checks should fail on a net or pin that
+       the design lacks (STA-1648, STA-1650, STA-1652), as
+       ``read_constraints`` fails on SDC warnings.
+     - Run 21 logs 6_eco_1.log and 6_final_func.log. Sign-off's
+       parasitics check on run 21 fails on the same eleven nets, and
+       passes on a copy of run 21 renamed as cd8b5c2 names them. Run 22
+       (cd8b5c2) was not measured here.
+   * - C3
+     - A memory that finds no tree net in reach meeting its target is fed
+       from the one nearest in time, and the stage goes on without a
+       warning (``u_wgt_mem``, 0.281 ns after its earliest writer at CTS). On run 21's final database four
+       memories arrive after their earliest writer at slow:
+       ``u_wgt_mem`` by 0.440 ns, ``u_out_mem2`` 0.088, ``u_bin_mem1``
+       0.079 and ``u_ovl_mem1`` 0.037. The other seven lead by 0.069 to
+       0.241 ns against the planned 0.05 ns, because the targets come from
+       placement estimates. The earliest writers of all four are BIST
+       collar flip-flops (``u_collar/bist_q``), which for ``u_wgt_mem``
+       arrive at 2.561 ns against a median writer at 2.979 ns.
+     - medium
+     - Open. Report each memory's lead on the extracted database and fail
+       the final report when a memory arrives after its writers. Feed a
+       memory with no suitable net in reach from a farther or earlier tree
+       net through a stronger buffer.
+     - Run 21: the ``memory clock`` lines of 4_1_cts.log, and a timing
+       session on the final database that traces the writers with
+       ``get_fanin`` as flow/cts.tcl does and compares late arrivals at
+       slow.
+   * - C4
+     - Hold at fast, where the lead of the memory clocks should save
+       repair. Worst hold in func and mbist is +0.021 ns at fast
+       (``u_bin_mem1`` ``A_ADDR[7]``) and +0.171 ns at slow
+       (``u_fdl_mem1`` ``A_DIN[26]``), and shift mode reads the same. The
+       memory inputs read +0.02 to +0.11 ns at fast per memory, the BIST
+       inputs +0.13 ns. Run 19 read +0.025 ns in func and -0.010 ns in
+       shift at ``u_rst_clk/stage2`` ``RESET_B``, which the shift-mode
+       repair now covers.
+     - none
+     - None. With C2 fixed the ECO repairs against the real memory clock.
+     - Timing session on run 21 with the nets annotated. Sign-off's slack
+       check on run 21 passes all 63 items with worst hold +0.066 ns
+       (+0.049 ns on the renamed copy of C2).
+   * - C5
+     - The memory clocks move earlier, which the read paths gain
+       (clock-to-output 5.0 to 5.4 ns at slow) and the memory inputs pay.
+       At slow the worst read path goes from 0.68 to 1.10 ns and 10 of 11
+       memories gain. ``u_wgt_mem`` stays at 1.30 ns because it still lags
+       (C3). The worst memory input goes from 2.74 to 2.89 ns
+       (``u_out_mem3`` ``A_ADDR[0]``), the BIST inputs from 3.39 to
+       3.26 ns.
+     - none
+     - None.
+     - Timing sessions on runs 19 and 21 (scripts/memory_paths.tcl
+       sections). Sign-off's worst setup on run 21 is 0.713 ns at slow.
+   * - C6
+     - The BIST collar flip-flops run on gated clocks (``collar_clk``) and
+       write the memories' BIST pins, so a schedule against the functional
+       writers could break memory BIST. The timer checks the same memory
+       pins with the same slack in func and mbist, since mbist.sdc only
+       adds the ``BIST_EN`` case. BIST inputs read +0.13 ns of hold at
+       fast (``u_bin_mem1`` ``A_BIST_ADDR[2]``) and 3.26 ns of setup at
+       slow (``u_fdl_mem1`` ``A_BIST_MEN``), and mbist skew equals func.
+     - none
+     - None. The schedule already counts the collar flip-flops as writers
+       (C3).
+     - Timing session on run 21 in mbist mode, and sign-off's slack check
+       on run 21, which reads mbist as func. The gate-level ``+test=bist``
+       runs were not run on run 21.
+   * - C7
+     - One ``sg13g2_buf_4`` drives two or four memory clock pins across
+       the halo. Annotated, their slew is 0.066 to 0.092 ns at slow, 0.042
+       to 0.058 ns at typical and 0.028 to 0.038 ns at fast.
+     - none
+     - None.
+     - Timing session on run 21. Sign-off's clocks check on run 21 reads
+       62.6 ps at typical for the worst clock pin, against 150 ps.
+   * - C8
+     - The delay cell ``sg13g2_dlygate4sd3_1`` repairs hold at fast but is
+       about 2.7 times slower at slow (``hold22032``: 0.25 ns at fast,
+       0.68 ns at slow) and drives weakly. Run 21 has 1,145 of them. The
+       worst setup path at slow (``m_axis_tready`` to
+       ``u_output/u_arbiter/main_data[29]``, +0.562 ns) passes
+       ``hold22032``, as do 31 of the 89 endpoints under 1 ns of setup
+       slack at slow. Delay cell outputs reach 0.73 ns of slew at slow
+       (limit 2.5 ns).
+     - low
+     - None now. Watch the setup paths through delay cells at slow.
+     - Timing session on run 21. Sign-off's electrical check on run 21
+       finds no pin over a limit in any mode or corner. Its power check on
+       the renamed copy of C2 reads 138.1 mW at the virus load (run 19:
+       140.4 mW), with 0.017 mW of leakage in both.
+   * - C9
+     - The eleven new buffers sit just outside the memory halos, and
+       droop at a clock cell turns into skew. At 1.25 times the virus power the worst of them,
+       ``clkbuf_u_ovl_mem1``, drops 6.23 mV on one rail and 12.38 mV on
+       both. The worst of all 2,057 clock-tree cells drops 6.75 and
+       13.17 mV (run 19: 6.92 and 13.5 mV over 2,118 cells).
+     - none
+     - None. The limit is 18 mV per rail.
+     - ``make check-clock-drop`` (scripts/list_clock_cells.tcl and
+       scripts/check_clock_drop.py) on the drop maps of sign-off's ir check,
+       run alone on the renamed copy of run 21 (C2), where it passes with a
+       worst drop of 5.41 mV. No whole sign-off has run on run 21.
+   * - C10
+     - These sessions and the flow read the kit's standard-cell Liberty
+       (revision 0.1.4), while sign-off reads the copy in the flow
+       scripts' platform (revision 0.1.3) and extracts with its own rules
+       and via resistances.
+       On run 19 they differ by 0.214 ns of setup at slow and 0.034 ns of
+       shift hold at fast, so the flow repairs hold against other figures
+       than the ones sign-off judges.
+     - low
+     - Open. Find which of the two accounts for the difference, and let the
+       flow time with what sign-off reads.
+     - Run 19: timing session against sign-off's slack figures, and the
+       revision lines of the two Liberty files.
+
+Not covered here: the whole sign-off of run 21 (its netlist could not be
+read, C2), the gate-level ``+test=bist`` runs on run 21, and run 22, the
+first run with the names of cd8b5c2.

@@ -47,7 +47,15 @@ fcopy $source $target
 close $source
 close $target
 file delete $spef
+
+# A net or pin that the SPEF names and the timer cannot find loses its wires without an error
+utl::teeStringBegin
 read_spef $scaled
+set warnings [regexp -all -line {^\[WARNING STA-[0-9]+\]} [utl::teeStringEnd]]
+if {$warnings} {
+  puts "CLOCK SKEW FAIL $mode $corner: $warnings warnings reading $scaled"
+  exit 1
+}
 
 # Latency of a clock pin, midway between its early and late arrival, per clock
 proc sink_latencies {pin} {

@@ -8,8 +8,12 @@ read_db $::env(ODB)
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+utl::teeStringBegin
 foreach corner {slow fast} {
   read_spef -corner $corner [string map [list CORNER $stdcell_corner($corner)] $::env(SPEF)]
+}
+if {[regexp -line {^\[WARNING STA-[0-9]+\].*} [utl::teeStringEnd] warning]} {
+  error "reading the SPEFs: $warning"
 }
 
 foreach corner {slow fast} {
