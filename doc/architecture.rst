@@ -160,6 +160,113 @@ registered on the way. Configuration reaches the datapath through a copy
 that changes only at a block start, so no path needs a multicycle
 exception.
 
+Clock tree
+----------
+
+Each clock gets a tree of its own from its pin, and the skew target is
+0.6 ns over every register and memory clock pin of ``clk``, measured at each
+corner on that corner's parasitics (``make check-clock-skew``). Leaves are
+clustered by eight, since the kit's fanout limit of 8 binds clock buffers
+too, and the trunk is buffered every 100 um along the strip.
+
+The memories are scheduled, not balanced. Their hold time is 0.947 ns at
+slow, and their inputs have more than 2.5 ns of setup to spare, while the
+read paths, with 5.0 to 5.4 ns of clock-to-output, are the tightest in the
+block. The memory clock pins are therefore taken off ``clk`` while the tree
+is built, and each memory is then hung on the tree through a buffer of its
+own (``clkbuf_<wrapper>``). The buffer is fed from the tree net that puts the
+memory's clock pins 50 ps ahead of the earliest flip-flop that writes the
+memory, at the slow corner on placement estimates, and never ahead of the
+earliest register, so the memories stay inside the registers' spread. On a
+tree of their own the memories arrived 0.2 to 0.7 ns after their writers
+at slow, which took about 6,400 hold buffers (run 19).
+
+Hold is repaired with the kit's delay cells (``sg13g2_dlygate4sd3_1``),
+first in the ``func`` mode and then in the ``shift`` mode, where ``rst_n``'s
+removal at its synchronizer and the paths between clocks on the tester's
+common clock are timed. Every repair stage judges each corner on wire
+capacitance scaled as sign-off scales it: 1.12 times the extraction rules at
+slow and 0.88 at fast.
+
+The table compares run 19 (memories on a tree of their own) with run 22,
+the run of record, on each run's final layout with the flow's extraction
+scaled per corner (scripts/memory_paths.tcl). The lag is the median, over
+the memory's input pins, of its clock arrival minus that of the flip-flop
+on the worst hold path, with the derates applied as in timing. After
+routing the memories still arrive after those flip-flops, by less than
+before in nine of eleven, so the schedule falls short of its aim: it is
+set on placement estimates, and the lead of 50 ps does not survive
+routing and the derates. Hold repair covers the rest.
+
+.. list-table:: Memory paths at slow, and hold at fast, in run 19 and run 22
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Memory
+     - Clock lag behind the hold-critical writer, ns
+     - Worst read path slack, ns
+     - Worst input setup slack, ns
+     - Worst input hold slack at fast, ns
+   * - ``u_ovl_mem0``
+     - +0.51, +0.09
+     - 0.99, 1.37
+     - 3.68, 3.78
+     - 0.110, 0.090
+   * - ``u_ovl_mem1``
+     - +0.23, +0.31
+     - 1.08, 1.46
+     - 3.95, 4.16
+     - 0.030, 0.090
+   * - ``u_fdl_mem0``
+     - +0.42, +0.13
+     - 0.68, 1.24
+     - 3.39, 3.44
+     - 0.130, 0.090
+   * - ``u_fdl_mem1``
+     - +0.43, +0.21
+     - 0.98, 1.10
+     - 3.89, 3.26
+     - 0.080, 0.070
+   * - ``u_bin_mem0``
+     - +0.50, +0.18
+     - 0.73, 1.29
+     - 3.94, 4.15
+     - 0.030, 0.090
+   * - ``u_bin_mem1``
+     - +0.52, +0.39
+     - 0.93, 1.31
+     - 3.64, 3.86
+     - 0.040, 0.020
+   * - ``u_wgt_mem``
+     - +0.71, +0.73
+     - 1.30, 1.30
+     - 2.74, 3.45
+     - 0.060, 0.110
+   * - ``u_out_mem0``
+     - +0.32, +0.07
+     - 1.15, 1.27
+     - 3.70, 3.23
+     - 0.120, 0.090
+   * - ``u_out_mem1``
+     - +0.42, +0.11
+     - 1.27, 1.39
+     - 4.00, 4.23
+     - 0.060, 0.090
+   * - ``u_out_mem2``
+     - +0.49, +0.40
+     - 0.94, 1.12
+     - 3.71, 4.27
+     - 0.110, 0.090
+   * - ``u_out_mem3``
+     - +0.50, +0.13
+     - 0.93, 1.36
+     - 3.13, 2.89
+     - 0.110, 0.080
+
+The margins that remain in the run of record:
+
+.. include:: margins_table.rst
+
 Test
 ----
 

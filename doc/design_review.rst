@@ -396,8 +396,10 @@ open.
    * - C10
      - These sessions and the flow read the kit's standard-cell Liberty
        (revision 0.1.4), while sign-off reads the copy in the flow
-       scripts' platform (revision 0.1.3) and extracts with its own rules
-       and via resistances.
+       scripts' platform (revision 0.1.3). The extraction is the same in
+       both: the same rules file, the tech LEF's via resistances, which
+       are the ones sign-off sets, and equal net capacitance in run 19's
+       SPEFs once sign-off's scale is taken out.
        On run 19 they differ by 0.214 ns of setup at slow and 0.034 ns of
        shift hold at fast, so the flow repairs hold against other figures
        than the ones sign-off judges.
@@ -408,5 +410,13 @@ open.
        revision lines of the two Liberty files.
 
 Not covered here: the whole sign-off of run 21 (its netlist could not be
-read, C2), the gate-level ``+test=bist`` runs on run 21, and run 22, the
-first run with the names of cd8b5c2.
+read, C2) and the gate-level ``+test=bist`` runs on run 21.
+
+Run 22, the run of record with the names of cd8b5c2, covers what run 21
+could not. Its whole sign-off ends SIGNOFF PASS, with the gate-level
+``+test=bist`` runs among the 24 gatesim items. The skew check, which now
+fails on any SPEF name that the timer cannot find, reads 0.482, 0.267 and
+0.191 ns at slow, typical and fast without a warning, and the worst
+clock-tree cell drops 6.75 mV on a rail. C3 and C10 stay open: the
+memories' lag behind their hold-critical writers in run 22 is in
+:doc:`architecture`, Clock tree.

@@ -3,12 +3,10 @@ Integration notes
 
 This chapter is for the chip team that places ``whimbrel_fcc`` in the
 remote unit's strip between the ADC front end and the fronthaul framer.
-Unless a figure names another run, figures come from run 19 (commit
-f81f822), the latest layout with a whole sign-off. The run of record is not
-made yet. Once it is, ``make integration RUN="run N, commit C"`` regenerates
-the pin table and the drop maps from the final layout and the sign-off
-output, and writes the insertion delays to
-build/integration/clock_insertion.txt.
+Figures come from run 22 (commit 9923cfb), the run of record, whose whole
+sign-off ends SIGNOFF PASS. ``make signoff`` regenerates the pin table, the
+drop maps and the insertion delay table from the final layout and the
+sign-off output of the run it makes.
 
 Placement in the strip
 ----------------------
@@ -45,13 +43,15 @@ of ``clk`` (13 of them memory clock pins), 266 of ``pclk`` and 96 of
 ``tck``. The delays are nominal, with the SDC's 5% early and late derates
 removed, on sign-off's extracted parasitics of that corner. The register mean
 leaves out the memories. It is the clock arrival from which the port budgets
-count, so balance the chip's tree to it. The figures are from run 19
-(commit f81f822), made by scripts/clock_insertion.tcl
+count, so balance the chip's tree to it. The figures are made by
+scripts/clock_insertion.tcl and scripts/insertion_table.py
 (``make clock-insertion``).
 
 .. include:: clock_insertion.rst
 
-The longest ``clk`` path ends at a memory clock pin (``u_bin_mem0``).
+The memories are hung on the register tree through buffers of their own,
+and their clock pins lie inside the registers' spread at slow
+(:doc:`architecture`, Clock tree).
 
 Port budgets
 ------------
@@ -196,7 +196,7 @@ ideal supplies at the five tap points. The drop in the chip's grid up to
 those points adds to them, so the chip's share and the block's together
 must stay within the chip's budget.
 
-.. list-table:: Static drop at 1.25 times the virus power, run 19
+.. list-table:: Static drop at 1.25 times the virus power, run 22
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -205,16 +205,16 @@ must stay within the chip's budget.
      - VSS
      - Limit
    * - Worst cell pin
-     - 6.57 mV
-     - 6.92 mV
+     - 6.68 mV
+     - 6.76 mV
      - 24 mV
-   * - Worst of 2,118 clock-tree cells
-     - 6.57 mV
-     - 6.92 mV
+   * - Worst of 2,057 clock-tree cells
+     - 6.42 mV
+     - 6.75 mV
      - 18 mV
 
-The worst point on both rails is the clock buffer ``delaybuf_74_clk`` at
-(793, 292) um, between the first two taps. runs/ir_maps.rst lists the worst
+The worst points lie between the first two taps: ``hold21932`` at
+(495.6, 26.1) um on VDD and ``fanout20202`` at (499.6, 113.2) um on VSS. runs/ir_maps.rst lists the worst
 cell between each pair of taps and the worst clock-tree cells, and holds the
 maps, which scripts/draw_ir_maps.py (``make ir-maps``) draws from sign-off's
 drop maps.
@@ -222,20 +222,20 @@ drop maps.
 .. figure:: ../runs/ir_vdd.png
    :alt: VDD drop map
 
-   VDD drop at 1.25 times the virus power, run 19. Red frames are the VDD
+   VDD drop at 1.25 times the virus power, run 22. Red frames are the VDD
    straps of the tap pairs, blue frames the VSS straps, and the small squares
    sign-off's feed points.
 
 .. figure:: ../runs/ir_vss.png
    :alt: VSS drop map
 
-   VSS drop at 1.25 times the virus power, run 19.
+   VSS drop at 1.25 times the virus power, run 22.
 
 .. figure:: ../runs/ir_clock_cells.png
    :alt: drop at the clock-tree cells
 
    Drop on each rail at every clock-tree cell at 1.25 times the virus power,
-   coloured against the 18 mV limit, run 19.
+   coloured against the 18 mV limit, run 22.
 
 Keep-outs
 ---------
@@ -259,7 +259,7 @@ each domain's reset straight from its pin. The tester drives ``clk`` and
 the next edge captures. Both are timed at 40 ns in shift mode. The ``tck``
 domain and the memories are not scanned; the memories are tested by BIST.
 
-.. list-table:: Scan chains, run 19
+.. list-table:: Scan chains, run 22
    :header-rows: 1
    :widths: 20 20 60
 
@@ -283,22 +283,25 @@ enable for a shared TDO line.
 Hand-off views
 --------------
 
-The block is handed over as GDS, the gate-level netlist, the SPEF and the
-SDC of each mode, all written by ``make`` into build/flow/ (6_final.gds,
-6_final.v, 6_final.spef, constraints/). A LEF abstract and Liberty timing
-models at the slow, typical and fast corners are not written yet.
+``make views`` writes the GDS, the LEF abstract, Liberty timing models of
+the ``func`` mode at the slow, typical and fast corners, the netlist with
+and without the physical-only cells, the SPEF of each corner and the SDC of
+each mode into build/views/, and ``make check-views`` holds them to one
+another, the die, the taps and the block's own port timing. The README
+lists each file and what the models leave out.
 
 What is not signed off
 ----------------------
 
-* The run of record has not been made. Every figure here is from run 19,
-  whose whole sign-off ends SIGNOFF OPEN: two pins miss an electrical limit
-  at the slow corner, and the comparison with the RTL can not match the
-  FFT's flip-flop delay lines by name (runs/signoff_run19.txt).
-* The insertion delays are the project's own figures, not judged by
-  sign-off.
+The block is signed off: run 22's whole sign-off ends SIGNOFF PASS
+(runs/signoff_run22.txt). Outside it:
+
+* The insertion delays, the hand-off views and their agreement are the
+  project's own figures and checks, not judged by sign-off.
 * The typical-workload power comes from a separate run of sign-off's power
   check, outside the sign-off. Power is known at the typical corner only,
   and without glitch power.
 * The drop is static only. Dynamic drop has not been analysed.
-* The LEF abstract and the Liberty models are not written yet.
+* The timing models leave out derates and take the wire to an output port
+  as a load, which puts their clock-to-output up to 0.1 ns either side of
+  the block's own timing.

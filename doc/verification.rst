@@ -116,7 +116,8 @@ Mutants
 Sign-off draws 30 mutants over all modules and 20 in control logic. On the
 frozen RTL (commit ce515c6) with the bench of this chapter,
 ``signoff run --only bench,mutants,coverage,gatesim`` catches 27 of 30
-(90%) and 20 of 20 (100%). Run 19's sign-off (commit f81f822) left five
+(90%) and 20 of 20 (100%), as does the whole sign-off of run 22. Run 19's
+sign-off (commit f81f822) left five
 survivors with the same draw. Two are now caught, and the other three are
 equivalent to the RTL, which the proofs in tb/proofs/ show. The numbers are
 those of sign-off's mutants.csv:
@@ -182,18 +183,19 @@ synthesized and the final netlist, scan mode included.
 Coverage
 --------
 
-``signoff run --only coverage`` measured 98.0% of the RTL's lines and 94.3%
-of its branches over the twelve runs (commit ce515c6, and c008ff0 before it). Most of what is left
+Sign-off's coverage check measured 98.0% of the RTL's lines and 94.6% of
+its branches over the twelve runs in run 22 (commit 9923cfb). Most of what is left
 is in the BIST sequencer's refusal paths and in saturation branches that the
 cases do not reach. CI runs it with the bench.
 
 Checks on the layout
 --------------------
 
-The whole sign-off of run 19 passes the twelve bench runs on the
-synthesized and the final netlist, from three random starts and from all
-ones (24 of 24 gatesim items), and equivalence between them. Its results
-and the own checks' figures are in runs/route_signoff.rst.
+The whole sign-off of run 22, the run of record, passes the twelve bench
+runs on the synthesized and the final netlist, from three random starts and
+from all ones (24 of 24 gatesim items), equivalence between them, and the
+proof that the final netlist matches the RTL register for register. Its
+results and the own checks' figures are in runs/closure.rst.
 
 ``make signoff`` runs the whole sign-off on the final layout and then the
 project's own checks, which cover what the sign-off command does not
@@ -267,9 +269,10 @@ netlist. Sign-off's gatesim check runs every bench run, ``+test=bist``
 among them, on the netlist that it writes from the routed database, with
 the kit's cells and no delays, and with the memories replaced by the
 bench's models and their fault hook. Each run starts three times from
-random state and once from all ones. In the whole sign-off of run 19
-(commit f81f822) all four ``+test=bist`` runs on the final netlist passed
-with 109 checks each. runs/bist_final_netlist.rst keeps their lines.
+random state and once from all ones. In the whole sign-off of run 22
+(commit 9923cfb), the run of record, all four ``+test=bist`` runs on the
+final netlist passed with 109 checks each. runs/bist_final_netlist.rst
+keeps their lines.
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +280,7 @@ with 109 checks each. runs/bist_final_netlist.rst keeps their lines.
 
    * - Part of the run
      - What the bench does
-     - Run 19, final netlist
+     - Run 22, final netlist
    * - TAP instructions
      - reads IDCODE after ``trst_n``, then shifts BYPASS (0xF), the
        unused code 0x5, IDCODE (0x1), BYPASS, a reset by TMS, and then
@@ -303,8 +306,8 @@ with 109 checks each. runs/bist_final_netlist.rst keeps their lines.
      - BENCH PASS on all four starts
 
 The bench also prints each memory's operation count and how often each
-instruction was shifted. Run 19's logs predate those lines, so their
-figures will first come from the next run of record. ``make bist-record``
+instruction was shifted: in run 22, IDCODE once, the unused code 0x5 once,
+BYPASS twice, BIST_CTRL 27 times and BIST_STATUS 423 times. ``make bist-record``
 takes the lines from the gatesim folder of the last whole sign-off
 (``GATESIM_OUT=`` for another) and fails when a run did not pass or lacks
 the IDCODE, BYPASS, BIST register, March C-, abort or fault line of any

@@ -1,21 +1,21 @@
-Memory BIST and the TAP on the final netlist, run 19
+Memory BIST and the TAP on the final netlist, run 22
 ====================================================
 
 The specification asks that memory BIST and the TAP be shown passing in
 simulation on the final netlist. This record keeps what the whole sign-off
-of run 19 (commit f81f822, signoff 1.6d) showed. Its gatesim check writes
+of run 22 (commit 9923cfb, signoff 1.6d) showed. Its gatesim check writes
 the final netlist from the routed database (build/flow/6_final.odb, as
 layout/final.v), builds the bench on it with the kit's cells and no
 delays, and runs ``+test=bist`` from three random starts and from all
 ones, as for every other bench run::
 
-    PASS  gatesim      24 of 24 items passed, 278 s
+    PASS  gatesim      24 of 24 items passed, 341 s
     final/test=bist pass passes from seed1, seed2, seed3, ones
 
 The lines below come from ``make bist-record`` on the sign-off's gatesim
-folder of run 19, which is kept read-only beside the build::
+folder of run 22::
 
-    make bist-record GATESIM_OUT=/var/cache/whimbrel/signoff_run19/gatesim/final
+    make bist-record GATESIM_OUT=build/signoff/whimbrel_fcc/gatesim/final
 
 .. list-table::
    :header-rows: 1
@@ -124,23 +124,19 @@ The abort and the end of the run::
     result 109 checks, 47 blocks compared, 256 words taken, 0 packets cut by rst_n
     result BENCH PASS
 
-Lines added to the bench
-------------------------
+Instructions and operation counts
+---------------------------------
 
-Run 19's log names the instructions only through its checks and gives one
-operation check over all memories. The bench's ``+test=bist`` run now also
-prints each memory's March C- operation count and, at its end, how often
-each instruction was shifted. The checks are unchanged. On the RTL
-(``signoff run --only bench`` on the working tree after commit f87d2ae,
-not a run of record; 17 of 17 bench items passed) they read::
+The ``+test=bist`` run prints each memory's March C- operation count and,
+at its end, how often each instruction was shifted. In every one of the
+four runs on run 22's final netlist they read, for the run from all ones::
 
     [78991.1 ns] u_ovl_mem0 ran March C- with 2560 operations on port A and 0 on port B
     [78991.1 ns] u_fdl_mem0 ran March C- with 2560 operations on port A and 2560 on port B
     [618248.6 ns] TAP instructions shifted: 0x1 IDCODE 1, 0x5 unused 1, 0x8 BIST_CTRL 27, 0x9 BIST_STATUS 423, 0xf BYPASS 2
 
-The next whole sign-off will carry these lines on the final netlist. Run
-``make bist-record`` after it and replace the quotes above. While the log
-lacks them, the script says so in two ``note`` lines.
+Each single-port memory saw 2,560 operations on port A, and each of the
+two-port memories (``u_fdl_mem0``, ``u_fdl_mem1``) 2,560 on each port.
 
 Seen to fail
 ------------
@@ -154,8 +150,7 @@ and exited with 1. A folder with no bist log fails as well.
 Not checked
 -----------
 
-The bench with the added lines has not been run on the final netlist,
-since build/flow now holds a newer synthesis than run 19. The gate-level
+The gate-level
 runs have no delays, so the timing of the BIST paths rests on the ``mbist``
 mode of static timing. The memories are the bench's models of the kit's
 macros, not the kit's own views.

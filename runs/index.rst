@@ -224,12 +224,35 @@ stage was not reached.
      - 0 router
      - 3,386,768
 
+   * - 21
+     - 1611a16
+     - GDS, trial sign-off checks (names clash in the netlist)
+     - 58,800
+     - +0.562
+     - 0.000
+     - +0.047
+     - 0
+     - 0 router
+     - 3,386,768
+   * - 22
+     - cd8b5c2, sign-off at 9923cfb
+     - clean checkout, GDS, whole sign-off of record
+     - 58,800
+     - +0.562
+     - 0.000
+     - +0.021
+     - 0
+     - 0 router; sign-off PASS, DRC and LVS clean
+     - 3,386,768
+
 Records: first_synthesis.rst (runs 1 to 3), placement_16.rst (runs 4 to 6),
-layout_16.rst (runs 7 to 11), route_signoff.rst (runs 13 to 20). Runs 13
+layout_16.rst (runs 7 to 11), route_signoff.rst (runs 13 to 20), closure.rst (runs 21 and 22),
+apb_placement.rst (a placement trial of the APB unit on run 19's grid
+database). Runs 13
 to 19 give the flow's own slack on extracted wires where they reached the
 ECO stage, and the worst hold over both corners; runs 15 and 16 give the
 figures after clock-tree repair. Run 12 and the runs before it give
 placement estimates.
-runs/signoff.csv holds the main figures of run 19, written by
+runs/signoff.csv holds the main figures of run 22, written by
 ``signoff run --record``; later whole runs are held to them within 2%.
 Bench and mutant results are in doc/verification.rst.
