@@ -154,7 +154,7 @@ of the sign-off. Both leave out glitch power, because the activity comes
 from a simulation without cell delays. The block's current flows in on VDD
 and back on VSS, so both rails carry it.
 
-.. list-table:: Power at the typical corner, run 19
+.. list-table:: Power at the typical corner, run 22
    :header-rows: 1
    :widths: 28 12 12 12 12 12 12
 
@@ -166,26 +166,26 @@ and back on VSS, so both rails carry it.
      - Memories mW
      - VDD and VSS mA
    * - Virus
-     - 140.4
-     - 35.2
-     - 63.8
-     - 19.7
+     - 138.1
+     - 33.5
+     - 63.7
+     - 19.2
      - 21.7
-     - 117.0
+     - 115.1
    * - Virus, 1.25 times
-     - 175.4
+     - 172.6
      -
      -
      -
      -
-     - 146.2
+     - 143.8
    * - Typical (``track``)
-     - 136.0
-     - 35.2
-     - 62.0
-     - 17.1
+     - 133.7
+     - 33.5
+     - 61.8
+     - 16.6
      - 21.8
-     - 113.3
+     - 111.4
 
 The typical load is only 3% below the virus, because the clock tree and the
 registers draw most of the power whatever the data.

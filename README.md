@@ -7,7 +7,7 @@ rotates the bins of up to four carriers, rebuilds each carrier with one shared
 IFFT of up to `IFFT_POINTS` = 16 points, and sends them on a 32-bit
 AXI4-Stream. A pilot-driven phase loop removes the residual clock offset of
 the fiber link. Configuration is over APB3; memory BIST and an IEEE 1149.1 TAP
-are built in. It has eleven SRAM macros and about 58,600 logic cells.
+are built in. It has eleven SRAM macros and about 58,800 logic cells.
 
 ![Routed layout, run 22](runs/layout_route.png)
 
@@ -18,7 +18,10 @@ routed standard cells between. Die 3,812.64 x 888.30 um.*
 
 ## Status
 
-**Release 1.0.** The block is **signed off**: the whole sign-off of run 22 ends SIGNOFF PASS, with 29 checks passed and none open, the locked die-area goal included, and every one of the project's own checks passes on the same layout. The run of record is run 22: `make` and then
+**Release 1.0.** The block is **signed off**: the whole sign-off of run 22
+ends SIGNOFF PASS, with 29 checks passed and none open, the locked die-area
+goal included, and every one of the project's own checks passes on the same
+layout. The run of record is run 22: `make` and then
 `make signoff SIGNOFF_FLAGS=--record` in a clean checkout with an empty
 build folder. Its flow was built from commit cd8b5c2 and its sign-off and
 own checks ran after a fast-forward to commit 9923cfb, which changes no
