@@ -333,8 +333,9 @@ bound on each crossing, which is one ``clk`` period in ``func`` and
 multicycle path or a clock group.
 
 Sign-off counts 44 exceptions over the three files: 6 case analyses and 38
-path exceptions. In run 19 (commit f81f822) the path exceptions covered
-21,876 of the 70,217 endpoints timed in the three modes at the slow corner.
+path exceptions. In run 19 (commit f81f822) and again in run 22, the run of
+record, the path exceptions covered 21,876 of the 70,217 endpoints timed in
+the three modes at the slow corner.
 An endpoint is counted once for every exception whose ``-from``,
 ``-through`` and ``-to`` points match its setup or hold paths, in the same
 way as sign-off counts. Each bound and its hold removal cover the same
@@ -485,7 +486,8 @@ analysis. ``make check-exceptions`` reports all of this from the final
 layout, one openroad session per mode at the slow corner, and fails on any
 other exception inside one clock and on any memory path. The figures above
 are from its run on the layout and parasitics of run 19
-(runs/exceptions_run19.rst).
+(runs/exceptions_run19.rst). On run 22 it gives the same totals by mode
+(394, 21,088 and 394 endpoints) and fails on none.
 
 Floorplan
 ---------
