@@ -294,7 +294,9 @@ What is not signed off
 ----------------------
 
 The block is signed off: run 22's whole sign-off ends SIGNOFF PASS
-(runs/signoff_run22.txt). Outside it:
+(runs/signoff_run22.txt), and run 23, rebuilt from a clean checkout of
+release 1.0 (commit aab041d), repeats it with the same layout and figures
+(runs/release_check.rst). Outside it:
 
 * The insertion delays, the hand-off views and their agreement are the
   project's own figures and checks, not judged by sign-off.

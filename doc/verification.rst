@@ -195,7 +195,9 @@ The whole sign-off of run 22, the run of record, passes the twelve bench
 runs on the synthesized and the final netlist, from three random starts and
 from all ones (24 of 24 gatesim items), equivalence between them, and the
 proof that the final netlist matches the RTL register for register. Its
-results and the own checks' figures are in runs/closure.rst.
+results and the own checks' figures are in runs/closure.rst. Run 23 rebuilt
+release 1.0 (commit aab041d) from a clean checkout and repeated the whole
+sign-off and the own checks with the same results (runs/release_check.rst).
 
 ``make signoff`` runs the whole sign-off on the final layout and then the
 project's own checks, which cover what the sign-off command does not

@@ -126,5 +126,6 @@ output and the synthesis synchronizer list, and the rebuilt netlist and
 list are byte for byte those of 8 threads, so their results stand. The
 early stages in that folder are no longer run 22's, and the placement
 picture of run 22 was not drawn. The README's layout picture is run 22's
-GDS.
+GDS. Run 23 (release_check.rst) rebuilt the same layout from a clean
+checkout, and its placement picture stands in.
 

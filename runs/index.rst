@@ -244,9 +244,20 @@ stage was not reached.
      - 0
      - 0 router; sign-off PASS, DRC and LVS clean
      - 3,386,768
+   * - 23
+     - aab041d
+     - clean checkout of release 1.0, GDS, whole sign-off held to run 22
+     - 58,800
+     - +0.562
+     - 0.000
+     - +0.021
+     - 0
+     - 0 router; sign-off PASS, layout equal to run 22's
+     - 3,386,768
 
 Records: first_synthesis.rst (runs 1 to 3), placement_16.rst (runs 4 to 6),
 layout_16.rst (runs 7 to 11), route_signoff.rst (runs 13 to 20), closure.rst (runs 21 and 22),
+release_check.rst (run 23, release 1.0 rebuilt from its commit),
 apb_placement.rst (a placement trial of the APB unit on run 19's grid
 database). Runs 13
 to 19 give the flow's own slack on extracted wires where they reached the

@@ -18,7 +18,7 @@ routed standard cells between. Die 3,812.64 x 888.30 um.*
 
 ## Status
 
-**Release 1.0.** The block is **signed off**: the whole sign-off of run 22
+**Release 1.0** is commit aab041d. The block is **signed off**: the whole sign-off of run 22
 ends SIGNOFF PASS, with 29 checks passed and none open, the locked die-area
 goal included, and every one of the project's own checks passes on the same
 layout. The run of record is run 22: `make` and then
@@ -28,8 +28,14 @@ own checks ran after a fast-forward to commit 9923cfb, which changes no
 file that a flow stage reads (no stage reran). runs/signoff_run22.txt is the
 sign-off's output, runs/signoff.csv its recorded figures, and
 runs/closure.rst the record of runs 21 and 22. The documents and records
-that carry these figures were committed after the run; no second whole run
-was made from the commit that holds them.
+that carry these figures were committed after the run. Run 23 then rebuilt
+the release commit once from scratch: `make` and `make signoff` (without
+`--record`) in a clean checkout of aab041d with an empty build folder. It
+ends SIGNOFF PASS with 30 checks passed (sign-off's `record` check among
+them, which holds the figures to runs/signoff.csv), every own check passes,
+and its layout is byte for byte run 22's apart from the dates in the GDS.
+No figure in this README differs (runs/release_check.rst,
+runs/signoff_run23.txt).
 
 **RTL freeze** is at commit ce515c6 (rtl/ and design.json), and the RTL has
 not changed since. **Outline**, frozen with the RTL and held by the locked
