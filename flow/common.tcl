@@ -81,10 +81,24 @@ proc write_corner_spefs {nominal} {
   }
 }
 
+# A net or pin that a SPEF names and the timer cannot find keeps no wires, with only a warning, so stop there
+proc read_spef_checked {args} {
+  utl::teeStringBegin
+  set failed [catch {read_spef {*}$args} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    error "read_spef [lindex $args end]: $message"
+  }
+  set warnings [regexp -all -line -inline {^\[WARNING STA-[0-9]+\].*$} $log]
+  if {[llength $warnings]} {
+    error "read_spef [lindex $args end]: [llength $warnings] warnings, first: [lindex $warnings 0]"
+  }
+}
+
 proc read_corner_spefs {nominal} {
   global corner_names
   foreach corner $corner_names {
-    read_spef -corner $corner "[file rootname $nominal]_$corner.spef"
+    read_spef_checked -corner $corner "[file rootname $nominal]_$corner.spef"
   }
 }
 
@@ -181,6 +195,56 @@ proc find_memories {} {
     dict set found $wrapper $inst
   }
   return $found
+}
+
+# Clock lag of each memory behind the writers on its hold paths at one corner: for each memory input, the
+# memory's clock latency (late) minus that of the flip-flop on its worst hold path (early), derates applied
+proc memory_lags {corner} {
+  set lags [dict create]
+  dict for {wrapper inst} [find_memories] {
+    set name [$inst getName]
+    set inputs [lmap pin [get_pins $name/*] {
+      expr {[get_property $pin direction] eq "input" && ![string match *CLK [get_property $pin lib_pin_name]] ? $pin : [continue]}
+    }]
+    sta::redirect_string_begin
+    report_checks -path_delay min -to $inputs -group_path_count 10000 -endpoint_path_count 1 -format full \
+      -scenes $corner -digits 4
+    set text [sta::redirect_string_end]
+    set values {}
+    foreach section [lrange [split [string map {Startpoint: \x01} $text] \x01] 1 end] {
+      set latencies [regexp -all -inline -line {^\s+([-0-9.]+)\s+[-0-9.]+\s+clock network delay} $section]
+      if {[llength $latencies] != 4} {
+        error "unparsed hold path into $name:\n$section"
+      }
+      lappend values [expr {[lindex $latencies 3] - [lindex $latencies 1]}]
+    }
+    if {![llength $values]} {
+      error "no hold path into $name"
+    }
+    dict set lags $wrapper [lsort -real $values]
+  }
+  return $lags
+}
+
+proc median {values} {
+  set values [lsort -real $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+proc report_memory_lags {corner} {
+  dict for {wrapper values} [memory_lags $corner] {
+    note [format "memory lag %-10s at %s: median %+.3f ns, %+.3f to %+.3f over %d inputs" $wrapper $corner \
+      [median $values] [lindex $values 0] [lindex $values end] [llength $values]]
+  }
+}
+
+# Routing layers and the held-back share of Metal2 and Metal3, where the cells' pins crowd
+proc set_routing_resources {} {
+  global signal_layer_min signal_layer_max layer_adjustments
+  set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
 }
 
 # Macros inside the core, on the site grid, and apart

@@ -47,16 +47,8 @@ read_constraints func
 free_test_inputs
 estimate_parasitics -placement
 
-# Hang each memory on the tree through a buffer of its own, fed from the tree net whose arrival puts
-# its clock pins a little ahead of the earliest flip-flop that writes it, at the slow corner. The read
-# paths gain the same amount, and the pins stay inside the registers' latency spread.
-step "schedule memory clocks"
-set memory_clock_buffer sg13g2_buf_4
-set memory_clock_buffer_delay 0.12
-set memory_clock_lead 0.05
-set memory_clock_reach 250.0
+# Clock nets of the tree, found from the clk port through its buffers
 set dbu [$block getDbUnitsPerMicron]
-set buffer_master [[ord::get_db] findMaster $memory_clock_buffer]
 set tree_nets {}
 set pending [list [$block findNet clk]]
 while {[llength $pending]} {
@@ -72,11 +64,7 @@ while {[llength $pending]} {
     }
   }
 }
-set register_latencies [lmap pin [all_registers -clock clk -clock_pins] {
-  set arrival [get_property $pin arrival_max_rise]
-  expr {$arrival eq "" ? [continue] : $arrival}
-}]
-set earliest_register [tcl::mathfunc::min {*}$register_latencies]
+
 # Tree nets near a point with room for one more load, with their drivers' arrival at slow
 proc tree_candidates {x y} {
   global tree_nets dbu clock_cluster_size memory_clock_reach
@@ -108,13 +96,14 @@ proc tree_candidates {x y} {
   return $found
 }
 
-# The latest candidate that arrives by the target and not before the earliest register, else the closest
-proc choose_source {candidates delay target earliest} {
+# The latest candidate that arrives by the target and not before the floor, else the closest
+proc choose_source {candidates delay target floor} {
   set best ""
   set best_error 1e9
   foreach {net arrival} $candidates {
     set expected [expr {$arrival + $delay}]
-    set error [expr {$expected <= $target && $expected >= $earliest ? $target - $expected : 1.0 + abs($expected - $target)}]
+    set error [expr {$expected <= $target && $expected >= $floor ? $target - $expected
+      : 1.0 + abs($expected - $target) + ($expected < $floor ? 10.0 : 0.0)}]
     if {$error < $best_error} {
       set best $net
       set best_error $error
@@ -123,7 +112,54 @@ proc choose_source {candidates delay target earliest} {
   return $best
 }
 
-set memory_targets [dict create]
+proc driver_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_property [get_pins [[$iterm getInst] getName]/X] arrival_max_rise]
+    }
+  }
+  error "[$net getName] has no driver"
+}
+
+# Memory inputs by port: functional, or the BIST port that the collar drives
+proc memory_inputs {name bist} {
+  lmap pin [get_pins $name/*] {
+    set port [get_property $pin lib_pin_name]
+    expr {[get_property $pin direction] eq "input" && ![string match *CLK $port]
+      && [string match *BIST* $port] == $bist ? $pin : [continue]}
+  }
+}
+
+# Hang each memory on the tree through a buffer of its own, first from the tree net whose arrival puts its
+# clock pins a little ahead of the earliest flip-flop that writes it, on placement estimates at slow
+step "hang memory clocks"
+set memory_clock_lead 0.10
+set memory_clock_reach 500.0
+set memory_clock_buffer sg13g2_buf_4
+set memory_clock_buffer_delay 0.12
+set buffer_master [[ord::get_db] findMaster $memory_clock_buffer]
+# Latest register clock arrival at slow, late, without the memories
+proc latest_register {} {
+  global memory_masters
+  set latest 0.0
+  set latest_pin ""
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $memory_masters} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival > $latest} {
+      set latest $arrival
+      set latest_pin [get_full_name $pin]
+    }
+  }
+  note [format "latest register clock %.3f ns at %s" $latest $latest_pin]
+  return $latest
+}
+set earliest_register [tcl::mathfunc::min {*}[lmap pin [all_registers -clock clk -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  expr {$arrival eq "" ? [continue] : $arrival}
+}]]
+
+set memory_buffers [dict create]
 dict for {name pins} $memory_clock_pins {
   set inst [$block findInst $name]
   set inputs [lmap pin [get_pins $name/*] {
@@ -136,10 +172,9 @@ dict for {name pins} $memory_clock_pins {
   if {![llength $writers]} {
     error "no clocked writer found for $name"
   }
-  set writer [tcl::mathfunc::min {*}$writers]
-  set target [expr {max($writer - $memory_clock_lead, $earliest_register)}]
+  set target [expr {max([tcl::mathfunc::min {*}$writers] - $memory_clock_lead, $earliest_register)}]
 
-  # Buffer just outside the halo on the pin side, below the clock pins' centre
+  # Place the buffer just outside the halo on the pin side, below the clock pins' centre
   set xs [lmap mterm $pins {
     set box [[$inst findITerm $mterm] getBBox]
     expr {([$box xMin] + [$box xMax]) / 2}
@@ -152,8 +187,7 @@ dict for {name pins} $memory_clock_pins {
   } else {
     set place_y [expr {[$macro yMax] + round(($macro_halo + 2) * $dbu)}]
   }
-  set candidates [tree_candidates $pin_x $place_y]
-  set source [choose_source $candidates $memory_clock_buffer_delay $target $earliest_register]
+  set source [choose_source [tree_candidates $pin_x $place_y] $memory_clock_buffer_delay $target $earliest_register]
   if {$source eq ""} {
     error "no tree net within $memory_clock_reach um of $name"
   }
@@ -169,35 +203,156 @@ dict for {name pins} $memory_clock_pins {
   foreach mterm $pins {
     [$inst findITerm $mterm] connect $net
   }
-  dict set memory_targets $name [list $target $writer $buffer $candidates]
+  dict set memory_buffers $wrapper $buffer
 }
 global_connect
 detailed_placement
-estimate_parasitics -placement
 
-# Choose again with each buffer's own delay, measured on its placed load
-dict for {name values} $memory_targets {
-  lassign $values target writer buffer candidates
-  set input [$buffer findITerm A]
-  set delay [expr {[get_property [get_pins [$buffer getName]/X] arrival_max_rise]
-    - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
-  set source [choose_source $candidates $delay $target $earliest_register]
-  if {$source ne [$input getNet]} {
-    $input disconnect
-    $input connect $source
-  }
-}
-estimate_parasitics -placement
-dict for {name values} $memory_targets {
-  lassign $values target writer buffer
-  set pin [get_pins $name/[lindex [dict get $memory_clock_pins $name] 0]]
-  note [format "memory clock %s: %.3f ns at slow, target %.3f, earliest writer %.3f, fed from %s" $name \
-    [get_property $pin arrival_max_rise] $target $writer [[[$buffer findITerm A] getNet] getName]]
-}
+# Route the block once and move each memory's tap until its median lag behind the writers on its hold
+# paths, with the derates, is at least the lead. On placement estimates the lead of a tap chosen by
+# arrivals alone did not survive routing and the derates: the memories still lagged by 0.07 to 0.73 ns
+# after routing (run 22). The latest register less the skew budget is the floor, so the skew check holds.
+step "first global route"
+set_routing_resources
+global_route -congestion_iterations 50
+estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# Move each collar's clock gate to a later tap, so that its flip-flops arrive with the registers that
+# write the memory's functional port. The tree builder balances them on placement estimates, but on
+# routes the collar flops came 0.3 to 0.5 ns ahead of the rest, the earliest sinks of clk (run 22), and
+# left the memories' BIST inputs behind their writers whatever the memory tap.
+step "collar clocks on global routes"
+set collar_flops [dict create]
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {[regexp {^(.*)/u_collar/} [get_full_name $pin] -> prefix]} {
+    dict lappend collar_flops $prefix $pin
+  }
+}
+set moves {}
+dict for {wrapper inst} [find_memories] {
+  set name [$inst getName]
+  set prefix [string range [string map {\\ {}} $name] 0 [expr {[string first /$wrapper/ [string map {\\ {}} $name]] + [string length $wrapper]}]]
+  set gate [$block findInst $prefix/u_collar/u_clock_gate]
+  if {$gate eq "NULL"} {
+    error "no collar clock gate $prefix/u_collar/u_clock_gate"
+  }
+  if {![dict exists $collar_flops $prefix]} {
+    error "no collar flip-flops under $prefix/u_collar"
+  }
+  set collar [median [lmap pin [dict get $collar_flops $prefix] {get_property $pin arrival_max_rise}]]
+  set writers [lmap pin [get_fanin -to [memory_inputs $name 0] -startpoints_only -flat] {
+    set arrival [expr {[get_property $pin is_clock] ? [get_property $pin arrival_max_rise] : ""}]
+    expr {$arrival eq "" ? [continue] : $arrival}
+  }]
+  if {![llength $writers]} {
+    error "no clocked writer found for $name"
+  }
+  set shift [expr {[median $writers] - $collar}]
+  set input [$gate findITerm CLK]
+  set source [$input getNet]
+  set gate_arrival [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]
+  set chosen $source
+  if {$shift > $memory_clock_lead} {
+    set delay [expr {$gate_arrival - [driver_arrival $source]}]
+    lassign [$gate getLocation] x y
+    set chosen [choose_source [tree_candidates $x $y] $delay [expr {$gate_arrival + $shift}] $gate_arrival]
+  }
+  note [format "collar %-10s flops %.3f ns, functional writers %.3f, gate clock %.3f, tap %s -> %s" $wrapper \
+    $collar [median $writers] $gate_arrival [$source getName] [$chosen getName]]
+  if {$chosen ne $source} {
+    lappend moves $input $chosen
+  }
+}
+global_route -start_incremental
+foreach {input net} $moves {
+  $input disconnect
+  $input connect $net
+}
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+step "schedule memory clocks on global routes"
+set memory_schedule_passes 4
+set memory_clock_skew_budget 0.55
+set memories [find_memories]
+proc move_taps {moves} {
+  global_route -start_incremental
+  foreach {buffer net} $moves {
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $net
+  }
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
+# A tap on a trunk net delays the registers below it too, so a pass can undo part of the last one's
+# gain. Keep the taps of the pass with the least total positive lag.
+set best_score 1e9
+set best_taps {}
+for {set pass 1} {$pass <= $memory_schedule_passes} {incr pass} {
+  set floor [expr {[latest_register] - $memory_clock_skew_budget * 1.05}]
+  set lags [memory_lags slow]
+  set score 0.0
+  set taps {}
+  dict for {wrapper values} $lags {
+    set buffer [dict get $memory_buffers $wrapper]
+    set score [expr {$score + max(0.0, [median $values])}]
+    lappend taps $buffer [[$buffer findITerm A] getNet]
+  }
+  note [format "pass %d: total positive lag %.3f ns" $pass $score]
+  if {$score < $best_score} {
+    set best_score $score
+    set best_taps $taps
+  }
+  if {$pass == $memory_schedule_passes} break
+
+  set moves {}
+  dict for {wrapper values} $lags {
+    set name [[dict get $memories $wrapper] getName]
+    set buffer [dict get $memory_buffers $wrapper]
+    set source [[$buffer findITerm A] getNet]
+    set arrival [get_property [get_pins $name/[lindex [dict get $memory_clock_pins $name] 0]] arrival_max_rise]
+    set lag [median $values]
+    if {$lag <= -$memory_clock_lead && $arrival >= $floor} continue
+
+    # Keep the measured delay from the tap to the clock pins, and pick the tap that gives the target
+    set delay [expr {$arrival - [driver_arrival $source]}]
+    set target [expr {max($arrival - $lag - $memory_clock_lead, $floor)}]
+    lassign [$buffer getLocation] x y
+    set chosen [choose_source [tree_candidates $x $y] $delay $target $floor]
+    note [format "pass %d %-10s lag %+.3f ns, clock %.3f ns, target %.3f, floor %.3f, tap %s -> %s" $pass $wrapper \
+      $lag $arrival $target $floor [$source getName] [expr {$chosen eq "" ? "none" : [$chosen getName]}]]
+    if {$chosen ne "" && $chosen ne $source} {
+      lappend moves $buffer $chosen
+    }
+  }
+  if {![llength $moves]} {
+    break
+  }
+  move_taps $moves
+}
+set moves {}
+foreach {buffer net} $best_taps {
+  if {[[$buffer findITerm A] getNet] ne $net} {
+    lappend moves $buffer $net
+  }
+}
+if {[llength $moves]} {
+  move_taps $moves
+}
+note [format "memory taps kept with a total positive lag of %.3f ns" $best_score]
+report_memory_lags slow
+report_memory_lags fast
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair on placement estimates: the resizer stops with EST-0104 on the incremental global routes here.
+# The global route stage repairs again on its own routes.
 step "repair setup"
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 
 step "repair hold"

@@ -10,10 +10,7 @@ free_test_inputs
 
 # Hold back part of Metal2 and Metal3, where the cells' pins crowd; detailed routing then converges faster
 step "routing resources"
-set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+set_routing_resources
 
 step "global route"
 global_route -congestion_iterations 50 -congestion_report_file $build/5_groute_congestion.rpt -verbose
@@ -23,6 +20,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_memory_lags slow
 
 # Keep a margin on slew and capacitance, since extraction after routing finds more than the estimate
 step "repair timing"

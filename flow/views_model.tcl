@@ -17,7 +17,7 @@ set log [utl::teeStringEnd]
 if {[regexp -line {^\[(WARNING|ERROR) [A-Z]+-[0-9]+\]} $log]} {
   error "$constraints does not read cleanly"
 }
-read_spef $views/whimbrel_fcc_$corner.spef
+read_spef_checked $views/whimbrel_fcc_$corner.spef
 
 # Time the whole block before the model: as the session's first timing update, write_timing_model
 # leaves output delays about 90 ps short at slow, in its tables and in the timing after it

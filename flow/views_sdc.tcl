@@ -10,7 +10,7 @@ set mode $::env(MODE)
 set corner_names {slow typ fast}
 open_stage 6_final
 foreach corner $corner_names {
-  read_spef -corner $corner $views/whimbrel_fcc_$corner.spef
+  read_spef_checked -corner $corner $views/whimbrel_fcc_$corner.spef
 }
 set ::clock_tree_built 1
 read_constraints $mode

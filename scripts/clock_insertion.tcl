@@ -22,7 +22,12 @@ if {![file readable $spef]} {
   error "cannot read $spef"
 }
 sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+# A name that the timer cannot find loses its wires with only a warning
+utl::teeStringBegin
 read_spef $spef
+if {[regexp -line {^\[WARNING STA-[0-9]+\].*} [utl::teeStringEnd] warning]} {
+  error "reading $spef: $warning"
+}
 sta::set_path_divider /
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc

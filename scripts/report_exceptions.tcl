@@ -13,7 +13,12 @@ foreach lib [corner_libs $corner] {
   read_liberty $lib
 }
 read_db $odb_file
+# A name that the timer cannot find loses its wires with only a warning
+utl::teeStringBegin
 read_spef $spef_file
+if {[regexp -line {^\[WARNING STA-[0-9]+\].*} [utl::teeStringEnd] warning]} {
+  error "reading $spef_file: $warning"
+}
 suppress_message STA 1010
 
 # Record the path exceptions while the SDC is read, and apply everything else
