@@ -125,9 +125,19 @@ bist-record:
 # ---------------------------------------------------------------------------
 # Integration views: pin table, drop maps, clock insertion delay, power at a typical workload
 
-# These read the final layout and sign-off's output as they stand and rebuild neither; RUN names the run in them
+# These read the final layout and sign-off's output as they stand and rebuild neither. RUN names a run of
+# record: only then do the tables and pictures go into doc/ and runs/, and otherwise into build/ with the commit.
 INTEGRATION := build/integration
-RUN ?= commit $(shell git rev-parse --short HEAD)
+RUN ?=
+ifeq ($(strip $(RUN)),)
+RUN_LABEL := commit $(shell git rev-parse --short HEAD), not a run of record
+TABLES := $(INTEGRATION)/doc
+PICTURES := $(INTEGRATION)/runs
+else
+RUN_LABEL := $(RUN)
+TABLES := doc
+PICTURES := runs
+endif
 TYPICAL_WORKLOAD := test=track
 
 .PHONY: integration pin-table ir-maps clock-insertion power-typical
@@ -136,8 +146,8 @@ integration: pin-table ir-maps clock-insertion
 
 # Pins and tap pairs of the final layout into doc/pin_table.rst, and the outline that the drop maps draw
 pin-table:
-	mkdir -p $(INTEGRATION)
-	$(FLOW_ENV) ODB=$(FLOW_BUILD)/6_final.odb RUN="$(RUN)" TABLE=doc/pin_table.rst OUTLINE=$(INTEGRATION)/outline.txt \
+	mkdir -p $(INTEGRATION) $(TABLES)
+	$(FLOW_ENV) ODB=$(FLOW_BUILD)/6_final.odb RUN="$(RUN_LABEL)" TABLE=$(TABLES)/pin_table.rst OUTLINE=$(INTEGRATION)/outline.txt \
 	  $(OPENROAD) -log $(INTEGRATION)/pin_table.log scripts/pin_table.tcl
 
 # Drop maps and worst points at 1.25 times the virus power, from sign-off's drop maps
@@ -146,7 +156,7 @@ ir-maps: pin-table
 	  -log $(INTEGRATION)/clock_cells.log scripts/list_clock_cells.tcl
 	$(PYTHON_EXE) scripts/draw_ir_maps.py --ir $(SIGNOFF_OUT)/ir --report $(SIGNOFF_OUT)/report.json \
 	  --config $(SIGNOFF_CONFIG) --outline $(INTEGRATION)/outline.txt --clock-cells $(INTEGRATION)/clock_cells.txt \
-	  --scale 1.25 --rail-limit 24 --clock-limit 18 --run "$(RUN)" --out runs
+	  --scale 1.25 --rail-limit 24 --clock-limit 18 --run "$(RUN_LABEL)" --out $(PICTURES)
 
 # Insertion delay of clk, pclk and tck at each corner, on sign-off's copy of the layout, whose names match its SPEF
 clock-insertion:
@@ -158,7 +168,8 @@ clock-insertion:
 	done
 	cat $(INTEGRATION)/clock_insertion_slow.txt $(INTEGRATION)/clock_insertion_typ.txt \
 	  $(INTEGRATION)/clock_insertion_fast.txt | tee $(INTEGRATION)/clock_insertion.txt
-	python3 scripts/insertion_table.py $(INTEGRATION)/clock_insertion.txt "$(RUN)" doc/clock_insertion.rst
+	mkdir -p $(TABLES)
+	python3 scripts/insertion_table.py $(INTEGRATION)/clock_insertion.txt "$(RUN_LABEL)" $(TABLES)/clock_insertion.rst
 
 # Sign-off's power check on a typical workload instead of the virus: the configuration with its workload replaced
 power-typical:
@@ -170,10 +181,19 @@ power-typical:
 # Margins by corner and mode for the clocking section, from sign-off's report and the skew check
 .PHONY: margins-table
 margins-table:
-	python3 scripts/margins_table.py $(SIGNOFF_OUT)/report.json $(CHECKS)/clock_skew "$(RUN)" doc/margins_table.rst
+	mkdir -p $(TABLES)
+	python3 scripts/margins_table.py $(SIGNOFF_OUT)/report.json $(CHECKS)/clock_skew "$(RUN_LABEL)" $(TABLES)/margins_table.rst
+
+# Lag, hold, setup and read paths of every memory at slow and fast, on sign-off's copy of the layout and its SPEFs
+.PHONY: memory-paths
+memory-paths:
+	mkdir -p $(CHECKS)/memory_paths
+	$(FLOW_ENV) ODB=$(SIGNOFF_OUT)/layout/final.odb SPEF=$(SIGNOFF_OUT)/parasitics/CORNER.spef $(OPENROAD) \
+	  -log $(CHECKS)/memory_paths/memory_paths.log scripts/memory_paths.tcl > $(CHECKS)/memory_paths/memory_paths.rpt
+	python3 scripts/memory_paths.py $(CHECKS)/memory_paths/memory_paths.rpt | tee $(CHECKS)/memory_paths/memory_paths.txt
 
 # Regenerate the maps, the pin table, the insertion delays and the margins after every whole sign-off
-own-checks: ir-maps clock-insertion margins-table
+own-checks: ir-maps clock-insertion margins-table memory-paths
 
 # ---------------------------------------------------------------------------
 # Hand-off views

@@ -138,11 +138,14 @@ chain, the four-state simulation, clock skew at every corner and mode on
 that corner's RC, the drop at every clock-tree cell, the floorplan and scan
 targets on the final layout, the TopMetal2 spacing rule, the endpoints
 under every constraint exception, the equivalence proofs of the surviving
-mutants and the agreement of the hand-off views. It then regenerates the
-pin table, the drop maps, the clock insertion delays and the margins table
+mutants and the agreement of the hand-off views. It then writes the pin
+table, the drop maps, the clock insertion delays and the margins table
 from the run. A run of record is `make signoff SIGNOFF_FLAGS=--record
-RUN="run N, commit C"`, which renews runs/signoff.csv; without `--record`,
-sign-off holds the run's main figures to that file within 2%. The whole
+RUN="run N, commit C"`: `--record` renews runs/signoff.csv, and `RUN`
+puts the tables and maps, labelled with the run, into doc/ and runs/.
+Without `RUN` they go to build/integration/, so the checkout stays clean.
+Without `--record`, sign-off holds the run's main figures to
+runs/signoff.csv within 2%. The whole
 sign-off takes about 65 minutes at 12 jobs, most of it in DRC, and the own
 checks about 20 more. Other
 targets: `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`,
