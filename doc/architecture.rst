@@ -160,6 +160,19 @@ registered on the way. Configuration reaches the datapath through a copy
 that changes only at a block start, so no path needs a multicycle
 exception.
 
+The flow and sign-off time the block with the same Liberty at every
+corner: the kit's standard cells of release 0.1.4 and the kit's memory
+views, whose fast corner is characterized at -55 C. The sign-off
+configuration names the cell files in its corner entries, in place of the
+older copy (0.1.3) that the flow scripts' platform carries, and the
+platform has no view of the 256-word memories, so sign-off already read the
+kit's memory files. The kit's release is the newer characterization and
+the more pessimistic one on setup. On release 1.0's layout it reads
+0.142 ns less setup slack at slow (+0.571 against +0.713 ns) and 0.028 ns
+less hold slack at fast (+0.021 against +0.049 ns, at ``u_bin_mem1``
+``A_ADDR[7]``) than the older copy (run 24). Hold repair therefore aims at
+the figures that sign-off judges.
+
 Clock tree
 ----------
 
@@ -542,6 +555,124 @@ the clock pin is at mid-south.
 Macro placement, pin placement, keep-outs and the grid are scripts in
 flow/ that find memories, ports and nets by query and derive every
 coordinate from the outline.
+
+Spare cells
+~~~~~~~~~~~
+
+The placed design carries spare cells so that a functional fix after a
+release can be made in the metal and via layers alone. Their types follow
+the netlist's own cell mix: the eight functions below make up 88% of its
+58,808 logic cells, and a small fix can be built from them without new
+base layers. A drive-4 buffer is added for a long or loaded net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Type
+     - Cell
+     - Cells of that function in the netlist
+   * - ``nand2``
+     - ``sg13g2_nand2_1``
+     - 14,748 (25%, with ``nand2b``)
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - 8,934 (15%), nearly all ``sg13g2_sdfrbpq_1``
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - 8,160 (14%, with ``xnor2``)
+   * - ``nor2``
+     - ``sg13g2_nor2_1``
+     - 7,474 (13%, with ``nor2b``)
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - 6,048 (10%)
+   * - ``aoi21``
+     - ``sg13g2_a21oi_1``
+     - 3,351 (6%)
+   * - ``oai21``
+     - ``sg13g2_o21ai_1``
+     - 2,612 (4%)
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 551 (1%)
+   * - ``buf4``
+     - ``sg13g2_buf_4``
+     - none in the logic, 5,370 buffers before repair
+
+A cluster holds one cell of each type and three ``sg13g2_tielo`` cells,
+which hold all 21 tied inputs low with at most 8 loads each, the kit's
+fanout limit. The scan flip-flop lets a fix put the spare on a chain by
+metal alone. Its clock pin is on the clock tree (``clk``, or the clock of
+the unit that the cluster serves), because OpenSTA counts a register
+with a tied clock as unclocked, and a case analysis on the pin does not
+change that. D, SCD, SCE and RESET_B are tied low, so the spare holds 0
+and never shows an unknown value in simulation. The spares stay out of the
+scan chains, which are stitched before they are added, so that a fix can
+take one without stitching a chain again.
+
+The logic band, for this purpose, is the area of every placement row: the
+band between the memory rows and the pin gaps between memories, 2.23 mm2.
+Every point of it must lie within 150 um of a spare of each type, measured
+as Manhattan distance (the routing distance) from the point to the centre
+of the cell. The clusters stand on a staggered lattice over the core,
+rows 120.42 um apart (7 spacings over 842.94 um) and columns 290.18 um
+apart (13 over 3,772.32 um), every other row shifted by half a column.
+Within the band the farthest point is then (290.18 / 2 + 120.42) / 2 =
+132.8 um from a cluster point. Lattice points inside a memory or its halo
+move to the nearest row, and those with no row within 135 um are dropped.
+Where a point is still farther than 135 um from every cluster point, a
+cluster is added on the point that brings in most of the others, until none
+is left. Two stand in a pin gap of the north row and two on the south edge
+of the band. The 15 um left over is for the width
+of the cluster and its legalization.
+
+A functional fix is most likely in the control logic, so the control units
+get one more cluster each, at the centre of their placed cells: the bin
+scheduler (``u_bin_path/u_scheduler``), the phase loop
+(``u_bin_path/u_phase_loop``), the stream arbiter (``u_output/u_arbiter``),
+APB (``u_apb``, flop on ``pclk``), clk control (``u_clk_ctrl``), BIST
+(``u_bist``) and the TAP (``u_tap``, flop on ``tck``).
+
+The count follows from the reach rather than from a share of the cells.
+A diamond of 150 um covers 0.045 mm2, so even a perfect lattice needs 50
+clusters for the 2.23 mm2 of rows, and the band's edges and the pin gaps
+add the rest. 1% of the logic cells would be 65 clusters. Gates and tie
+cells are dont_touch, so that repair leaves them alone. The flip-flops
+are not, because the clock tree builder stops on a dont_touch register
+(ODB-0370). flow/spares.tcl adds the spares after global placement and
+scan stitching, before repair and detailed placement, and the settings
+are in the spare-cell group of flow/config.tcl.
+
+.. list-table:: Spare cells on the placed design
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Figure
+     - Value
+   * - Clusters
+     - 107: 96 on the lattice, 4 added, 7 at control units
+   * - Spare cells
+     - 963 (107 of each type), 15,920 um2, and 321 tie cells
+   * - Share of the 58,808 logic cells
+     - 1.64%
+   * - Worst distance to a spare, limit 150 um
+     - ``nand2`` 143.6, ``nor2`` 140.2, ``oai21`` 139.9, ``inv`` 139.4,
+       ``buf4`` 138.9, ``xor2`` 137.6, ``mux2`` 137.4, ``aoi21`` 136.6,
+       ``flop`` 136.4 um
+   * - Utilization of logic and memories
+     - 52.3% (51.9% without spares)
+   * - Utilization with buffers and ties
+     - 55.6% (55.1% without spares)
+   * - Worst setup slack after placement, ``func``
+     - +0.16 ns, as without spares
+
+``make check-floorplan`` holds the placed design to these rules, and
+``make check-layout`` the final layout: each type once in every cluster on
+its own cell, every unit cluster present, at least 1% of the logic cells,
+every input but a flip-flop's clock on a tie cell of its own cluster, every
+output open, and the reach of each type, sampled every 10 um and at every
+row corner.
 
 Power grid
 ----------

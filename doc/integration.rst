@@ -280,6 +280,65 @@ at its functional period, so ``clk`` must run and ``rst_n`` be high. APB
 shows the same result in STATUS and BIST_RESULT. ``tdo_en`` is the output
 enable for a shared TDO line.
 
+Spare cells and metal-only changes
+----------------------------------
+
+The block carries spare cells so that a functional fix can be made on a
+released layout in the metal and via layers alone, with the base layers
+unchanged. They stand in clusters over the whole logic band, with one
+more cluster at each control unit (:doc:`architecture`, Spare cells).
+``make views`` lists every spare and tie cell with its cell, the
+lower-left corner of its placement in um and its DEF orientation in
+build/views/whimbrel_fcc_spares.csv. The names are
+``spare_<cluster>_<type>`` (``spare_g17_nand2``, ``spare_scheduler_flop``)
+and ``spare_<cluster>_tie<n>`` for the cluster's ``sg13g2_tielo`` cells.
+
+In the released layout every spare input but a flip-flop's clock is held
+low by a tie cell of its own cluster, and every output is open. The gates
+and tie cells are dont_touch. The flip-flops are not, because the clock
+tree builder stops on a dont_touch register (ODB-0370).
+
+To take a spare gate:
+
+1. Clear its dont_touch (``$inst setDoNotTouch 0``), because the database
+   refuses to change the nets of a dont_touch cell (ODB-0370).
+2. Disconnect each input that the fix uses from the tie net and connect it
+   to its new net. Unused inputs stay on the tie.
+3. Connect the output to the net that it drives.
+4. Delete the wires of every net whose pins changed and route them again
+   with an incremental global route and a detailed route.
+
+A tie net that loses all its loads is left as it is. The kit's fanout
+limit of 8 applies to every net, so a net that gains a load must still
+have at most 8.
+
+A spare flip-flop (``sg13g2_sdfrbpq_1``) needs a clock, a reset and a
+decision about scan, as well as its data:
+
+Clock
+   Every spare flip-flop is already a leaf of a clock tree: ``clk`` for the
+   lattice clusters and most unit clusters, ``pclk`` for the APB cluster
+   and ``tck`` for the TAP cluster. A tied clock would make it an
+   unclocked register in the timing checks. For another clock, move CLK to
+   the nearest leaf net of that clock that has fewer than 8 loads, because
+   the fanout limit of 8 binds clock nets too.
+Reset
+   Connect RESET_B to the local reset net of the flip-flop's domain, which
+   is a buffered branch of the output of that domain's reset synchronizer
+   (``u_rst_clk`` for ``clk``, ``u_rst_pclk`` for ``pclk``, ``u_rst_tck``
+   for ``tck``). Until then RESET_B is tied low, so that the spare holds 0
+   and never shows an unknown value in simulation.
+Scan
+   Either connect SCE to the nearest ``scan_en`` branch and splice SCD and
+   Q into the nearest chain of the same clock, between two flip-flops that
+   follow each other in it, or leave SCE and SCD tied low and list the
+   flip-flop as unscanned. The chain file and the scan checks must follow
+   the change in either case, and a ``tck`` flip-flop is never scanned.
+
+The spare flip-flops are not in the scan chains of the released layout. The
+chains are stitched before the spares are added, and a spare in a chain
+could not give up its Q to a fix without the chain being stitched again.
+
 Hand-off views
 --------------
 

@@ -242,6 +242,25 @@ each prints a single PASS or FAIL line last.
        utilization, outline, memory rows and orientation, keep-outs, pin
        sides, routing layers and the chains.
      - a memory turned the wrong way
+   * - ``check-floorplan``, ``check-layout``: spare cells
+     - Counts the spare cells of each type by instance name and cell, one
+       of each in every cluster, with every control unit's cluster present
+       and at least 1% of the logic cells. Checks that every input but a
+       flip-flop's clock is on a tie cell of its own cluster, that every
+       output is open and that gates and ties, but not flip-flops, are
+       dont_touch. Measures the Manhattan distance from the rows, every
+       10 um and at each row corner, to the nearest spare of each type,
+       against 150 um.
+     - the placed database without spares; a copy with cluster ``g40``
+       deleted (223.7 um against 150); a copy with ``spare_g10_nand2/A``
+       on ``adc_valid``; a copy with ``spare_g12_inv`` driving
+       ``spare_g12_mux2/S``
+   * - ``check-views``: spare table
+     - Holds build/views/whimbrel_fcc_spares.csv to the spare and tie
+       cells of the final DEF: the same names, cells, positions and
+       orientations.
+     - a table without ``spare_g40_flop`` and with ``spare_g12_inv`` moved;
+       a missing table
    * - ``check-topmetal2``
      - Applies the kit's TM2.bR (5 um between TopMetal2 lines where one
        is wider than 5 um over a run of more than 50 um) to the GDS. The

@@ -59,6 +59,33 @@ set place_density 0.60
 set east_units {u_bin_path u_bin_buffer}
 set east_memories {u_bin_mem0 u_bin_mem1 u_wgt_mem}
 
+# Spare cells
+set spare_types {
+  nand2 sg13g2_nand2_1
+  nor2 sg13g2_nor2_1
+  inv sg13g2_inv_1
+  mux2 sg13g2_mux2_1
+  xor2 sg13g2_xor2_1
+  aoi21 sg13g2_a21oi_1
+  oai21 sg13g2_o21ai_1
+  buf4 sg13g2_buf_4
+  flop sg13g2_sdfrbpq_1
+}
+set spare_tie sg13g2_tielo
+set spare_tie_loads 8
+set spare_clock clk
+set spare_units {
+  u_bin_path/u_scheduler u_bin_path/u_phase_loop u_output/u_arbiter u_apb u_clk_ctrl u_bist u_tap
+}
+# Staggered lattice of clusters; its pitches are fitted to the core, no larger than these
+set spare_row_pitch 140.0
+set spare_column_pitch 300.0
+# Manhattan distance from any point of the rows to the nearest spare of each type. Clusters are laid out
+# for the reach less the margin, which legalization and the cluster's own width use up.
+set spare_reach 150.0
+set spare_margin 15.0
+set spare_sample_step 10.0
+
 # Clock tree
 set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}

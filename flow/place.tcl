@@ -94,6 +94,9 @@ report_worst_slack -max
 step "stitch scan chains"
 stitch_scan_chains $build/1_synth_sync.txt $build/3_place_chains.txt
 
+step "spare cells"
+source $::env(FLOW_DIR)/spares.tcl
+
 step "repair design"
 estimate_parasitics -placement
 repair_design

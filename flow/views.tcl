@@ -47,6 +47,21 @@ puts "physical-only cells: $physical_cells"
 write_verilog -remove_cells $physical_cells $views/whimbrel_fcc.v
 write_verilog $views/whimbrel_fcc_physical.v
 
+step "spare cells"
+set orient_names {R0 N R90 W R180 S R270 E MY FN MX FS MXR90 FW MYR90 FE}
+set lines {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  lappend lines [format "%s,%s,%.3f,%.3f,%s" [$inst getName] [[$inst getMaster] getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [dict get $orient_names [$inst getOrient]]]
+}
+set table [open $views/whimbrel_fcc_spares.csv w]
+puts $table "instance,master,x_um,y_um,orientation"
+puts $table [join [lsort $lines] \n]
+close $table
+puts "wrote $views/whimbrel_fcc_spares.csv, [llength $lines] spare cells and their ties"
+
 # Extract after the abstract, since extraction drops the router's patches from the database in memory
 step "parasitics"
 define_process_corner -ext_model_index 0 nominal

@@ -16,6 +16,7 @@ set north_order {u_out_mem0 u_out_mem1 u_out_mem2 u_out_mem3 u_bin_mem0 u_bin_me
 set chain_clocks {clk clk clk clk clk clk clk pclk}
 set signal_layers {Metal2 Metal3 Metal4 Metal5}
 set forbidden_layers {TopMetal2}
+set spare_share_min 0.01
 
 set failures 0
 proc result {name ok detail} {
@@ -390,12 +391,180 @@ set clock_chains [lrange $lengths 0 6]
 set spread [expr {[tcl::mathfunc::max {*}$clock_chains] - [tcl::mathfunc::min {*}$clock_chains]}]
 result "scan chains balanced on clk" [expr {$spread <= 1}] "lengths $lengths"
 set loose 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $scan_cells && ![dict exists $chained [$inst getName]]} {
+  if {[[$inst getMaster] getName] ni $scan_cells || [dict exists $chained [$inst getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } else {
     incr loose
   }
 }
-result "every scan flop chained" [expr {$loose == 0}] "$loose left out"
+result "every scan flop chained" [expr {$loose == 0}] "$loose left out, $spare_flops spare flops outside the chains"
+
+# Spare cells by cluster and type
+set spares [dict create]
+set spare_ties [dict create]
+set misnamed {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  if {![regexp {^spare_(.+)_([a-z0-9]+)$} [$inst getName] -> cluster type]} {
+    lappend misnamed [$inst getName]
+  } elseif {[regexp {^tie[0-9]+$} $type]} {
+    dict lappend spare_ties $cluster $inst
+  } else {
+    dict set spares $cluster $type $inst
+  }
+}
+set spare_count 0
+set spare_area 0.0
+set counts {}
+set wrong {}
+foreach {type master} $spare_types {
+  set count 0
+  foreach cluster [dict keys $spares] {
+    if {![dict exists $spares $cluster $type]} {
+      lappend wrong "$cluster lacks $type"
+      continue
+    }
+    set inst [dict get $spares $cluster $type]
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend wrong "[$inst getName] is [[$inst getMaster] getName]"
+    }
+    incr count
+    set spare_area [expr {$spare_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / $dbu / $dbu}]
+  }
+  lappend counts "$type $count"
+  incr spare_count $count
+}
+foreach cluster [dict keys $spares] {
+  foreach type [dict keys [dict get $spares $cluster]] {
+    if {![dict exists $spare_types $type]} {
+      lappend wrong "spare_${cluster}_$type is no spare type"
+    }
+  }
+}
+set missing [lmap unit $spare_units {
+  set name [string map {u_ {}} [file tail $unit]]
+  expr {[dict exists $spares $name] ? [continue] : $name}
+}]
+set logic_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller] || [string match spare_* [$inst getName]]} continue
+  if {![regexp {^sg13g2_(buf|dlygate|tie|antenna|fill|decap)} [$master getName]]} {
+    incr logic_cells
+  }
+}
+set share [expr {$logic_cells ? double($spare_count) / $logic_cells : 0}]
+result "spare cells: types" [expr {[dict size $spares] && ![llength $wrong] && ![llength $misnamed]}] \
+  "[dict size $spares] clusters; [join $counts {, }][expr {[llength $wrong] ? "; [lrange $wrong 0 5]" : ""}][expr {[llength $misnamed] ? "; misnamed [lrange $misnamed 0 5]" : ""}]"
+result "spare cells: unit clusters" [expr {![llength $missing]}] \
+  "[llength $spare_units] units[expr {[llength $missing] ? ", missing $missing" : ""}]"
+result "spare cells: count" [expr {$share >= $spare_share_min}] [format "%d of %d logic cells (%.2f%%), %.0f um2" \
+  $spare_count $logic_cells [expr {100 * $share}] $spare_area]
+
+# Every spare input but the flops' clock on a tie of its own cluster, every output open; gates and ties
+# dont_touch, flops not
+set problems {}
+set tied 0
+foreach cluster [dict keys $spares] {
+  set ties [expr {[dict exists $spare_ties $cluster] ? [dict get $spare_ties $cluster] : {}}]
+  foreach inst [concat [dict values [dict get $spares $cluster]] $ties] {
+    set flop [expr {[$inst findITerm CLK] ne "NULL"}]
+    if {[$inst isDoNotTouch] == $flop} {
+      lappend problems "[$inst getName] dont_touch [$inst isDoNotTouch]"
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $flop && $pin eq "CLK"} {
+        if {[clock_port $inst] eq ""} {
+          lappend problems "[$inst getName]/CLK reaches no clock port"
+        }
+      } elseif {[$iterm isInputSignal]} {
+        set driver ""
+        if {$net ne "NULL" && ![llength [$net getBTerms]]} {
+          foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+              lappend driver [$other getInst]
+            }
+          }
+        }
+        if {[llength $driver] != 1 || [lindex $driver 0] ni $ties || [[[lindex $driver 0] getMaster] getName] ne $spare_tie} {
+          lappend problems "[$inst getName]/$pin is not on a $spare_tie of its cluster"
+        } else {
+          incr tied
+        }
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+        set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        if {$inst ni $ties && $loads} {
+          lappend problems "[$inst getName]/$pin drives [$net getName]"
+        }
+        if {$inst in $ties} {
+          foreach other [$net getITerms] {
+            if {[$other getInst] ne $inst && ![string match sg13g2_antenna* [[[$other getInst] getMaster] getName]]
+                && ![string match spare_${cluster}_* [[$other getInst] getName]]} {
+              lappend problems "[$inst getName] drives [[$other getInst] getName]"
+            }
+          }
+          if {$loads > $spare_tie_loads} {
+            lappend problems "[$inst getName] has $loads loads"
+          }
+        }
+      }
+    }
+  }
+}
+result "spare cells: inputs tied, outputs open" [expr {$tied && ![llength $problems]}] \
+  "$tied inputs tied, flops clocked[expr {[llength $problems] ? ", [llength $problems] faults: [lrange $problems 0 3]" : ""}]"
+
+# Worst Manhattan distance from the rows to the nearest spare of each type, on a grid and at every row corner
+proc worst_distance {samples centres} {
+  set worst -1
+  set where {}
+  foreach sample $samples {
+    lassign $sample x y
+    set nearest inf
+    foreach {centre_x centre_y} $centres {
+      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set where $sample
+    }
+  }
+  return [list $worst {*}$where]
+}
+
+set step [expr {round($spare_sample_step * $dbu)}]
+set samples {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  lappend samples [list $x0 $y0] [list $x1 $y0] [list $x0 $y1] [list $x1 $y1]
+  for {set y [expr {[$core yMin] + ($y0 - [$core yMin] + $step - 1) / $step * $step}]} {$y < $y1} {incr y $step} {
+    for {set x [expr {[$core xMin] + ($x0 - [$core xMin] + $step - 1) / $step * $step}]} {$x <= $x1} {incr x $step} {
+      lappend samples [list $x $y]
+    }
+  }
+}
+puts "spare reach: [llength $samples] samples of the rows"
+foreach {type master} $spare_types {
+  set centres {}
+  foreach cluster [dict keys $spares] {
+    if {[dict exists $spares $cluster $type] && [[dict get $spares $cluster $type] isPlaced]} {
+      set box [[dict get $spares $cluster $type] getBBox]
+      lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+  }
+  lassign [worst_distance $samples $centres] worst x y
+  result "spare reach: $type" [expr {[llength $centres] && $worst <= $spare_reach * $dbu}] \
+    [format "%.1f um at %.1f %.1f, limit %.0f um" [expr {$worst / $dbu}] [expr {$x / $dbu}] [expr {$y / $dbu}] $spare_reach]
+}
 
 if {$failures} {
   puts "check_floorplan: $failures failed"

@@ -332,6 +332,45 @@ def read_sdc(path):
     return clocks, loads
 
 
+def read_spare_table(path):
+    lines = read_text(path).splitlines()
+    if lines[0] != "instance,master,x_um,y_um,orientation":
+        raise ViewError(f"{path}: header '{lines[0]}'")
+    spares = {}
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split(",")
+        if len(fields) != 5 or not fields[0].startswith("spare_"):
+            raise ViewError(f"{path}:{number}: unreadable line '{line}'")
+        if fields[0] in spares:
+            raise ViewError(f"{path}:{number}: {fields[0]} listed twice")
+        spares[fields[0]] = (fields[1], float(fields[2]), float(fields[3]), fields[4])
+    return spares
+
+
+def read_def_spares(path):
+    units = None
+    spares = {}
+    in_components = False
+    with open(path) as stream:
+        for line in stream:
+            match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+            if match:
+                units = int(match.group(1))
+            if line.startswith("COMPONENTS"):
+                in_components = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif in_components and line.lstrip().startswith("- spare_"):
+                match = re.match(r"\s*- (\S+) (\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+) ;", line)
+                if not match or not units:
+                    raise ViewError(f"{path}: unreadable component line '{line.strip()}'")
+                name, master, x, y, orientation = match.groups()
+                spares[name] = (master, int(x) / units, int(y) / units, orientation)
+    if not in_components:
+        raise ViewError(f"{path}: no COMPONENTS section")
+    return spares
+
+
 def section(title, action):
     print(f"== {title}")
     before = len(failures)
@@ -532,6 +571,26 @@ def main():
             else:
                 print(f"{mode}: read cleanly and timed in sta")
 
+    def spares():
+        table = read_spare_table(f"{base}_spares.csv")
+        layout = read_def_spares(flow / "6_final.def")
+        if not layout:
+            fail(f"{flow / '6_final.def'} places no spare cell")
+        for name in sorted(set(layout) - set(table)):
+            fail(f"spare {name} of the layout is not in the table")
+        for name in sorted(set(table) - set(layout)):
+            fail(f"spare {name} of the table is not in the layout")
+        for name in sorted(set(table) & set(layout)):
+            master, x, y, orientation = table[name]
+            if master != layout[name][0] or orientation != layout[name][3] or \
+                    abs(x - layout[name][1]) > EPSILON_UM or abs(y - layout[name][2]) > EPSILON_UM:
+                fail(f"spare {name} is {table[name]} in the table, {layout[name]} in the layout")
+        masters = {}
+        for master, *_ in table.values():
+            masters[master] = masters.get(master, 0) + 1
+        print(f"{len(table)} spare cells in the table, {len(layout)} in the layout: " +
+              ", ".join(f"{count} {master}" for master, count in sorted(masters.items())))
+
     section("netlists", netlists)
     if "ports" not in found:
         print("CHECK VIEWS FAIL")
@@ -543,6 +602,7 @@ def main():
         section("tap pins", taps)
     if "clocks" in found:
         section("timing models", models)
+    section("spare cells", spares)
     section("parasitics", parasitics)
     section("reading back", readback)
 
