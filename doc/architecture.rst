@@ -185,14 +185,42 @@ too, and the trunk is buffered every 100 um along the strip.
 The memories are scheduled, not balanced. Their hold time is 0.947 ns at
 slow, and their inputs have more than 2.5 ns of setup to spare, while the
 read paths, with 5.0 to 5.4 ns of clock-to-output, are the tightest in the
-block. The memory clock pins are therefore taken off ``clk`` while the tree
-is built, and each memory is then hung on the tree through a buffer of its
-own (``clkbuf_<wrapper>``). The buffer is fed from the tree net that puts the
-memory's clock pins 50 ps ahead of the earliest flip-flop that writes the
-memory, at the slow corner on placement estimates, and never ahead of the
-earliest register, so the memories stay inside the registers' spread. On a
-tree of their own the memories arrived 0.2 to 0.7 ns after their writers
-at slow, which took about 6,400 hold buffers (run 19).
+block. A memory clocked early gains on both. The memory clock pins are
+therefore taken off ``clk`` while the tree is built, and each memory is then
+hung on the tree through a buffer of its own (``clkbuf_<wrapper>``), first
+from the tree net that puts its clock pins 0.10 ns ahead of the earliest
+flip-flop that writes it on placement estimates.
+
+The schedule is then set on routed timing in the same stage. The block is
+globally routed once and timed on the global routes at slow, with the
+constraints' 5% derates. The lag of a memory is the median, over its input
+pins, of its clock arrival (late) minus that of the flip-flop on the pin's
+worst hold path (early). The hold check takes back the clock reconvergence
+pessimism of the path, the derate on the part of the tree that both clocks
+share (0.15 to 0.3 ns at slow), so the schedule aims at the lag net of it.
+Two moves bring the lag down:
+
+1. Each BIST collar's clock gate is moved to a later tap, so that the
+   collar flip-flops, which write the memory's BIST port, arrive with the
+   median register that writes its functional port. The tree builder
+   balances the collars on placement estimates, but on routes they came
+   0.3 to 0.5 ns ahead of every other sink (run 22), and no memory tap
+   could then lead both ports.
+2. Each memory's tap is moved, in up to four passes, until its lag is at
+   most -0.05 ns, or its clock reaches the floor: the latest register's
+   arrival less 0.50 ns, times the late derate. A tap on a trunk net delays
+   the registers below it too, so the pass with the least total positive
+   lag is kept, a memory under the floor counting ten times its shortfall.
+   A memory that the kept taps leave under the floor is lifted to a later
+   tap, and the stage stops if one stays more than 20 ps under it.
+
+The floor keeps the 0.6 ns skew target with 100 ps for the change from
+global routes to extracted wires. In the trials of run 26 the spread moved
+by 7 ps there, but a memory kept 0.1 ns under a floor of 0.55 ns gave
+0.628 ns after routing. Setup and hold are then repaired on placement
+estimates, because the resizer stops with EST-0104 on global routes in
+this stage, with or without incremental routing (run 27). The global route
+stage repairs again on its own routes.
 
 Hold is repaired with the kit's delay cells (``sg13g2_dlygate4sd3_1``),
 first in the ``func`` mode and then in the ``shift`` mode, where ``rst_n``'s
@@ -606,8 +634,13 @@ fanout limit. The scan flip-flop lets a fix put the spare on a chain by
 metal alone. Its clock pin is on the clock tree (``clk``, or the clock of
 the unit that the cluster serves), because OpenSTA counts a register
 with a tied clock as unclocked, and a case analysis on the pin does not
-change that. D, SCD, SCE and RESET_B are tied low, so the spare holds 0
-and never shows an unknown value in simulation. The spares stay out of the
+change that. Its RESET_B is on the reset net of most of that clock's
+flip-flops, because a reset branch with a free load is seldom in reach of
+a metal-only change (106 of the 257 ``clk`` reset nets of run 25 carried
+8 loads). D, SCD and SCE are tied low, so the spare holds 0 after reset.
+The tie nets are named ``spare_<cluster>_low<n>``, apart from their cells,
+since a net and a cell of one name break every netlist written from the
+layout. The spares stay out of the
 scan chains, which are stitched before they are added, so that a fix can
 take one without stitching a chain again.
 
@@ -670,9 +703,11 @@ are in the spare-cell group of flow/config.tcl.
 ``make check-floorplan`` holds the placed design to these rules, and
 ``make check-layout`` the final layout: each type once in every cluster on
 its own cell, every unit cluster present, at least 1% of the logic cells,
-every input but a flip-flop's clock on a tie cell of its own cluster, every
-output open, and the reach of each type, sampled every 10 um and at every
-row corner.
+every input but a flip-flop's clock and reset on a tie cell of its own
+cluster, every output open, no net named as a cell, and the reach of each
+type. The reach is sampled every 10 um and at every row corner, and again
+every 1 um around each sample within 10 um of the limit, since a point
+between samples can lie up to one step farther than its nearest sample.
 
 Power grid
 ----------

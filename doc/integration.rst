@@ -291,10 +291,12 @@ more cluster at each control unit (:doc:`architecture`, Spare cells).
 lower-left corner of its placement in um and its DEF orientation in
 build/views/whimbrel_fcc_spares.csv. The names are
 ``spare_<cluster>_<type>`` (``spare_g17_nand2``, ``spare_scheduler_flop``)
-and ``spare_<cluster>_tie<n>`` for the cluster's ``sg13g2_tielo`` cells.
+and ``spare_<cluster>_tie<n>`` for the cluster's ``sg13g2_tielo`` cells,
+whose nets are ``spare_<cluster>_low<n>``.
 
-In the released layout every spare input but a flip-flop's clock is held
-low by a tie cell of its own cluster, and every output is open. The gates
+In the released layout every spare input but a flip-flop's clock and
+reset is held low by a tie cell of its own cluster, and every output is
+open. The gates
 and tie cells are dont_touch. The flip-flops are not, because the clock
 tree builder stops on a dont_touch register (ODB-0370).
 
@@ -323,11 +325,10 @@ Clock
    the nearest leaf net of that clock that has fewer than 8 loads, because
    the fanout limit of 8 binds clock nets too.
 Reset
-   Connect RESET_B to the local reset net of the flip-flop's domain, which
-   is a buffered branch of the output of that domain's reset synchronizer
-   (``u_rst_clk`` for ``clk``, ``u_rst_pclk`` for ``pclk``, ``u_rst_tck``
-   for ``tck``). Until then RESET_B is tied low, so that the spare holds 0
-   and never shows an unknown value in simulation.
+   RESET_B is already on the reset net of most of the flip-flops of its
+   clock, so the spare is reset with them and holds 0 while D is tied low.
+   A fix that needs another reset moves it to the nearest branch of that
+   reset with fewer than 8 loads.
 Scan
    Either connect SCE to the nearest ``scan_en`` branch and splice SCD and
    Q into the nearest chain of the same clock, between two flip-flops that

@@ -246,15 +246,17 @@ each prints a single PASS or FAIL line last.
      - Counts the spare cells of each type by instance name and cell, one
        of each in every cluster, with every control unit's cluster present
        and at least 1% of the logic cells. Checks that every input but a
-       flip-flop's clock is on a tie cell of its own cluster, that every
-       output is open and that gates and ties, but not flip-flops, are
-       dont_touch. Measures the Manhattan distance from the rows, every
-       10 um and at each row corner, to the nearest spare of each type,
-       against 150 um.
+       flip-flop's clock and reset is on a tie cell of its own cluster,
+       that every output is open, that gates and ties, but not flip-flops,
+       are dont_touch, and that no net has the name of a cell. Measures the
+       Manhattan distance from the rows to the nearest spare of each type,
+       against 150 um, every 10 um and at each row corner, and every 1 um
+       near the limit.
      - the placed database without spares; a copy with cluster ``g40``
        deleted (223.7 um against 150); a copy with ``spare_g10_nand2/A``
        on ``adc_valid``; a copy with ``spare_g12_inv`` driving
-       ``spare_g12_mux2/S``
+       ``spare_g12_mux2/S``; the placed database of run 25, whose 321 tie
+       nets had the names of their cells
    * - ``check-views``: spare table
      - Holds build/views/whimbrel_fcc_spares.csv to the spare and tie
        cells of the final DEF: the same names, cells, positions and
@@ -276,6 +278,13 @@ each prints a single PASS or FAIL line last.
      - a false path between the two flip-flops of a reset synchronizer, a
        multicycle path to a memory address pin, a setup false path from
        ``adc_valid``; a clock group it cannot read
+
+Every flow stage and report script that reads a SPEF stops on a name
+that the timer cannot resolve, as the skew check does, because such a net
+or pin keeps no wires and the stage would time it without them. The check
+read run 23's final SPEFs without a warning, and stopped on a copy with one
+name renamed (10 warnings) and on run 25's routed SPEF, whose spare tie
+nets had the names of their cells (1,001 warnings at the first ECO round).
 
 The constraints set no ``set_max_transition -clock_path``, so no own
 clock-slew check is needed; sign-off's clocks check holds the clock pins to

@@ -198,8 +198,9 @@ proc find_memories {} {
 }
 
 # Clock lag of each memory behind the writers on its hold paths at one corner: for each memory input, the
-# memory's clock latency (late) minus that of the flip-flop on its worst hold path (early), derates applied
-proc memory_lags {corner} {
+# memory's clock latency (late) minus that of the flip-flop on its worst hold path (early), derates applied.
+# With credit, the path's clock reconvergence pessimism is taken back, as the hold check does.
+proc memory_lags {corner {credit 0}} {
   set lags [dict create]
   dict for {wrapper inst} [find_memories] {
     set name [$inst getName]
@@ -216,7 +217,11 @@ proc memory_lags {corner} {
       if {[llength $latencies] != 4} {
         error "unparsed hold path into $name:\n$section"
       }
-      lappend values [expr {[lindex $latencies 3] - [lindex $latencies 1]}]
+      set lag [expr {[lindex $latencies 3] - [lindex $latencies 1]}]
+      if {$credit && [regexp -line {^\s+([-0-9.]+)\s+[-0-9.]+\s+clock reconvergence pessimism} $section -> pessimism]} {
+        set lag [expr {$lag + $pessimism}]
+      }
+      lappend values $lag
     }
     if {![llength $values]} {
       error "no hold path into $name"
@@ -232,9 +237,11 @@ proc median {values} {
 }
 
 proc report_memory_lags {corner} {
+  set credited [memory_lags $corner 1]
   dict for {wrapper values} [memory_lags $corner] {
-    note [format "memory lag %-10s at %s: median %+.3f ns, %+.3f to %+.3f over %d inputs" $wrapper $corner \
-      [median $values] [lindex $values 0] [lindex $values end] [llength $values]]
+    set net [dict get $credited $wrapper]
+    note [format "memory lag %-10s at %s: median %+.3f ns, %+.3f to %+.3f over %d inputs; less CRPR %+.3f" \
+      $wrapper $corner [median $values] [lindex $values 0] [lindex $values end] [llength $values] [median $net]]
   }
 }
 

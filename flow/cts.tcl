@@ -133,7 +133,7 @@ proc memory_inputs {name bist} {
 # Hang each memory on the tree through a buffer of its own, first from the tree net whose arrival puts its
 # clock pins a little ahead of the earliest flip-flop that writes it, on placement estimates at slow
 step "hang memory clocks"
-set memory_clock_lead 0.10
+set memory_clock_lead 0.05
 set memory_clock_reach 500.0
 set memory_clock_buffer sg13g2_buf_4
 set memory_clock_buffer_delay 0.12
@@ -275,7 +275,7 @@ estimate_parasitics -global_routing
 
 step "schedule memory clocks on global routes"
 set memory_schedule_passes 4
-set memory_clock_skew_budget 0.55
+set memory_clock_skew_budget 0.50
 set memories [find_memories]
 proc move_taps {moves} {
   global_route -start_incremental
@@ -288,21 +288,34 @@ proc move_taps {moves} {
   estimate_parasitics -global_routing
 }
 
+# Clock pin arrival of each memory at slow, late
+proc memory_arrivals {} {
+  global memories memory_clock_pins
+  set arrivals [dict create]
+  dict for {wrapper inst} $memories {
+    set name [$inst getName]
+    dict set arrivals $wrapper [get_property [get_pins $name/[lindex [dict get $memory_clock_pins $name] 0]] arrival_max_rise]
+  }
+  return $arrivals
+}
+
 # A tap on a trunk net delays the registers below it too, so a pass can undo part of the last one's
-# gain. Keep the taps of the pass with the least total positive lag.
+# gain. Keep the taps of the pass with the least total positive lag, where a memory under the floor
+# counts ten times its shortfall. The lag is taken net of the clock reconvergence pessimism, as hold sees it.
 set best_score 1e9
 set best_taps {}
 for {set pass 1} {$pass <= $memory_schedule_passes} {incr pass} {
   set floor [expr {[latest_register] - $memory_clock_skew_budget * 1.05}]
-  set lags [memory_lags slow]
+  set lags [memory_lags slow 1]
+  set arrivals [memory_arrivals]
   set score 0.0
   set taps {}
   dict for {wrapper values} $lags {
     set buffer [dict get $memory_buffers $wrapper]
-    set score [expr {$score + max(0.0, [median $values])}]
+    set score [expr {$score + max(0.0, [median $values]) + 10.0 * max(0.0, $floor - [dict get $arrivals $wrapper])}]
     lappend taps $buffer [[$buffer findITerm A] getNet]
   }
-  note [format "pass %d: total positive lag %.3f ns" $pass $score]
+  note [format "pass %d: score %.3f ns" $pass $score]
   if {$score < $best_score} {
     set best_score $score
     set best_taps $taps
@@ -311,10 +324,9 @@ for {set pass 1} {$pass <= $memory_schedule_passes} {incr pass} {
 
   set moves {}
   dict for {wrapper values} $lags {
-    set name [[dict get $memories $wrapper] getName]
     set buffer [dict get $memory_buffers $wrapper]
     set source [[$buffer findITerm A] getNet]
-    set arrival [get_property [get_pins $name/[lindex [dict get $memory_clock_pins $name] 0]] arrival_max_rise]
+    set arrival [dict get $arrivals $wrapper]
     set lag [median $values]
     if {$lag <= -$memory_clock_lead && $arrival >= $floor} continue
 
@@ -343,14 +355,41 @@ foreach {buffer net} $best_taps {
 if {[llength $moves]} {
   move_taps $moves
 }
-note [format "memory taps kept with a total positive lag of %.3f ns" $best_score]
+note [format "memory taps kept with a score of %.3f ns" $best_score]
+
+# Lift a memory that the kept taps leave under the floor, and stop if one stays more than 20 ps under it
+set floor [expr {[latest_register] - $memory_clock_skew_budget * 1.05}]
+set moves {}
+dict for {wrapper arrival} [memory_arrivals] {
+  if {$arrival >= $floor} continue
+  set buffer [dict get $memory_buffers $wrapper]
+  set source [[$buffer findITerm A] getNet]
+  set delay [expr {$arrival - [driver_arrival $source]}]
+  lassign [$buffer getLocation] x y
+  set chosen [choose_source [tree_candidates $x $y] $delay [expr {$floor + $memory_clock_lead}] $floor]
+  note [format "%s at %.3f ns under the floor %.3f, tap %s -> %s" $wrapper $arrival $floor [$source getName] \
+    [expr {$chosen eq "" ? "none" : [$chosen getName]}]]
+  if {$chosen ne "" && $chosen ne $source} {
+    lappend moves $buffer $chosen
+  }
+}
+if {[llength $moves]} {
+  move_taps $moves
+}
+set floor [expr {[latest_register] - $memory_clock_skew_budget * 1.05}]
+dict for {wrapper arrival} [memory_arrivals] {
+  note [format "memory clock %-10s %.3f ns at slow, floor %.3f" $wrapper $arrival $floor]
+  if {$arrival < $floor - 0.02} {
+    error "$wrapper clock at $arrival ns stays under the floor of $floor ns"
+  }
+}
 report_memory_lags slow
 report_memory_lags fast
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair on placement estimates: the resizer stops with EST-0104 on the incremental global routes here.
-# The global route stage repairs again on its own routes.
+# Repair on placement estimates: the resizer stops with EST-0104 on global routes in this session, with
+# or without incremental routing (run 27). The global route stage repairs again on its own routes.
 step "repair setup"
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin

@@ -32,8 +32,13 @@ proc limit_violations {check} {
 # SPEFs are scaled as sign-off's, so the margin covers only what rerouting may add.
 set eco_electrical_margin 10
 
+# Repair hold under the first margin up to the second. The flow and sign-off read the same Liberty, so
+# the margin is kept for the ECO's own reroute only; release 1.0 ended at +0.021 ns at fast on it.
+set eco_hold_trigger 0.03
+set eco_hold_margin 0.05
+
 proc measure {label} {
-  global eco_electrical_margin
+  global eco_electrical_margin eco_hold_trigger
   set setup [worst_slack max slow]
   set hold [expr {min([worst_slack min slow], [worst_slack min fast])}]
   set slew [limit_violations max_slew]
@@ -45,7 +50,7 @@ proc measure {label} {
     $label $setup $hold $slew $capacitance $fanout]
   note [format "%s: least slew slack %.1f%% and capacitance slack %.1f%% of the limit" $label $slew_share \
     $capacitance_share]
-  return [expr {$setup < 0 || $hold < 0 || $slew_share < $eco_electrical_margin
+  return [expr {$setup < 0 || $hold < $eco_hold_trigger || $slew_share < $eco_electrical_margin
     || $capacitance_share < $eco_electrical_margin}]
 }
 
@@ -94,7 +99,7 @@ if {[measure "extracted"]} {
   note "[llength $held] nets over the fanout limit only through antenna diodes are held"
   repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
   repair_timing -setup -setup_margin 0
-  repair_hold 0.02
+  repair_hold $eco_hold_margin
   foreach name $held {
     [[ord::get_db_block] findNet $name] setDoNotTouch 0
   }

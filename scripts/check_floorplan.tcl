@@ -468,6 +468,7 @@ result "spare cells: count" [expr {$share >= $spare_share_min}] [format "%d of %
 # dont_touch, flops not
 set problems {}
 set tied 0
+set reset 0
 foreach cluster [dict keys $spares] {
   set ties [expr {[dict exists $spare_ties $cluster] ? [dict get $spare_ties $cluster] : {}}]
   foreach inst [concat [dict values [dict get $spares $cluster]] $ties] {
@@ -481,6 +482,15 @@ foreach cluster [dict keys $spares] {
       if {[$iterm isInputSignal] && $flop && $pin eq "CLK"} {
         if {[clock_port $inst] eq ""} {
           lappend problems "[$inst getName]/CLK reaches no clock port"
+        }
+      } elseif {[$iterm isInputSignal] && $flop && $pin eq "RESET_B"} {
+        set drivers [expr {$net eq "NULL" ? {} : [lmap other [$net getITerms] {
+          expr {[$other isOutputSignal] ? [[$other getInst] getMaster] : [continue]}
+        }]}]
+        if {[llength $drivers] != 1 || [[lindex $drivers 0] getName] in $tie_cells} {
+          lappend problems "[$inst getName]/RESET_B is not on a reset net"
+        } else {
+          incr reset
         }
       } elseif {[$iterm isInputSignal]} {
         set driver ""
@@ -517,42 +527,62 @@ foreach cluster [dict keys $spares] {
   }
 }
 result "spare cells: inputs tied, outputs open" [expr {$tied && ![llength $problems]}] \
-  "$tied inputs tied, flops clocked[expr {[llength $problems] ? ", [llength $problems] faults: [lrange $problems 0 3]" : ""}]"
+  "$tied inputs tied, $reset flops clocked and reset[expr {[llength $problems] ? ", [llength $problems] faults: [lrange $problems 0 3]" : ""}]"
 
-# Worst Manhattan distance from the rows to the nearest spare of each type, on a grid and at every row corner
-proc worst_distance {samples centres} {
+# Worst Manhattan distance from the rows to the nearest spare of each type, on a grid and at every row
+# corner. A point between samples can lie up to one step farther than its nearest sample, so the samples
+# within a step of the limit are searched again on a 1 um grid inside their row.
+proc nearest_distance {x y centres} {
+  set nearest inf
+  foreach {centre_x centre_y} $centres {
+    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  return $nearest
+}
+
+proc worst_distance {samples centres step fine limit} {
   set worst -1
   set where {}
   foreach sample $samples {
-    lassign $sample x y
-    set nearest inf
-    foreach {centre_x centre_y} $centres {
-      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-      if {$distance < $nearest} {
-        set nearest $distance
-      }
-    }
+    lassign $sample x y x0 y0 x1 y1
+    set nearest [nearest_distance $x $y $centres]
     if {$nearest > $worst} {
       set worst $nearest
-      set where $sample
+      set where [list $x $y]
+    }
+    if {$nearest <= $limit - $step} continue
+    for {set fine_y [expr {max($y0, $y - $step / 2)}]} {$fine_y <= min($y1, $y + $step / 2)} {incr fine_y $fine} {
+      for {set fine_x [expr {max($x0, $x - $step / 2)}]} {$fine_x <= min($x1, $x + $step / 2)} {incr fine_x $fine} {
+        set distance [nearest_distance $fine_x $fine_y $centres]
+        if {$distance > $worst} {
+          set worst $distance
+          set where [list $fine_x $fine_y]
+        }
+      }
     }
   }
   return [list $worst {*}$where]
 }
 
 set step [expr {round($spare_sample_step * $dbu)}]
+set fine [expr {round($dbu)}]
 set samples {}
 foreach row [$block getRows] {
   set box [$row getBBox]
   lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-  lappend samples [list $x0 $y0] [list $x1 $y0] [list $x0 $y1] [list $x1 $y1]
+  foreach corner [list [list $x0 $y0] [list $x1 $y0] [list $x0 $y1] [list $x1 $y1]] {
+    lappend samples [list {*}$corner $x0 $y0 $x1 $y1]
+  }
   for {set y [expr {[$core yMin] + ($y0 - [$core yMin] + $step - 1) / $step * $step}]} {$y < $y1} {incr y $step} {
     for {set x [expr {[$core xMin] + ($x0 - [$core xMin] + $step - 1) / $step * $step}]} {$x <= $x1} {incr x $step} {
-      lappend samples [list $x $y]
+      lappend samples [list $x $y $x0 $y0 $x1 $y1]
     }
   }
 }
-puts "spare reach: [llength $samples] samples of the rows"
+puts "spare reach: [llength $samples] samples of the rows, every $spare_sample_step um, 1 um near the limit"
 foreach {type master} $spare_types {
   set centres {}
   foreach cluster [dict keys $spares] {
@@ -561,10 +591,19 @@ foreach {type master} $spare_types {
       lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
     }
   }
-  lassign [worst_distance $samples $centres] worst x y
+  lassign [worst_distance $samples $centres $step $fine [expr {$spare_reach * $dbu}]] worst x y
   result "spare reach: $type" [expr {[llength $centres] && $worst <= $spare_reach * $dbu}] \
     [format "%.1f um at %.1f %.1f, limit %.0f um" [expr {$worst / $dbu}] [expr {$x / $dbu}] [expr {$y / $dbu}] $spare_reach]
 }
+
+# A net that has the name of an instance breaks every netlist that is written from the layout
+set instance_names [dict create]
+foreach inst [$block getInsts] {
+  dict set instance_names [$inst getName] 1
+}
+set clashes [lmap net [$block getNets] {expr {[dict exists $instance_names [$net getName]] ? [$net getName] : [continue]}}]
+result "names: no net named as an instance" [expr {![llength $clashes]}] \
+  "[llength $clashes] nets[expr {[llength $clashes] ? ": [lrange $clashes 0 3]" : ""}]"
 
 if {$failures} {
   puts "check_floorplan: $failures failed"
