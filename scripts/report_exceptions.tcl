@@ -13,12 +13,19 @@ foreach lib [corner_libs $corner] {
   read_liberty $lib
 }
 read_db $odb_file
-# A name that the timer cannot find loses its wires with only a warning
+
+# Read the SPEF with its own divider, since the flat instance names hold "/". A name that the timer
+# cannot find loses its wires with only a warning, so stop on one.
+if {![file readable $spef_file]} {
+  error "cannot read $spef_file"
+}
+sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef_file] 1]
 utl::teeStringBegin
 read_spef $spef_file
 if {[regexp -line {^\[WARNING STA-[0-9]+\].*} [utl::teeStringEnd] warning]} {
   error "reading $spef_file: $warning"
 }
+sta::set_path_divider /
 suppress_message STA 1010
 
 # Record the path exceptions while the SDC is read, and apply everything else
