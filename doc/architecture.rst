@@ -229,80 +229,96 @@ common clock are timed. Every repair stage judges each corner on wire
 capacitance scaled as sign-off scales it: 1.12 times the extraction rules at
 slow and 0.88 at fast.
 
-The table compares run 19 (memories on a tree of their own) with run 22,
-the run of record, on each run's final layout with the flow's extraction
-scaled per corner (scripts/memory_paths.tcl). The lag is the median, over
-the memory's input pins, of its clock arrival minus that of the flip-flop
-on the worst hold path, with the derates applied as in timing. After
-routing the memories still arrive after those flip-flops, by less than
-before in nine of eleven, so the schedule falls short of its aim: it is
-set on placement estimates, and the lead of 50 ps does not survive
-routing and the derates. Hold repair covers the rest.
+The table compares release 1.0 (run 23) with release 1.1 (run 28), each on
+its final layout with the kit's library. The lag, the read paths and the
+memory inputs come from sign-off's SPEFs (``make memory-paths``), the lag
+net of the pessimism that the hold check takes back from the flow's final
+extraction (``memory_lags`` in flow/common.tcl). Release 1.0's memories
+shared almost no derated part of the tree with their writers, so both
+measures read alike there. In release 1.1 nine memories lead their writers
+net of the pessimism and ``u_out_mem3`` is level. ``u_out_mem1`` lags by
+0.309 ns, because the tap that the schedule kept shares no derated part of
+the tree with its writers and so takes no credit. By the measure of
+release 1.0 only ``u_fdl_mem0`` leads, since a lead there needs about
+0.35 ns more than the skew target leaves (review finding R11-2). Hold
+repair covers the rest.
 
-.. list-table:: Memory paths at slow, and hold at fast, in run 19 and run 22
+.. list-table:: Memory paths at slow, and hold at fast, in release 1.0 and 1.1
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 14 18 18 16 16 18
 
    * - Memory
-     - Clock lag behind the hold-critical writer, ns
+     - Lag, ns
+     - Lag net of pessimism, ns
      - Worst read path slack, ns
      - Worst input setup slack, ns
      - Worst input hold slack at fast, ns
    * - ``u_ovl_mem0``
-     - +0.51, +0.09
-     - 0.99, 1.37
-     - 3.68, 3.78
-     - 0.110, 0.090
+     - +0.094, +0.085
+     - +0.094, -0.089
+     - 1.37, 1.29
+     - 3.78, 3.17
+     - 0.090, 0.130
    * - ``u_ovl_mem1``
-     - +0.23, +0.31
-     - 1.08, 1.46
-     - 3.95, 4.16
-     - 0.030, 0.090
+     - +0.314, +0.157
+     - +0.314, -0.021
+     - 1.46, 1.39
+     - 4.16, 4.02
+     - 0.090, 0.080
    * - ``u_fdl_mem0``
-     - +0.42, +0.13
-     - 0.68, 1.24
-     - 3.39, 3.44
-     - 0.130, 0.090
+     - +0.130, -0.007
+     - +0.130, -0.271
+     - 1.24, 1.24
+     - 3.44, 4.57
+     - 0.090, 0.100
    * - ``u_fdl_mem1``
-     - +0.43, +0.21
-     - 0.98, 1.10
-     - 3.89, 3.26
-     - 0.080, 0.070
+     - +0.206, +0.169
+     - +0.205, -0.061
+     - 1.10, 1.11
+     - 3.26, 3.53
+     - 0.070, 0.070
    * - ``u_bin_mem0``
-     - +0.50, +0.18
-     - 0.73, 1.29
-     - 3.94, 4.15
-     - 0.030, 0.090
+     - +0.177, +0.097
+     - +0.163, -0.131
+     - 1.29, 1.40
+     - 4.15, 4.42
+     - 0.090, 0.100
    * - ``u_bin_mem1``
-     - +0.52, +0.39
-     - 0.93, 1.31
-     - 3.64, 3.86
-     - 0.040, 0.020
+     - +0.390, +0.159
+     - +0.390, -0.084
+     - 1.31, 1.43
+     - 3.86, 3.94
+     - 0.020, 0.100
    * - ``u_wgt_mem``
-     - +0.71, +0.73
-     - 1.30, 1.30
-     - 2.74, 3.45
-     - 0.060, 0.110
+     - +0.735, +0.149
+     - +0.735, -0.064
+     - 1.30, 1.63
+     - 3.45, 3.71
+     - 0.110, 0.070
    * - ``u_out_mem0``
-     - +0.32, +0.07
-     - 1.15, 1.27
-     - 3.70, 3.23
-     - 0.120, 0.090
+     - +0.074, +0.052
+     - +0.074, -0.187
+     - 1.27, 1.33
+     - 3.23, 3.22
+     - 0.090, 0.120
    * - ``u_out_mem1``
-     - +0.42, +0.11
-     - 1.27, 1.39
-     - 4.00, 4.23
-     - 0.060, 0.090
+     - +0.114, +0.309
+     - +0.114, +0.309
+     - 1.39, 1.24
+     - 4.23, 4.01
+     - 0.090, 0.100
    * - ``u_out_mem2``
-     - +0.49, +0.40
-     - 0.94, 1.12
-     - 3.71, 4.27
-     - 0.110, 0.090
+     - +0.399, +0.193
+     - +0.399, -0.026
+     - 1.12, 1.11
+     - 4.27, 4.17
+     - 0.090, 0.110
    * - ``u_out_mem3``
-     - +0.50, +0.13
-     - 0.93, 1.36
-     - 3.13, 2.89
-     - 0.110, 0.080
+     - +0.126, +0.149
+     - +0.126, +0.005
+     - 1.36, 1.35
+     - 2.89, 2.73
+     - 0.080, 0.100
 
 The margins that remain in the run of record:
 
@@ -374,9 +390,11 @@ bound on each crossing, which is one ``clk`` period in ``func`` and
 multicycle path or a clock group.
 
 Sign-off counts 44 exceptions over the three files: 6 case analyses and 38
-path exceptions. In run 19 (commit f81f822) and again in run 22, the run of
-record, the path exceptions covered 21,876 of the 70,217 endpoints timed in
-the three modes at the slow corner.
+path exceptions. In run 19 (commit f81f822) and again in run 22, the path
+exceptions covered 21,876 of the 70,217 endpoints timed in the three modes
+at the slow corner. In run 28, the run of record of release 1.1, they cover
+22,088 of 70,538. The 107 spare flip-flops add 321 timed endpoints, three
+each, and 212 more endpoints fall under the shift mode's exceptions.
 An endpoint is counted once for every exception whose ``-from``,
 ``-through`` and ``-to`` points match its setup or hold paths, in the same
 way as sign-off counts. Each bound and its hold removal cover the same
@@ -528,7 +546,8 @@ layout, one openroad session per mode at the slow corner, and fails on any
 other exception inside one clock and on any memory path. The figures above
 are from its run on the layout and parasitics of run 19
 (runs/exceptions_run19.rst). On run 22 it gives the same totals by mode
-(394, 21,088 and 394 endpoints) and fails on none.
+(394, 21,088 and 394 endpoints), on run 28 394, 21,300 and 394, and it
+fails on none.
 
 Floorplan
 ---------

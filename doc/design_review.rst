@@ -420,3 +420,124 @@ fails on any SPEF name that the timer cannot find, reads 0.482, 0.267 and
 clock-tree cell drops 6.75 mV on a rail. C3 and C10 stay open: the
 memories' lag behind their hold-critical writers in run 22 is in
 :doc:`architecture`, Clock tree.
+
+Release 1.1 review
+------------------
+
+Release 1.1 changes three things before the base layers are frozen: the
+flow and sign-off read one cell library, the BIST collars' and the
+memories' clocks are scheduled on global routes, and spare cells are
+placed for metal-only fixes. The review worked them through on run 24
+(release 1.0's layout timed by sign-off with the new library), the
+schedule trials of run 26 on release 1.0's placement, and run 25, the
+first whole flow with spares. Run 28 is the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 22 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11-1
+     - Each spare tie cell and its net had one name
+       (``spare_apb_tie0``). The netlist written from the layout then
+       holds a wire and a cell of that name, Yosys stops reading it, and
+       sign-off's structure, equivalence and crossings checks fail on it.
+       Run 25 stopped at its first ECO round on 1,001 SPEF warnings for
+       the same names. With the tie nets renamed in a copy, structure,
+       equivalence (8,934 registers) and crossings pass, so sign-off
+       accepts the unused spares themselves.
+     - high
+     - The tie nets are ``spare_<cluster>_low<n>``, and the floorplan and
+       layout checks fail on a net named as a cell.
+     - ``make check-floorplan`` fails on run 25's placed database (321
+       nets). Run 28: SIGNOFF PASS, structure, equivalence, crossings and LVS among the 29 checks.
+   * - R11-2
+     - The memory lag counted the derate on the shared part of the tree,
+       which the hold check takes back as clock reconvergence pessimism:
+       ``u_wgt_mem`` ``A_ADDR[0]`` read +0.333 ns with -0.264 ns of it on
+       release 1.0. A lead of 0.10 ns on that measure needs about 0.35 ns
+       of real lead, which the skew target cannot give, and in run 25 every
+       memory target sat on the floor.
+     - medium
+     - The schedule aims at the lag net of the pessimism, with a lead of
+       0.05 ns. Both measures are reported.
+     - Run 28: memory lags in :doc:`architecture`, Clock tree.
+   * - R11-3
+     - The floor did not protect the skew target. The kept pass was chosen
+       by its score alone, and run 26a kept ``u_wgt_mem`` 0.1 ns under a
+       floor of 0.55 ns: 0.628 ns of skew at slow after routing. Run 26b
+       read 0.574 ns at global route and 0.581 ns after routing.
+     - medium
+     - A memory under the floor counts ten times its shortfall in the
+       score, one left under it is lifted to a later tap, the stage stops
+       if one stays 20 ps under, and the budget is 0.50 ns.
+     - Run 28: ``make check-clock-skew``, 0.503, 0.310 and 0.199 ns at slow, typical and fast.
+   * - R11-4
+     - The specification, the integration notes and the README still
+       described the schedule of release 1.0 and the library split.
+     - medium
+     - Rewritten with this release.
+     - This document, :doc:`architecture` and :doc:`integration`.
+   * - R11-5
+     - The flow's hold margin of 0.10 ns did not reach sign-off: release
+       1.0 ends at +0.021 ns at fast with the kit's library, 33 endpoints
+       under 0.10 ns, and the ECO round repaired hold only below 0 and only
+       to 0.02 ns.
+     - low
+     - The ECO round repairs hold under 0.03 ns up to 0.05 ns, on
+       extracted wires and the library that sign-off reads.
+     - Run 28: +0.068 ns at fast in every mode; the first ECO round found +0.003 ns and repaired it.
+   * - R11-6
+     - The reach check sampled every 10 um and judged the samples against
+       150 um, so a point between samples could lie up to 10 um farther.
+       On an early placement it read 139.4 um for ``inv`` where a 1 um grid
+       finds 144.1 um.
+     - low
+     - Samples within 10 um of the limit are searched again on a 1 um grid
+       inside their row.
+     - Run 28: ``make check-layout``, worst 146.0 um (``inv``) against 150 um.
+   * - R11-7
+     - A spare flip-flop's reset was tied low, so a fix would have to reach
+       a reset branch with a free load. 106 of the 257 ``clk`` reset nets
+       of run 25 carried 8 loads, and for ``spare_g20_flop`` the nearest
+       one with room was 753 um away.
+     - low
+     - Each spare flip-flop is on the reset root of most of its clock's
+       flip-flops (``dp_rst_n``, ``p_rst_n``, ``t_rst_n``) from the start,
+       and repair buffers it.
+     - Run 28: ``make check-layout`` (107 flops clocked and reset). The
+       cost: the datapath reset's tree now reaches every cluster, and its
+       worst recovery check, +0.510 ns, is the block's worst setup path
+       (release 1.0: +2.567 ns on that reset).
+
+Cases worked without a fault:
+
+* Hold at fast after the library switch, on release 1.0's layout with
+  sign-off's SPEF. The worst endpoint stays ``u_bin_mem1`` ``A_ADDR[7]``
+  and goes from +0.049 to +0.021 ns. Endpoints lose 7 ps at the median,
+  memory inputs 14 ps and at most 38 ps, on the launch side (16 ps earlier
+  clock, 7 ps shorter clock-to-output), and shift mode reads the same.
+* The flow's final report against sign-off on release 1.0 with one
+  library: within 9 ps in every mode and corner (runs/release_1_1.rst).
+* Paths around the moved collars in run 25 at global route: BIST sequencer
+  to collar, collar to memory and the collar clock gate's enable all keep
+  positive hold and setup; they become hold-critical and are repaired.
+* Spares through the flow in run 25: all 1,284 cells intact with their
+  types and dont_touch settings, spare flip-flops inside the register
+  spread, no clock leaf over 8 loads, a ``scan_en`` branch with room
+  within 228 um of every spare.
+* A far point of the band, (454.2, 251.4) um: every type within 144.4 um.
+
+Not covered: a metal-only ECO that uses the spares, which is the next
+release's job, and LVS of a layout with spares before run 28.
+
+The earlier rows C2, C3 and C10 end with this release. Every SPEF read in
+the flow and the report scripts now stops on a name that the timer cannot
+resolve (C2), and the flow and sign-off read one library (C10, run 24).
+The memory schedule is set on global routes (C3), and what it does not
+reach is measured in :doc:`architecture`, Clock tree.
+

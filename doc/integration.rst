@@ -3,8 +3,8 @@ Integration notes
 
 This chapter is for the chip team that places ``whimbrel_fcc`` in the
 remote unit's strip between the ADC front end and the fronthaul framer.
-Figures come from run 22 (commit 9923cfb), the run of record, whose whole
-sign-off ends SIGNOFF PASS. ``make signoff`` regenerates the pin table, the
+Figures come from run 28 (release 1.1, commit 13c8994), the run of
+record, whose whole sign-off ends SIGNOFF PASS. ``make signoff`` regenerates the pin table, the
 drop maps and the insertion delay table from the final layout and the
 sign-off output of the run it makes.
 
@@ -38,9 +38,9 @@ mid-south pin; the block's clock tree starts there. ``pclk`` (50 MHz) and
 needs no phase relation between them.
 
 The table gives the insertion delay from the rising edge at each clock pin
-to the clock pins of the registers and memories at each corner: 8,585 sinks
-of ``clk`` (13 of them memory clock pins), 266 of ``pclk`` and 96 of
-``tck``. The delays are nominal, with the SDC's 5% early and late derates
+to the clock pins of the registers and memories at each corner: 8,690 sinks
+of ``clk`` (13 of them memory clock pins and 105 spare flip-flops), 267 of
+``pclk`` and 97 of ``tck``. The delays are nominal, with the SDC's 5% early and late derates
 removed, on sign-off's extracted parasitics of that corner. The register mean
 leaves out the memories. It is the clock arrival from which the port budgets
 count, so balance the chip's tree to it. The figures are made by
@@ -49,9 +49,10 @@ scripts/clock_insertion.tcl and scripts/insertion_table.py
 
 .. include:: clock_insertion.rst
 
-The memories are hung on the register tree through buffers of their own,
-and their clock pins lie inside the registers' spread at slow
-(:doc:`architecture`, Clock tree).
+The memories are hung on the register tree through buffers of their own
+and scheduled ahead of the registers that write them, so at slow a memory
+clock pin sets the early end of the spread (:doc:`architecture`, Clock
+tree).
 
 Port budgets
 ------------
@@ -154,7 +155,7 @@ of the sign-off. Both leave out glitch power, because the activity comes
 from a simulation without cell delays. The block's current flows in on VDD
 and back on VSS, so both rails carry it.
 
-.. list-table:: Power at the typical corner, run 22
+.. list-table:: Power at the typical corner, run 28
    :header-rows: 1
    :widths: 28 12 12 12 12 12 12
 
@@ -166,26 +167,26 @@ and back on VSS, so both rails carry it.
      - Memories mW
      - VDD and VSS mA
    * - Virus
-     - 138.1
-     - 33.5
-     - 63.7
-     - 19.2
+     - 140.8
+     - 34.3
+     - 64.5
+     - 20.3
      - 21.7
-     - 115.1
+     - 117.3
    * - Virus, 1.25 times
-     - 172.6
+     - 176.0
      -
      -
      -
      -
-     - 143.8
+     - 146.7
    * - Typical (``track``)
-     - 133.7
-     - 33.5
-     - 61.8
-     - 16.6
+     - 136.3
+     - 34.3
+     - 62.6
+     - 17.6
      - 21.8
-     - 111.4
+     - 113.6
 
 The typical load is only 3% below the virus, because the clock tree and the
 registers draw most of the power whatever the data.
@@ -196,7 +197,7 @@ ideal supplies at the five tap points. The drop in the chip's grid up to
 those points adds to them, so the chip's share and the block's together
 must stay within the chip's budget.
 
-.. list-table:: Static drop at 1.25 times the virus power, run 22
+.. list-table:: Static drop at 1.25 times the virus power, run 28
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -205,16 +206,17 @@ must stay within the chip's budget.
      - VSS
      - Limit
    * - Worst cell pin
-     - 6.68 mV
-     - 6.76 mV
+     - 8.81 mV
+     - 7.00 mV
      - 24 mV
-   * - Worst of 2,057 clock-tree cells
-     - 6.42 mV
-     - 6.75 mV
+   * - Worst of 2,098 clock-tree cells
+     - 8.79 mV
+     - 6.99 mV
      - 18 mV
 
-The worst points lie between the first two taps: ``hold21932`` at
-(495.6, 26.1) um on VDD and ``fanout20202`` at (499.6, 113.2) um on VSS. runs/ir_maps.rst lists the worst
+The worst points lie between the first two taps: ``input8265`` at
+(485.3, 49.3) um on VDD and ``u_capture/hold_q[7]`` at (493.4, 98.1) um on
+VSS, near the ADC pins. runs/ir_maps.rst lists the worst
 cell between each pair of taps and the worst clock-tree cells, and holds the
 maps, which scripts/draw_ir_maps.py (``make ir-maps``) draws from sign-off's
 drop maps.
@@ -222,20 +224,20 @@ drop maps.
 .. figure:: ../runs/ir_vdd.png
    :alt: VDD drop map
 
-   VDD drop at 1.25 times the virus power, run 22. Red frames are the VDD
+   VDD drop at 1.25 times the virus power, run 28. Red frames are the VDD
    straps of the tap pairs, blue frames the VSS straps, and the small squares
    sign-off's feed points.
 
 .. figure:: ../runs/ir_vss.png
    :alt: VSS drop map
 
-   VSS drop at 1.25 times the virus power, run 22.
+   VSS drop at 1.25 times the virus power, run 28.
 
 .. figure:: ../runs/ir_clock_cells.png
    :alt: drop at the clock-tree cells
 
    Drop on each rail at every clock-tree cell at 1.25 times the virus power,
-   coloured against the 18 mV limit, run 22.
+   coloured against the 18 mV limit, run 28.
 
 Keep-outs
 ---------
@@ -259,7 +261,7 @@ each domain's reset straight from its pin. The tester drives ``clk`` and
 the next edge captures. Both are timed at 40 ns in shift mode. The ``tck``
 domain and the memories are not scanned; the memories are tested by BIST.
 
-.. list-table:: Scan chains, run 22
+.. list-table:: Scan chains, run 28
    :header-rows: 1
    :widths: 20 20 60
 
@@ -345,18 +347,18 @@ Hand-off views
 
 ``make views`` writes the GDS, the LEF abstract, Liberty timing models of
 the ``func`` mode at the slow, typical and fast corners, the netlist with
-and without the physical-only cells, the SPEF of each corner and the SDC of
-each mode into build/views/, and ``make check-views`` holds them to one
+and without the physical-only cells, the SPEF of each corner, the SDC of
+each mode and the spare-cell table into build/views/, and ``make check-views`` holds them to one
 another, the die, the taps and the block's own port timing. The README
 lists each file and what the models leave out.
 
 What is not signed off
 ----------------------
 
-The block is signed off: run 22's whole sign-off ends SIGNOFF PASS
-(runs/signoff_run22.txt), and run 23, rebuilt from a clean checkout of
-release 1.0 (commit aab041d), repeats it with the same layout and figures
-(runs/release_check.rst). Outside it:
+The block is signed off: run 28's whole sign-off of release 1.1 ends
+SIGNOFF PASS (runs/signoff_run28.txt, runs/release_1_1.rst). Release 1.0
+(commit aab041d) was signed off by run 22 and rebuilt unchanged by run 23
+(runs/release_check.rst). Outside the sign-off:
 
 * The insertion delays, the hand-off views and their agreement are the
   project's own figures and checks, not judged by sign-off.

@@ -191,13 +191,14 @@ cases do not reach. CI runs it with the bench.
 Checks on the layout
 --------------------
 
-The whole sign-off of run 22, the run of record, passes the twelve bench
-runs on the synthesized and the final netlist, from three random starts and
-from all ones (24 of 24 gatesim items), equivalence between them, and the
-proof that the final netlist matches the RTL register for register. Its
-results and the own checks' figures are in runs/closure.rst. Run 23 rebuilt
-release 1.0 (commit aab041d) from a clean checkout and repeated the whole
-sign-off and the own checks with the same results (runs/release_check.rst).
+The whole sign-off of run 28, the run of record of release 1.1, passes the
+twelve bench runs on the synthesized and the final netlist, from three
+random starts and from all ones (24 of 24 gatesim items), equivalence
+between them, and the proof that the final netlist matches the RTL
+register for register, with the spare cells in place. Its results and the
+own checks' figures are in runs/release_1_1.rst. Release 1.0 was signed
+off by run 22 (runs/closure.rst) and rebuilt unchanged by run 23
+(runs/release_check.rst).
 
 ``make signoff`` runs the whole sign-off on the final layout and then the
 project's own checks, which cover what the sign-off command does not
@@ -302,7 +303,8 @@ bench's models and their fault hook. Each run starts three times from
 random state and once from all ones. In the whole sign-off of run 22
 (commit 9923cfb), the run of record, all four ``+test=bist`` runs on the
 final netlist passed with 109 checks each. runs/bist_final_netlist.rst
-keeps their lines.
+keeps their lines. Run 28 repeats them on release 1.1's final netlist
+(``make bist-record`` passes).
 
 .. list-table::
    :header-rows: 1

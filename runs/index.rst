@@ -254,16 +254,77 @@ stage was not reached.
      - 0
      - 0 router; sign-off PASS, layout equal to run 22's
      - 3,386,768
+   * - 24
+     - 2b80254 on run 23's layout
+     - sign-off timing with the kit's cell library (0.1.4)
+     - 58,800
+     - +0.571
+     - 0.000
+     - +0.021
+     - \-
+     - \-
+     - 3,386,768
+   * - 25
+     - 41b2100
+     - first ECO round: stopped on the spare tie names in the SPEF
+     - 58,800 and 963 spares
+     - +0.09 (global route)
+     - 0.000
+     - +0.08 (global route)
+     - 0
+     - 0 router
+     - 3,386,768
+   * - 26a
+     - cts.tcl trial on run 23's placement, not committed
+     - detailed route; skew 0.628 ns at slow, over the target
+     - 58,800
+     - +0.47
+     - 0.000
+     - +0.01
+     - 0
+     - 0 router
+     - 3,386,768
+   * - 26b
+     - cts.tcl trial on run 23's placement, not committed
+     - detailed route; skew 0.581 ns at slow
+     - 58,800
+     - +0.43
+     - 0.000
+     - +0.03
+     - 0
+     - 0 router
+     - 3,386,768
+   * - 27
+     - trials before 6ac6ce1
+     - clock tree; repair on global routes stops with EST-0104
+     - 58,800 and 963 spares
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 3,386,768
+   * - 28
+     - 6ac6ce1, sign-off at 13c8994
+     - clean checkout of release 1.1, GDS, whole sign-off of record
+     - 58,800 and 963 spares
+     - +0.510
+     - 0.000
+     - +0.068
+     - 0
+     - 0 router; sign-off PASS, DRC and LVS clean
+     - 3,386,768
 
 Records: first_synthesis.rst (runs 1 to 3), placement_16.rst (runs 4 to 6),
 layout_16.rst (runs 7 to 11), route_signoff.rst (runs 13 to 20), closure.rst (runs 21 and 22),
 release_check.rst (run 23, release 1.0 rebuilt from its commit),
+release_1_1.rst (runs 24 to 28, release 1.1),
 apb_placement.rst (a placement trial of the APB unit on run 19's grid
 database). Runs 13
 to 19 give the flow's own slack on extracted wires where they reached the
 ECO stage, and the worst hold over both corners; runs 15 and 16 give the
 figures after clock-tree repair. Run 12 and the runs before it give
 placement estimates.
-runs/signoff.csv holds the main figures of run 22, written by
+runs/signoff.csv holds the main figures of run 28, written by
 ``signoff run --record``; later whole runs are held to them within 2%.
 Bench and mutant results are in doc/verification.rst.

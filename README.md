@@ -9,67 +9,88 @@ AXI4-Stream. A pilot-driven phase loop removes the residual clock offset of
 the fiber link. Configuration is over APB3; memory BIST and an IEEE 1149.1 TAP
 are built in. It has eleven SRAM macros and about 58,800 logic cells.
 
-![Routed layout, run 22](runs/layout_route.png)
+![Routed layout, run 28](runs/layout_route.png)
 
-*GDS of run 22 (commit 9923cfb), drawn with the kit's layer colours by
-scripts/draw_gds.py: the eleven memories in their rows along the south and
-north edges, the TopMetal1 straps with the five wide tap pairs, and the
-routed standard cells between. Die 3,812.64 x 888.30 um.*
+*GDS of run 28 (release 1.1, commit 13c8994), drawn with the kit's layer
+colours by scripts/draw_gds.py: the eleven memories in their rows along the
+south and north edges, the TopMetal1 straps with the five wide tap pairs,
+and the routed standard cells between. Die 3,812.64 x 888.30 um.*
 
 ## Status
 
-**Release 1.0** is commit aab041d. The block is **signed off**: the whole sign-off of run 22
-ends SIGNOFF PASS, with 29 checks passed and none open, the locked die-area
-goal included, and every one of the project's own checks passes on the same
-layout. The run of record is run 22: `make` and then
-`make signoff SIGNOFF_FLAGS=--record` in a clean checkout with an empty
-build folder. Its flow was built from commit cd8b5c2 and its sign-off and
-own checks ran after a fast-forward to commit 9923cfb, which changes no
-file that a flow stage reads (no stage reran). runs/signoff_run22.txt is the
-sign-off's output, runs/signoff.csv its recorded figures, and
-runs/closure.rst the record of runs 21 and 22. The documents and records
-that carry these figures were committed after the run. Run 23 then rebuilt
-the release commit once from scratch: `make` and `make signoff` (without
-`--record`) in a clean checkout of aab041d with an empty build folder. It
-ends SIGNOFF PASS with 30 checks passed (sign-off's `record` check among
-them, which holds the figures to runs/signoff.csv), every own check passes,
-and its layout is byte for byte run 22's apart from the dates in the GDS.
-No figure in this README differs (runs/release_check.rst,
-runs/signoff_run23.txt).
+**Release 1.1** is commit 13c8994, the base-layer respin of release 1.0
+before metal-only changes. The block is **signed off**: the whole
+sign-off of run 28 ends SIGNOFF PASS, with 29 checks passed and none open,
+and every one of the project's own checks passes on the same layout. Run 28
+is the run of record: `make` in a clean checkout of commit 6ac6ce1 with an
+empty build folder, then `make signoff SIGNOFF_FLAGS=--record RUN="run 28,
+commit 13c8994"` after a fast-forward to 13c8994, which changes only the
+exceptions report script (no flow stage reran; `make` found every stage up
+to date). The first `make signoff` at 6ac6ce1 also ended SIGNOFF PASS, but
+the own exceptions check stopped on sign-off's SPEF, which that script read
+with the wrong divider. runs/release_1_1.rst is the record of runs 24 to
+28, runs/signoff_run28.txt the sign-off's output and runs/signoff.csv its
+recorded figures. The documents and records that carry these figures were
+committed after the run and change no file that a flow stage or a check
+reads.
+
+What changed from release 1.0 (run 22, and run 23 rebuilt it unchanged):
+
+| Figure | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Cell Liberty in flow and sign-off | kit 0.1.4 in the flow, platform 0.1.3 in sign-off | kit 0.1.4 in both |
+| Worst setup at slow, sign-off | +0.713 ns (+0.571 ns with 0.1.4, run 24) | +0.510 ns |
+| Worst hold at fast, sign-off | +0.049 ns (+0.021 ns with 0.1.4, run 24) | +0.068 ns |
+| Worst hold at slow, sign-off | +0.181 ns (+0.171 ns with 0.1.4) | +0.181 ns |
+| Hold repair cells (named `hold<n>` in the final database) | 1,149 | 1,162 |
+| `clk` skew, slow, typical, fast | 0.482, 0.267, 0.191 ns | 0.503, 0.310, 0.199 ns |
+| Memory lag at slow, median per memory | +0.07 to +0.73 ns | -0.01 to +0.31 ns; net of pessimism, nine of eleven lead |
+| Utilization with buffers (logic and memories alone) | 57.2% (51.9%) | 57.8% (52.4%) |
+| Spare cells | none | 963 in 107 clusters of nine types, with 321 tie cells |
+| Power at the virus load, typical | 138.1 mW | 140.8 mW |
+| Static IR, worst rail at virus power | 5.41 mV | 7.05 mV |
+
+**Release 1.0** is commit aab041d (runs 22 and 23) and stays buildable
+from its own commit: check it out in a folder of its own
+(`git worktree add ../whimbrel-1.0 aab041d`), link its `build/` to an empty
+folder, and run `make` and `make signoff` there. Its sign-off configuration
+reads the platform's Liberty 0.1.3, so it repeats run 22's figures
+(runs/release_check.rst).
 
 **RTL freeze** is at commit ce515c6 (rtl/ and design.json), and the RTL has
 not changed since. **Outline**, frozen with the RTL and held by the locked
 `die_area_um2` goal: die 3,812.64 x 888.30 um, 3,386,768 um2, core
 3,772.32 x 842.94 um (4.48:1) at 52% utilization.
 
-Figures below are from run 22 unless the row says otherwise. "Sign-off" is
+Figures below are from run 28 unless the row says otherwise. "Sign-off" is
 `signoff run signoff/whimbrel_fcc.toml` (1.6d, report.json in its output
 folder), "flow" the flow's own reports.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Main clock | 137.5 MHz at slow, 1.08 V, 125 C | setup met in every mode and corner, worst +0.713 ns | sign-off slack |
-| Hold at slow and fast | at least 0 ns | met in every mode and corner, worst +0.049 ns | sign-off slack |
-| Clock skew | at most 0.6 ns | 0.482 ns slow, 0.267 ns typical, 0.191 ns fast, the same in every mode (`clk`, each corner on its own RC) | `make check-clock-skew` |
-| Port timing and clock pins | port budgets, 150 ps clock-pin slew | met (33 of 33 items); clock-pin slew 62.6 ps | sign-off clocks |
-| Static IR per rail | at most 24 mV at 1.25 x virus power | 5.34 mV VDD, 5.41 mV VSS at virus power (0.45%), so 6.8 mV at 1.25 x | sign-off ir |
-| IR at clock-tree cells | at most 18 mV at 1.25 x virus power | 6.75 mV on one rail, 13.17 mV both rails together, over 2,057 cells | `make check-clock-drop` |
-| Electrical | Liberty's slew, capacitance, fanout | met at every corner; worst slew 0.554 ns against 0.595 at a memory input (slow) | sign-off electrical |
+| Main clock | 137.5 MHz at slow, 1.08 V, 125 C | setup met in every mode and corner, worst +0.510 ns | sign-off slack |
+| Hold at slow and fast | at least 0 ns | met in every mode and corner, worst +0.068 ns (fast), +0.181 ns (slow) | sign-off slack |
+| Clock skew | at most 0.6 ns | 0.503 ns slow, 0.310 ns typical, 0.199 ns fast, the same in every mode (`clk`, each corner on its own RC) | `make check-clock-skew` |
+| Port timing and clock pins | port budgets, 150 ps clock-pin slew | met (33 of 33 items); clock-pin slew 71.5 ps | sign-off clocks |
+| Static IR per rail | at most 24 mV at 1.25 x virus power | 7.05 mV VDD, 5.60 mV VSS at virus power (0.59%), so 8.8 mV at 1.25 x | sign-off ir |
+| IR at clock-tree cells | at most 18 mV at 1.25 x virus power | 8.79 mV on one rail, 15.68 mV both rails together, over 2,098 cells | `make check-clock-drop` |
+| Electrical | Liberty's slew, capacitance, fanout | met at every corner; worst slew 0.525 ns against 0.595 at a memory input (slow) | sign-off electrical |
 | RTL against the final netlist | every register matched | 9,128 of 9,128 registers, 72 outputs and 1,938 memory inputs proved equal | sign-off rtl |
 | Routing | no marker, Metal2 to Metal5 | 0 markers, 0 antenna violations, no wire above Metal5 | sign-off routing, antenna |
-| DRC, LVS | clean | clean: the kit's main and extra rules (862 rules, 64 min), and every pin of every instance | sign-off drc, lvs |
-| Power at the virus load | - | 138.1 mW at typical | sign-off power |
-| Hold cells | - | 1,138 (1,134 `sg13g2_dlygate4sd3_1`, 4 `sg13g2_buf_4`), against about 6,400 `sg13g2_buf_1` in run 19 | final netlist |
+| DRC, LVS | clean | clean: the kit's main and extra rules (862 rules, 52 min), and every pin of every instance | sign-off drc, lvs |
+| Power at the virus load | - | 140.8 mW at typical | sign-off power |
+| Hold cells | - | 1,162 (1,159 `sg13g2_dlygate4sd3_1`, 3 `sg13g2_buf_4`), against about 6,400 `sg13g2_buf_1` in run 19 | final database |
 | Scan | 8 chains, each shifting | 7 chains of 1,224 or 1,225 flops on `clk`, 266 on `pclk`, all shift | `make check-scan-shift` |
 | Four-state | no unknown control output after reset | none | `make check-four-state` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | the block draws no TopMetal2 | `make check-topmetal2` |
-| Constraint exceptions | none inside one clock on a functional path | 44 exceptions over 21,876 of 70,217 timed endpoints, none inside one clock on a functional or memory path | `make check-exceptions` |
-| Hand-off views | agree with one another and the layout | LEF, Liberty at 3 corners, netlists, SPEF and SDC agree | `make check-views` |
+| Constraint exceptions | none inside one clock on a functional path | 44 exceptions over 22,088 of 70,538 timed endpoints, none inside one clock on a functional or memory path | `make check-exceptions` |
+| Hand-off views | agree with one another and the layout | LEF, Liberty at 3 corners, netlists, SPEF, SDC and the spare table agree | `make check-views` |
 | Throughput | one block every 256 cycles | 256 cycles a block, no drop (`+test=virus`) | sign-off bench |
-| Cell count | about 33,000 planned | 58,800 logic cells at 16 points | synthesis, run 22 |
+| Cell count | about 33,000 planned | 58,800 logic cells at 16 points | synthesis |
 | `IFFT_POINTS` | 16 to 64, nearest 33,000 cells | 16 | run 3 |
 | Outline | about 4.5:1, die at most 3,387,000 um2 | die 3,812.64 x 888.30 um, 3,386,768 um2; core 4.48:1 | floorplan, sign-off goals |
-| Utilization | 52% at the start | 51.9% of logic and memories, 57.2% with buffers, ties and delay cells (58.1% in run 19) | `make check-layout` |
+| Utilization | 52% at the start | 52.4% of logic, spares and memories, 57.8% with buffers, ties and delay cells | `make check-layout` |
+| Spare cells | about 1% of the logic, each type within about 150 um of every point of the rows | 963 (1.63%) in 107 clusters; worst reach 146.0 um (`inv`) | `make check-layout` |
 | Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20); the three survivors are proved equivalent | sign-off mutants |
 | Coverage | 90% of lines and branches | 98.0% of lines, 94.6% of branches | sign-off coverage |
 
@@ -80,19 +101,24 @@ the measured count (runs/first_synthesis.rst).
 
 ### Open and known weaknesses
 
-- The memory clock schedule falls short of its aim. It is set on placement
-  estimates, and after routing, with the derates, the memories still arrive
-  0.07 to 0.73 ns (median over their inputs) after the flip-flop on their
-  worst hold path, less than in run 19 for nine of the eleven
-  (doc/architecture.rst, Clock tree; doc/design_review.rst, C3). Hold
-  repair covers the rest, with 1,138 cells.
-- The flow times with the kit's cell library of revision 0.1.4, while
-  sign-off reads the platform's copy of revision 0.1.3. The flow's figures
-  are therefore about 0.1 to 0.2 ns more pessimistic on setup than
-  sign-off's (doc/design_review.rst, C10).
-- Worst hold at fast is thin, +0.049 ns by sign-off, at a memory input.
-- No repair stage fails on a SPEF name that the timer cannot find; the
-  project's skew check and scripts/memory_paths.tcl do (C2).
+- The memory schedule falls short of its aim of no positive median lag at
+  slow. Net of the clock reconvergence pessimism that the hold check takes
+  back, nine of the eleven memories lead their writers, `u_out_mem3` is
+  level and `u_out_mem1` lags by 0.31 ns. By release 1.0's measure, which
+  counts that pessimism, only `u_fdl_mem0` leads: a lead there needs about
+  0.35 ns more than the 0.6 ns skew target leaves (doc/architecture.rst,
+  Clock tree; doc/design_review.rst, R11-2 and R11-3).
+- Hold repair in the clock-tree stage runs on placement estimates, since
+  the resizer stops with EST-0104 on global routes there (run 27), so the
+  hold cells did not fall: 1,162 against 1,149.
+- Every `clk` spare flip-flop sits on the datapath reset (`dp_rst_n`), so
+  that reset's tree now reaches across the die through slow fanout buffers.
+  Its worst recovery check became the block's worst setup path, +0.510 ns,
+  where release 1.0 had +2.567 ns on that reset. A reset branch of its own
+  for the spares of each region would keep the tree short.
+- The spares number 1.63% of the logic, not 1%, because the 150 um reach
+  over 2.23 mm2 of rows sets the count. No metal-only change has been made
+  with them yet; that is the next release's job.
 - The APB and clk-control units sit at the east end, by measurement
   (runs/apb_placement.rst).
 - Three surviving mutants (12, 18, 19) are equivalent, shown by proofs in
@@ -175,6 +201,7 @@ pictures, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | Netlist with the fill, decap and antenna cells | `views` | whimbrel_fcc_physical.v |
 | SPEF of each corner | `views` | whimbrel_fcc_slow.spef, whimbrel_fcc_typ.spef, whimbrel_fcc_fast.spef |
 | SDC of each mode | `views` | whimbrel_fcc_func.sdc, whimbrel_fcc_shift.sdc, whimbrel_fcc_mbist.sdc |
+| Spare cells: instance, cell, location, orientation | `views` | whimbrel_fcc_spares.csv |
 | Agreement of the views | `check-views` | work/ (logs and the port timing that the models are held to) |
 
 Each file is also a make target of its own. The abstract has the die
