@@ -146,7 +146,8 @@ spare table. Both sign-offs of run 28 gave the same 109 figures but the
 bench's wall time. ``record`` was not applicable, since ``--record``
 renewed runs/signoff.csv.
 
-The flow's final report agrees with sign-off within 1 ps:
+The flow's final report agrees with sign-off within 3 ps in every mode and
+corner. The flow has no typical corner.
 
 .. list-table:: Run 28, flow's final report against sign-off, ns
    :header-rows: 1
@@ -167,6 +168,15 @@ The flow's final report agrees with sign-off within 1 ps:
    * - func and mbist, fast, hold
      - +0.068
      - +0.068
+   * - shift, slow, setup
+     - +7.625
+     - +7.628
+   * - shift, slow, hold
+     - +0.181
+     - +0.181
+   * - shift, fast, setup
+     - +9.016
+     - +9.018
    * - shift, fast, hold
      - +0.068
      - +0.068
