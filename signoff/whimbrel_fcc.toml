@@ -52,6 +52,12 @@ model = ["tb/models/wfcc_tb_faults.sv", "tb/models/RM_IHPSG13_1P_256x16_c2_bm_bi
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["tb/models/wfcc_tb_faults.sv", "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
+# Directed tests of release 1.2's functional fixes, beside the locked bench
+[[extra_bench]]
+top = "whimbrel_fcc_eco_tb"
+files = ["tb/wfcc_tb_pkg.sv", "tb/whimbrel_fcc_eco_tb.sv"]
+plusargs = ["+test=abort_stall", "+test=pilot_zero", "+test=bist_empty"]
+
 # scan chains are stitched after placement
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

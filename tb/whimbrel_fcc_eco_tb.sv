@@ -1,0 +1,975 @@
+// Whimbrel-FCC ECO testbench
+
+`timescale 1ns/1ps
+
+module whimbrel_fcc_eco_tb;
+
+  import wfcc_tb_pkg::*;
+  import wfcc_tb_faults::*;
+
+  // Stream sink modes
+  localparam int READY_ON = 0;
+  localparam int READY_OFF = 1;
+  localparam int READY_HOLD_IN_PACKET = 2;
+
+  // ADC feeder modes
+  localparam int FEED_OFF = 0;
+  localparam int FEED_RANDOM = 1;
+  localparam int FEED_TONE = 2;
+
+  // Traffic of the stream tests
+  localparam int CARRIER = 2;
+  localparam logic [31:0] CARRIER_SETTING = 32'h0014_0401;
+  localparam logic [31:0] UNIT_WEIGHT = 32'h0000_4000;
+
+  // Phase loop settings
+  localparam logic [23:0] SLOPE_SETTING = 24'hF0_0000;
+  localparam logic [31:0] FAST_GAINS = 32'h0000_0F0C;
+  localparam logic [11:0] DC_OFFSET_Q = 12'd100;
+  localparam int          PILOT_BIN = 2;
+  localparam int          TONE_AMPLITUDE = 1024;
+
+  // Clocks
+  real  clk_period = 7.272;
+  real  pclk_period = 20.0;
+  real  tck_period = 40.0;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic tck = 1'b0;
+
+  // Ports
+  logic        rst_n = 1'b0;
+  logic        presetn = 1'b0;
+  logic        trst_n = 1'b0;
+  logic        adc_valid = 1'b0;
+  logic [11:0] adc_i = '0;
+  logic [11:0] adc_q = '0;
+  logic        m_axis_tvalid;
+  logic        m_axis_tready = 1'b0;
+  logic [31:0] m_axis_tdata;
+  logic        m_axis_tlast;
+  logic [1:0]  m_axis_tdest;
+  logic        psel = 1'b0;
+  logic        penable = 1'b0;
+  logic        pwrite = 1'b0;
+  logic [11:0] paddr = '0;
+  logic [31:0] pwdata = '0;
+  logic [31:0] prdata;
+  logic        pready;
+  logic        pslverr;
+  logic        tms = 1'b1;
+  logic        tdi = 1'b0;
+  logic        tdo;
+  logic        tdo_en;
+  logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+
+  whimbrel_fcc dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .adc_valid     (adc_valid),
+    .adc_i         (adc_i),
+    .adc_q         (adc_q),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tdest  (m_axis_tdest),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .psel          (psel),
+    .penable       (penable),
+    .pwrite        (pwrite),
+    .paddr         (paddr),
+    .pwdata        (pwdata),
+    .prdata        (prdata),
+    .pready        (pready),
+    .pslverr       (pslverr),
+    .tck           (tck),
+    .trst_n        (trst_n),
+    .tms           (tms),
+    .tdi           (tdi),
+    .tdo           (tdo),
+    .tdo_en        (tdo_en),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ---------------------------------------------------------------------
+  // Clock generators
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    #1.37;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #3.71;
+    forever #(pclk_period / 2.0) pclk = ~pclk;
+  end
+
+  initial begin
+    #11.13;
+    forever #(tck_period / 2.0) tck = ~tck;
+  end
+
+  longint tck_count = 0;
+
+  always @(posedge tck)
+    tck_count++;
+
+  // ---------------------------------------------------------------------
+  // Reporting
+
+  string finding = "";
+  int    checks = 0;
+  int    failures = 0;
+  string first_failure = "";
+
+  function automatic void fail(string message);
+    string line;
+    line = $sformatf("%s: %s", finding, message);
+    $display("BENCH FAIL %s", line);
+    if (failures == 0)
+      first_failure = line;
+    failures++;
+  endfunction
+
+  function automatic void pass(string message);
+    checks++;
+    $display("check %s ok", message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0t] %s", $realtime, message);
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Reset state of the clk domain
+
+  int clk_edges_out = 0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      clk_edges_out <= 0;
+    else if (clk_edges_out < 2)
+      clk_edges_out <= clk_edges_out + 1;
+  end
+
+  wire clk_live = rst_n && clk_edges_out == 2;
+
+  // ---------------------------------------------------------------------
+  // Stream checker
+
+  int  packet_words = 8;
+  int  packet_len = 0;
+  int  packet_dest = 0;
+  int  packets_done = 0;
+  int  words_taken = 0;
+  bit  stream_muted = 1'b0;
+  bit  expect_silence = 1'b0;
+  bit  silence_after_packet = 1'b0;
+  longint last_packet_cycle = 0;
+  longint packet_gap_max = 0;
+  longint cycle = 0;
+
+  // Start a fresh packet count while the stream is known to be idle
+  function automatic void stream_resync();
+    packet_len = 0;
+    stream_muted = 1'b0;
+    packet_gap_max = 0;
+    last_packet_cycle = cycle;
+  endfunction
+
+  // Report one stream fault, then ignore the stream until the next resync
+  function automatic void stream_fault(string message);
+    if (stream_muted)
+      return;
+    fail(message);
+    stream_muted = 1'b1;
+  endfunction
+
+  function automatic void take_word(logic [31:0] data, logic last, logic [1:0] dest);
+    words_taken++;
+    if (expect_silence)
+      stream_fault($sformatf("word 0x%08h with TDEST %0d sent at %0t, after the held packet's TLAST and before the weights were set again",
+                             data, dest, $realtime));
+    if (packet_len == 0)
+      packet_dest = int'(dest);
+    else if (int'(dest) != packet_dest)
+      stream_fault($sformatf("TDEST changed from %0d to %0d at word %0d of a packet at %0t", packet_dest, dest, packet_len, $realtime));
+    packet_len++;
+    if (last) begin
+      if (packet_len != packet_words || packet_dest != CARRIER)
+        stream_fault($sformatf("packet with TDEST %0d ended after %0d words at %0t, expected %0d words with TDEST %0d",
+                               packet_dest, packet_len, $realtime, packet_words, CARRIER));
+      if (cycle - last_packet_cycle > packet_gap_max)
+        packet_gap_max = cycle - last_packet_cycle;
+      last_packet_cycle = cycle;
+      packets_done++;
+      packet_len = 0;
+      if (silence_after_packet) begin
+        silence_after_packet = 1'b0;
+        expect_silence = 1'b1;
+        note("packet finished through TLAST, the stream must now stay empty");
+      end
+    end else if (packet_len >= packet_words) begin
+      stream_fault($sformatf("word %0d of a packet with TDEST %0d has no TLAST at %0t", packet_len, packet_dest, $realtime));
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Stream sink and ADC feeder, both on the falling edge
+
+  int  ready_mode = READY_OFF;
+  bit  stalled = 1'b0;
+  logic [34:0] stalled_beat = '0;
+  int  stalled_len = 0;
+
+  int  feed_mode = FEED_OFF;
+  bit  feed_sent = 1'b0;
+  int  feed_index = 0;
+  logic [11:0] tone_i [128];
+  logic [11:0] tone_q [128];
+
+  always @(negedge clk) begin
+    cycle++;
+
+    // Check the held beat against the previous cycle
+    if (clk_live && stalled) begin
+      if (!m_axis_tvalid)
+        stream_fault($sformatf("m_axis_tvalid fell at %0t while m_axis_tready = 0, after %0d of %0d words of the TDEST %0d packet (now TLAST %b, TDEST %0d)",
+                               $realtime, stalled_len, packet_words, stalled_beat[33:32], m_axis_tlast, m_axis_tdest));
+      else if (m_axis_tdest != stalled_beat[33:32])
+        stream_fault($sformatf("m_axis_tdest changed from %0d to %0d at %0t while m_axis_tready = 0",
+                               stalled_beat[33:32], m_axis_tdest, $realtime));
+      else if (m_axis_tlast != stalled_beat[34])
+        stream_fault($sformatf("m_axis_tlast changed from %b to %b at %0t while m_axis_tready = 0",
+                               stalled_beat[34], m_axis_tlast, $realtime));
+      else if (m_axis_tdata != stalled_beat[31:0])
+        stream_fault($sformatf("m_axis_tdata changed from 0x%08h to 0x%08h at %0t while m_axis_tready = 0",
+                               stalled_beat[31:0], m_axis_tdata, $realtime));
+    end
+
+    case (ready_mode)
+      READY_ON:             m_axis_tready = 1'b1;
+      READY_HOLD_IN_PACKET: m_axis_tready = packet_len == 0;
+      default:              m_axis_tready = 1'b0;
+    endcase
+
+    // Take the beat of the next rising edge
+    if (clk_live && m_axis_tvalid && m_axis_tready)
+      take_word(m_axis_tdata, m_axis_tlast, m_axis_tdest);
+    stalled = clk_live && m_axis_tvalid && !m_axis_tready;
+    stalled_beat = {m_axis_tlast, m_axis_tdest, m_axis_tdata};
+    stalled_len = packet_len;
+
+    // Drive a sample every other cycle
+    if (feed_mode == FEED_OFF || feed_sent) begin
+      feed_sent = 1'b0;
+      adc_valid = 1'b0;
+      {adc_i, adc_q} = 24'($urandom);
+    end else begin
+      feed_sent = 1'b1;
+      adc_valid = 1'b1;
+      if (feed_mode == FEED_TONE) begin
+        adc_i = tone_i[feed_index % 128];
+        adc_q = tone_q[feed_index % 128];
+      end else begin
+        {adc_i, adc_q} = 24'($urandom);
+      end
+      feed_index++;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Clock helpers
+
+  task automatic clk_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_packets(int count, int limit_cycles, string what);
+    int target;
+    target = packets_done + count;
+    for (int i = 0; i < limit_cycles; i++) begin
+      if (packets_done >= target) begin
+        pass($sformatf("%s: %0d packets of %0d words with TDEST %0d", what, count, packet_words, CARRIER));
+        return;
+      end
+      @(posedge clk);
+    end
+    fail($sformatf("%s: %0d of %0d packets in %0d clk cycles", what, packets_done - target + count, count, limit_cycles));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // APB master, one process, because Verilator repeats a task's code at every call
+
+  bit          apb_go = 1'b0;
+  bit          apb_done = 1'b0;
+  bit          apb_request_write;
+  logic [11:0] apb_request_addr;
+  logic [31:0] apb_request_data;
+  logic [31:0] apb_response_data;
+  bit          apb_response_error;
+
+  initial begin
+    int waits;
+    forever begin
+      wait (apb_go);
+      waits = 0;
+
+      // Setup phase
+      @(negedge pclk);
+      psel = 1'b1;
+      penable = 1'b0;
+      pwrite = apb_request_write;
+      paddr = apb_request_addr;
+      pwdata = apb_request_write ? apb_request_data : '0;
+
+      // Access phase, until the rising edge that sees PREADY
+      @(negedge pclk);
+      penable = 1'b1;
+      while (!pready && waits <= 5000) begin
+        waits++;
+        @(negedge pclk);
+      end
+      if (waits > 5000)
+        fail($sformatf("APB access to 0x%03h hangs", apb_request_addr));
+      apb_response_data = prdata;
+      apb_response_error = pslverr;
+      @(negedge pclk);
+      psel = 1'b0;
+      penable = 1'b0;
+      pwrite = 1'b0;
+      apb_done = 1'b1;
+      wait (!apb_go);
+      apb_done = 1'b0;
+    end
+  end
+
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit err);
+    apb_request_write = write;
+    apb_request_addr = addr;
+    apb_request_data = wdata;
+    apb_go = 1'b1;
+    wait (apb_done);
+    rdata = apb_response_data;
+    err = apb_response_error;
+    apb_go = 1'b0;
+    wait (!apb_done);
+  endtask
+
+  task automatic apb_write(logic [11:0] addr, logic [31:0] data);
+    logic [31:0] rdata;
+    bit err;
+    apb_access(1'b1, addr, data, rdata, err);
+    if (err)
+      fail($sformatf("APB write of 0x%08h to 0x%03h ends with PSLVERR", data, addr));
+  endtask
+
+  task automatic apb_read(input logic [11:0] addr, output logic [31:0] data);
+    bit err;
+    apb_access(1'b0, addr, '0, data, err);
+    if (err)
+      fail($sformatf("APB read of 0x%03h ends with PSLVERR", addr));
+  endtask
+
+  task automatic apb_expect(logic [11:0] addr, logic [31:0] value, string name);
+    logic [31:0] data;
+    apb_read(addr, data);
+    if (data != value)
+      fail($sformatf("%s reads 0x%08h, expected 0x%08h", name, data, value));
+    else
+      pass($sformatf("%s reads 0x%08h", name, value));
+  endtask
+
+  // Poll STATUS until the masked bits read value
+  task automatic wait_status(logic [31:0] mask, logic [31:0] value, int limit, string name);
+    logic [31:0] data;
+    for (int i = 0; i < limit; i++) begin
+      apb_read(REG_STATUS, data);
+      if ((data & mask) == value) begin
+        pass($sformatf("STATUS 0x%08h shows %s", data, name));
+        return;
+      end
+    end
+    fail($sformatf("STATUS 0x%08h never shows %s", data, name));
+  endtask
+
+  task automatic wait_bank_idle();
+    logic [31:0] data;
+    for (int i = 0; i < 200; i++) begin
+      apb_read(REG_BANK_STATUS, data);
+      if (!data[0])
+        return;
+    end
+    fail("BANK_STATUS.PENDING stays set");
+  endtask
+
+  task automatic read_blocks(output int blocks);
+    logic [31:0] data;
+    apb_read(REG_BLOCKS, data);
+    blocks = int'(data);
+  endtask
+
+  // Wait until BLOCKS has reached count
+  task automatic wait_blocks(int count);
+    int blocks;
+    for (int i = 0; i < 400; i++) begin
+      read_blocks(blocks);
+      if (blocks >= count)
+        return;
+      clk_cycles(32);
+    end
+    fail($sformatf("BLOCKS stays at %0d, below %0d", blocks, count));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // TAP driver, one process
+
+  task automatic tap_clock(input bit tms_value, input bit tdi_value, output bit tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  bit          tap_go = 1'b0;
+  bit          tap_done = 1'b0;
+  bit          tap_request_instruction;
+  int          tap_request_length;
+  logic [63:0] tap_request_data;
+  logic [63:0] tap_response_data;
+  longint      tap_update_tck = 0;
+
+  // Go from Run-Test/Idle through Shift-xR and Update-xR back to Run-Test/Idle
+  initial begin
+    bit out_bit;
+    forever begin
+      wait (tap_go);
+      tap_response_data = '0;
+      tap_clock(1'b1, 1'b0, out_bit);
+      if (tap_request_instruction)
+        tap_clock(1'b1, 1'b0, out_bit);
+      tap_clock(1'b0, 1'b0, out_bit);
+      tap_clock(1'b0, 1'b0, out_bit);
+      for (int i = 0; i < tap_request_length; i++) begin
+        tap_clock(i == tap_request_length - 1, tap_request_data[i], out_bit);
+        tap_response_data[i] = out_bit;
+      end
+      tap_clock(1'b1, 1'b0, out_bit);
+      tap_update_tck = tck_count;
+      tap_clock(1'b0, 1'b0, out_bit);
+      tap_done = 1'b1;
+      wait (!tap_go);
+      tap_done = 1'b0;
+    end
+  end
+
+  task automatic tap_shift(input bit instruction, input int length, input logic [63:0] data_in,
+                           output logic [63:0] data_out);
+    tap_request_instruction = instruction;
+    tap_request_length = length;
+    tap_request_data = data_in;
+    tap_go = 1'b1;
+    wait (tap_done);
+    data_out = tap_response_data;
+    tap_go = 1'b0;
+    wait (!tap_done);
+  endtask
+
+  task automatic tap_instruction(logic [3:0] code);
+    logic [63:0] captured;
+    tap_shift(1'b1, 4, 64'(code), captured);
+    if (captured[3:0] != 4'b0001)
+      fail($sformatf("instruction register captures 0x%01h, expected 0x1", captured[3:0]));
+  endtask
+
+  task automatic read_bist_status(output logic [12:0] status);
+    logic [63:0] data;
+    tap_instruction(IR_BIST_STATUS);
+    tap_shift(1'b0, 13, '0, data);
+    status = data[12:0];
+  endtask
+
+  task automatic write_bist_ctrl(input logic [10:0] select, input bit start);
+    logic [63:0] data;
+    tap_instruction(IR_BIST_CTRL);
+    tap_shift(1'b0, 12, 64'({select, start}), data);
+  endtask
+
+  // Pass through Test-Logic-Reset by TMS alone, then back to Run-Test/Idle
+  task automatic tap_reset_tms();
+    bit out_bit;
+    repeat (5)
+      tap_clock(1'b1, 1'b0, out_bit);
+    tap_clock(1'b0, 1'b0, out_bit);
+  endtask
+
+  task automatic pulse_trst();
+    @(posedge tck);
+    #(tck_period * 0.3);
+    trst_n = 1'b0;
+    repeat (2) @(posedge tck);
+    #(tck_period * 0.3);
+    trst_n = 1'b1;
+    repeat (2) @(posedge tck);
+    tms = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Power-on and traffic
+
+  task automatic power_on();
+    logic [31:0] data;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    trst_n = 1'b0;
+    repeat (4) @(posedge tck);
+    #(tck_period * 0.3);
+    trst_n = 1'b1;
+    tms = 1'b0;
+    @(posedge pclk);
+    #(pclk_period * 0.3);
+    presetn = 1'b1;
+    @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b1;
+    repeat (4) @(posedge pclk);
+    while (!clk_live)
+      @(posedge clk);
+    for (int i = 0; i < 50; i++) begin
+      apb_read(REG_BANK_STATUS, data);
+      if (!data[1])
+        break;
+    end
+    if (data[1])
+      fail("BANK_STATUS.CLK_RESET stays set after rst_n");
+    checks_armed = 1'b1;
+    note("resets released");
+  endtask
+
+  // Carrier 2 on, with the packet length that its SIZE read-back gives
+  task automatic configure_carrier();
+    logic [31:0] data;
+    apb_write(REG_CARRIER0 + 12'(4 * CARRIER), CARRIER_SETTING);
+    apb_read(REG_CARRIER0 + 12'(4 * CARRIER), data);
+    packet_words = (1 << int'(data[10:8])) / 2;
+    note($sformatf("carrier %0d reads 0x%08h: %0d bins, packets of %0d words", CARRIER, data, 2 * packet_words, packet_words));
+  endtask
+
+  // Load the carrier's weights and set the weights-valid flag
+  task automatic enable_stream();
+    for (int j = 0; j < 2 * packet_words; j++)
+      apb_write(REG_WEIGHT0 + 12'(4 * (64 * CARRIER + j)), UNIT_WEIGHT);
+    stream_resync();
+    expect_silence = 1'b0;
+    silence_after_packet = 1'b0;
+    apb_write(REG_COMMAND, 32'h1);
+    wait_status(32'h3, 32'h3, 100, "BANK_VALID and WEIGHTS_VALID");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // BIST abort while the stop waits for a stalled packet
+
+  // Hold a packet of the running stream after its first word
+  task automatic hold_packet(string when);
+    int waited;
+    enable_stream();
+    ready_mode = READY_ON;
+    wait_packets(2, 6000, $sformatf("stream before %s", when));
+    ready_mode = READY_HOLD_IN_PACKET;
+    waited = 0;
+    while (!(stalled && packet_len > 0) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    ready_mode = READY_OFF;
+    if (!(stalled && packet_len > 0))
+      fail($sformatf("no packet could be held with TVALID = 1 before %s", when));
+    else
+      note($sformatf("packet of TDEST %0d held with TVALID = 1 and TREADY = 0 after %0d of %0d words",
+                     packet_dest, packet_len, packet_words));
+  endtask
+
+  task automatic abort_case(string how);
+    logic [31:0] value;
+    logic [12:0] status;
+    int failures_before;
+    int waited;
+
+    failures_before = failures;
+    note($sformatf("abort by %s: stream running", how));
+    hold_packet($sformatf("the abort by %s", how));
+    if (failures != failures_before)
+      return;
+
+    // Start BIST, so that the stop waits for the held packet
+    silence_after_packet = 1'b1;
+    write_bist_ctrl(11'h7FF, 1'b1);
+    clk_cycles(1000);
+    apb_read(REG_STATUS, value);
+    if (!value[2])
+      fail($sformatf("STATUS reads 0x%08h while BIST waits for the held packet, BIST_ACTIVE should be 1", value));
+    else
+      pass($sformatf("STATUS 0x%08h shows BIST_ACTIVE while the datapath stop waits for the held packet", value));
+
+    // Abort while the stop still waits
+    case (how)
+      "BIST_CTRL write": write_bist_ctrl(11'h7FF, 1'b0);
+      "trst_n":          pulse_trst();
+      default:           tap_reset_tms();
+    endcase
+    note($sformatf("BIST aborted by %s with TREADY still 0", how));
+    clk_cycles(600);
+    apb_read(REG_STATUS, value);
+    if (!value[2])
+      fail($sformatf("STATUS reads 0x%08h with the aborted stop still waiting for the held packet (abort by %s), BIST_ACTIVE should be 1",
+                     value, how));
+    else
+      pass($sformatf("STATUS 0x%08h keeps BIST_ACTIVE until the held packet has gone (abort by %s)", value, how));
+
+    // Release TREADY: the packet ends through TLAST
+    ready_mode = READY_ON;
+    waited = 0;
+    while (packet_len > 0 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (packet_len > 0)
+      fail($sformatf("TLAST of the held TDEST %0d packet never came after TREADY returned (abort by %s), %0d of %0d words sent",
+                     packet_dest, how, packet_len, packet_words));
+    else if (failures == failures_before)
+      pass($sformatf("abort by %s: the held packet kept TVALID, TDATA, TLAST and TDEST, and ended through TLAST with TDEST %0d",
+                     how, CARRIER));
+
+    // The exit sequence restarts the datapath, without a result
+    wait_status(32'h1E, 32'h00, 100, $sformatf("the datapath restarted after the abort by %s, without BIST result or weights", how));
+    read_bist_status(status);
+    if (status != '0)
+      fail($sformatf("BIST_STATUS reads 0x%04h after the abort by %s", status, how));
+    else
+      pass($sformatf("BIST_STATUS reads 0 after the abort by %s", how));
+    clk_cycles(600);
+    if (!expect_silence && failures == failures_before)
+      fail($sformatf("the stream never stopped after the abort by %s", how));
+  endtask
+
+  // START set again before the stop completes: the test runs on its first selection
+  task automatic abort_withdrawn_case();
+    logic [12:0] status;
+    int waited;
+    int ops_first;
+    int ops_later;
+
+    note("abort withdrawn by a new START: stream running");
+    hold_packet("the withdrawn abort");
+    silence_after_packet = 1'b1;
+
+    // Fault a memory that only the later SELECT names
+    clear_bist_ops();
+    set_fault(MEMORY_NAME[10], 7, -1, 1'b1);
+    write_bist_ctrl(11'h001, 1'b1);
+    clk_cycles(300);
+    write_bist_ctrl(11'h001, 1'b0);
+    clk_cycles(300);
+    write_bist_ctrl(11'h7FF, 1'b1);
+    note("BIST started on u_ovl_mem0, aborted, and started again on every memory, with TREADY still 0");
+    clk_cycles(300);
+
+    // Release TREADY: the packet ends, then the first selection is tested
+    ready_mode = READY_ON;
+    waited = 0;
+    while (packet_len > 0 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (packet_len > 0)
+      fail($sformatf("TLAST of the held TDEST %0d packet never came after TREADY returned (withdrawn abort)", packet_dest));
+    status = '0;
+    for (int i = 0; i < 200 && !status[0]; i++)
+      read_bist_status(status);
+    ops_first = bist_ops(MEMORY_NAME[0], 1'b0);
+    ops_later = bist_ops(MEMORY_NAME[10], 1'b0);
+    note($sformatf("BIST_STATUS 0x%04h, March C- operations: %0d on u_ovl_mem0, %0d on u_out_mem3", status, ops_first, ops_later));
+    if (!status[0])
+      fail($sformatf("BIST_STATUS.DONE never rises after the withdrawn abort (BIST_STATUS 0x%04h)", status));
+    else if (status != 13'h0001 || ops_later != 0)
+      fail($sformatf("BIST_STATUS reads 0x%04h after the withdrawn abort, so the test ran on the later SELECT and not on u_ovl_mem0 alone",
+                     status));
+    else
+      pass("after the withdrawn abort the test ran on u_ovl_mem0 alone and passed");
+    clear_fault();
+    write_bist_ctrl(11'h000, 1'b0);
+    wait_status(32'h1E, 32'h00, 100, "the datapath restarted after the test, without BIST result or weights");
+  endtask
+
+  task automatic test_abort_stall();
+    configure_carrier();
+    feed_mode = FEED_RANDOM;
+    abort_case("BIST_CTRL write");
+    abort_case("trst_n");
+    abort_case("Test-Logic-Reset");
+    abort_withdrawn_case();
+
+    // The datapath runs again
+    enable_stream();
+    ready_mode = READY_ON;
+    wait_packets(3, 6000, "stream after the last abort");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Phase loop with pilot bin 0
+
+  task automatic check_slope_set(int blocks_after, string when);
+    logic [31:0] value;
+    int blocks;
+    int first_block;
+    bit wrong;
+    wrong = 1'b0;
+    read_blocks(first_block);
+    for (int k = 1; k <= blocks_after; k++) begin
+      wait_blocks(first_block + k);
+      apb_read(REG_SLOPE, value);
+      read_blocks(blocks);
+      note($sformatf("%s, block %0d: SLOPE 0x%08h", when, blocks, value));
+      if (value != 32'(signed'(SLOPE_SETTING)) && !wrong) begin
+        fail($sformatf("SLOPE reads 0x%08h at block %0d with PILOT.BIN = 0 and LOOP_EN = 1 (%s), expected SLOPE_SET 0x%08h",
+                       value, blocks, when, 32'(signed'(SLOPE_SETTING))));
+        wrong = 1'b1;
+      end
+    end
+    if (!wrong)
+      pass($sformatf("SLOPE holds SLOPE_SET 0x%08h over %0d blocks with PILOT.BIN = 0 (%s)",
+                     32'(signed'(SLOPE_SETTING)), blocks_after, when));
+  endtask
+
+  task automatic test_pilot_zero();
+    logic [31:0] value;
+    int blocks;
+    int first_block;
+    int distance;
+    bit moved;
+    bit wrong;
+    real angle;
+
+    // Complex tone in the pilot bin, and a DC offset on Q
+    for (int n = 0; n < 128; n++) begin
+      angle = 2.0 * 3.14159265358979 * real'(PILOT_BIN * n) / 256.0;
+      tone_i[n] = 12'($rtoi($floor(real'(TONE_AMPLITUDE) * $cos(angle) + 0.5)));
+      tone_q[n] = 12'($rtoi($floor(real'(TONE_AMPLITUDE) * $sin(angle) + 0.5))) + DC_OFFSET_Q;
+    end
+    feed_index = 0;
+    feed_mode = FEED_TONE;
+
+    // Loop on, pilot bin 0, high gains
+    apb_write(REG_SLOPE_SET, 32'(SLOPE_SETTING));
+    apb_write(REG_GAIN, FAST_GAINS);
+    apb_write(REG_PILOT, 32'h0);
+    apb_write(REG_CTRL, 32'h1);
+    wait_bank_idle();
+    read_blocks(blocks);
+    wait_blocks(blocks + 2);
+    check_slope_set(12, "KP 12, KI 15");
+
+    // Gains to 0 before the pilot bin is set
+    apb_write(REG_GAIN, 32'h0);
+    wait_bank_idle();
+    read_blocks(blocks);
+    wait_blocks(blocks + 2);
+    check_slope_set(3, "KP 0, KI 0");
+
+    // A pilot bin: the loop restarts from SLOPE_SET and acts
+    apb_write(REG_PILOT, 32'(PILOT_BIN));
+    wait_bank_idle();
+    read_blocks(first_block);
+    moved = 1'b0;
+    wrong = 1'b0;
+    for (int k = 1; k <= 4; k++) begin
+      wait_blocks(first_block + k);
+      apb_read(REG_SLOPE, value);
+      read_blocks(blocks);
+      distance = int'(value) - int'(32'(signed'(SLOPE_SETTING)));
+      note($sformatf("PILOT.BIN = %0d, block %0d: SLOPE 0x%08h, %0d from SLOPE_SET", PILOT_BIN, blocks, value, distance));
+      if (value != 32'(signed'(SLOPE_SETTING)))
+        moved = 1'b1;
+      if (!wrong && value[31:24] != {8{value[23]}}) begin
+        fail($sformatf("SLOPE reads 0x%08h at block %0d, not a sign-extended 24-bit value", value, blocks));
+        wrong = 1'b1;
+      end else if (!wrong && (distance > 65535 || distance < -65535)) begin
+        fail($sformatf("SLOPE reads 0x%08h at block %0d, %0d from SLOPE_SET, so the loop did not restart from SLOPE_SET",
+                       value, blocks, distance));
+        wrong = 1'b1;
+      end
+    end
+    if (!moved)
+      fail($sformatf("SLOPE stays at SLOPE_SET for 4 blocks after PILOT.BIN = %0d, the loop does not act", PILOT_BIN));
+    else if (!wrong)
+      pass($sformatf("with PILOT.BIN = %0d the loop starts from SLOPE_SET and moves the slope", PILOT_BIN));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // BIST with an empty selection
+
+  bit poll_on = 1'b0;
+  bit poll_running = 1'b0;
+  int poll_count = 0;
+
+  // Watch STATUS.BIST_ACTIVE and BLOCKS over APB while the TAP runs
+  task automatic poll_datapath();
+    logic [31:0] value;
+    int blocks;
+    int last_blocks;
+    bit active_seen;
+    bit restart_seen;
+    active_seen = 1'b0;
+    restart_seen = 1'b0;
+    poll_running = 1'b1;
+    read_blocks(last_blocks);
+    while (poll_on) begin
+      apb_read(REG_STATUS, value);
+      if (value[2] && !active_seen) begin
+        fail($sformatf("STATUS.BIST_ACTIVE is 1 at %0t with SELECT = 0, the datapath is being stopped", $realtime));
+        active_seen = 1'b1;
+      end
+      read_blocks(blocks);
+      if (blocks < last_blocks && !restart_seen) begin
+        fail($sformatf("BLOCKS went back from %0d to %0d at %0t, the datapath restarted", last_blocks, blocks, $realtime));
+        restart_seen = 1'b1;
+      end
+      last_blocks = blocks;
+      poll_count++;
+    end
+    poll_running = 1'b0;
+  endtask
+
+  task automatic test_bist_empty();
+    logic [12:0] status;
+    longint start_tck;
+    longint done_tck;
+    int packets_before;
+    int blocks_before;
+    int blocks_after;
+    bit done_seen;
+
+    // Stream running at full rate
+    configure_carrier();
+    feed_mode = FEED_RANDOM;
+    enable_stream();
+    ready_mode = READY_ON;
+    wait_packets(3, 6000, "stream before BIST");
+    read_blocks(blocks_before);
+    packets_before = packets_done;
+    packet_gap_max = 0;
+
+    // Start with SELECT = 0 while STATUS and BLOCKS are polled
+    poll_on = 1'b1;
+    fork
+      poll_datapath();
+    join_none
+    write_bist_ctrl(11'h000, 1'b1);
+    start_tck = tap_update_tck;
+    note("BIST_CTRL written with START = 1 and SELECT = 0");
+
+    // DONE within 64 tck cycles of Update-DR
+    done_seen = 1'b0;
+    done_tck = 0;
+    while (!done_seen && tck_count - start_tck <= 64) begin
+      read_bist_status(status);
+      done_tck = tap_update_tck - start_tck;
+      done_seen = status[0];
+    end
+    if (!done_seen)
+      fail($sformatf("BIST_STATUS.DONE still 0 %0d tck cycles after START = 1 with SELECT = 0 (BIST_STATUS 0x%04h)",
+                     done_tck, status));
+    else if (done_tck > 64)
+      fail($sformatf("BIST_STATUS.DONE rose only %0d tck cycles after START = 1 with SELECT = 0, limit 64", done_tck));
+    else if (status != 13'h0001)
+      fail($sformatf("BIST_STATUS reads 0x%04h with SELECT = 0, expected DONE only (0x0001)", status));
+    else
+      pass($sformatf("BIST_STATUS reads 0x0001 (DONE, no FAIL, no fail bit) %0d tck cycles after START with SELECT = 0", done_tck));
+
+    // Let the stream run on for four blocks
+    clk_cycles(4 * 256);
+    poll_on = 1'b0;
+    wait (!poll_running);
+    note($sformatf("STATUS and BLOCKS polled %0d times during the empty BIST", poll_count));
+    read_blocks(blocks_after);
+    if (packets_done - packets_before < blocks_after - blocks_before - 1)
+      fail($sformatf("%0d packets during %0d blocks, the stream was interrupted", packets_done - packets_before,
+                     blocks_after - blocks_before));
+    else if (packet_gap_max > 384)
+      fail($sformatf("the stream paused for %0d clk cycles between packets during the empty BIST", packet_gap_max));
+    else
+      pass($sformatf("stream kept running: %0d packets in %0d blocks, at most %0d clk cycles between packet ends",
+                     packets_done - packets_before, blocks_after - blocks_before, packet_gap_max));
+
+    // The same result over APB
+    wait_status(32'h1F, 32'h0B, 20, "BIST_DONE without BIST_FAIL or BIST_ACTIVE, weights still valid");
+    apb_expect(REG_BIST_RESULT, '0, "BIST_RESULT after the empty BIST");
+
+    // DONE clears with START
+    write_bist_ctrl(11'h000, 1'b0);
+    read_bist_status(status);
+    if (status != '0)
+      fail($sformatf("BIST_STATUS reads 0x%04h after START returns to 0", status));
+    else
+      pass("BIST_STATUS clears when START returns to 0");
+    wait_status(32'h1C, 32'h00, 20, "no BIST result after START returns to 0");
+    wait_packets(2, 2000, "stream after the empty BIST");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Run control
+
+  longint watchdog_ns = 400_000;
+  string  test_name = "";
+  bit     powered = 1'b0;
+
+  task automatic finish_run();
+    $display("%0d checks, %0d failures, %0d packets and %0d words taken", checks, failures, packets_done, words_taken);
+    if (failures > 0)
+      $display("BENCH FAIL %s", first_failure);
+    else
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  initial begin
+    $timeformat(-9, 1, " ns", 0);
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("BENCH FAIL no +test= given");
+      $finish;
+    end
+    if (test_name != "abort_stall" && test_name != "pilot_zero" && test_name != "bist_empty") begin
+      $display("BENCH FAIL unknown test %s", test_name);
+      $finish;
+    end
+    finding = test_name;
+    note($sformatf("test %s, clk period %0.3f ns", test_name, clk_period));
+    power_on();
+    powered = 1'b1;
+  end
+
+  initial begin wait (powered); if (test_name == "abort_stall") begin test_abort_stall(); finish_run(); end end
+  initial begin wait (powered); if (test_name == "pilot_zero")  begin test_pilot_zero();  finish_run(); end end
+  initial begin wait (powered); if (test_name == "bist_empty")  begin test_bist_empty();  finish_run(); end end
+
+  // Stop a run that hangs
+  initial begin
+    void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
+    #(watchdog_ns * 1.0);
+    finding = "watchdog";
+    fail($sformatf("test %s still running after %0d ns", test_name, watchdog_ns));
+    finish_run();
+  end
+
+endmodule
