@@ -124,14 +124,19 @@ use, in units of 2^-24 turn per bin.
 #. ``z = X_b[P]``. If both ``P`` and ``b`` are odd, ``z = neg(z)``.
 #. ``z`` is rotated as in the carrier steps, with ``SLOPE_(b-1)`` and
    ``signed(P)``, and without weighting. The result is ``r``.
-#. With the loop enabled (CTRL.LOOP_EN = 1), the error is ``e = r.im`` if
-   ``signed(P) >= 0``, else ``e = -r.im`` (17 bits, not saturated). Then
-   ``INTEG_b = sat32(INTEG_(b-1) + (e << KI))`` and
-   ``SLOPE_b = sat24((INTEG_b >> 8) + (e << KP))``, with KP and KI from the
-   GAIN register.
-#. With the loop disabled, ``SLOPE_b = SLOPE_SET`` and
-   ``INTEG_b = SLOPE_SET * 256``, so enabling the loop starts it from the
-   written slope.
+#. The loop runs when CTRL.LOOP_EN = 1 and ``P`` is not 0. The error is
+   then ``e = r.im`` if ``signed(P) >= 0``, else ``e = -r.im`` (17 bits, not
+   saturated). The filter gives ``INTEG_b = sat32(INTEG_(b-1) + (e << KI))``
+   and ``SLOPE_b = sat24((INTEG_b >> 8) + (e << KP))``, with KP and KI from
+   the GAIN register.
+#. Otherwise the loop is off, with ``SLOPE_b = SLOPE_SET`` and
+   ``INTEG_b = SLOPE_SET * 256``, so the loop starts from the written slope
+   once it is enabled and has a pilot bin other than 0.
+
+The loop is off for ``P = 0`` whatever LOOP_EN says, because the ramp's
+phase ``SLOPE * signed(0)`` is 0 for every slope. The slope then has no
+effect on the error, and a running integrator would only drive the slope
+to its limit.
 
 ``SLOPE_(-1)`` and ``INTEG_(-1)`` are 0 when the datapath starts. The
 register values used for block ``b`` are those in force at the block's start
@@ -139,8 +144,9 @@ register values used for block ``b`` are those in force at the block's start
 
 A delay of ``d`` samples is removed by a slope of ``-d * 2^24 / 256``. The
 loop settles with the rotated pilot at zero phase, so it also absorbs the
-pilot's own phase into the slope. That adds a constant delay of at most
-128/\|signed(P)\| samples, which is common to all carriers.
+pilot's own phase into the slope. Since ``P`` is not 0 while the loop runs,
+that adds a constant delay of at most 128/\|signed(P)\| samples, which is
+common to all carriers.
 
 Inverse FFT
 -----------

@@ -276,8 +276,9 @@ delivers its first value.
        pause between words of a packet.
    * - Memory BIST starts during a packet
      - The packet is finished through its last word, then the stream stops.
-       The datapath restarts after the test as after ``rst_n``, so blocks
-       still queued are discarded.
+       This holds also when the test is aborted before the stream has
+       stopped. The datapath restarts after the test or the abort as after
+       ``rst_n``, so blocks still queued are discarded.
 
 APB
 ---
@@ -412,10 +413,12 @@ Fields not listed read 0 and ignore writes.
      - Field
    * - CTRL
      - 0
-     - LOOP_EN: the phase loop steers the slope
+     - LOOP_EN: the phase loop steers the slope. The loop stays off while
+       PILOT.BIN is 0, and LOOP_EN still reads back as written.
    * - PILOT
      - 7:0
-     - BIN: pilot bin
+     - BIN: pilot bin. Bin 0 keeps the loop off whatever LOOP_EN says
+       (:doc:`datapath`, Phase loop).
    * - GAIN
      - 3:0
      - KP: proportional gain, a left shift of the error
@@ -424,7 +427,7 @@ Fields not listed read 0 and ignore writes.
      - KI: integral gain, a left shift of the error
    * - SLOPE_SET
      - 23:0
-     - Slope used while LOOP_EN is 0, signed, 2^-24 turn per bin
+     - Slope used while the loop is off, signed, 2^-24 turn per bin
    * - CARRIERn
      - 0
      - EN: carrier enabled
@@ -460,7 +463,8 @@ Fields not listed read 0 and ignore writes.
        to the restart
    * - STATUS
      - 3
-     - BIST_DONE: the last memory BIST ran to its end
+     - BIST_DONE: the last memory BIST ran to its end, or ended at once
+       because no memory was selected
    * - STATUS
      - 4
      - BIST_FAIL: a memory failed in that run
@@ -491,8 +495,8 @@ any of them, and the end of either domain's reset, starts a transfer of the
 whole bank to the ``clk`` side, which applies it at the start of the next
 FFT block, so every block is processed with one consistent setting. Until the first
 bank arrives, blocks are processed with the registers' reset values: the
-loop is off, the slope is 0 and every carrier is off. The phase loop runs in
-every block, whether or not a carrier is active. A write
+loop is off, the slope is 0 and every carrier is off. The phase loop is
+updated in every block, whether or not a carrier is active. A write
 during a transfer is carried by the next transfer. A carrier is active in a
 block when the ``clk`` side has a bank, its EN is 1 and the weights-valid
 flag is 1.
@@ -627,8 +631,26 @@ end ``BIST_EN`` falls, the enables stay low one more cycle, DONE and FAIL
 are set, and the datapath restarts as after ``rst_n``. DONE and the result
 stay valid while START is 1, and clear when START returns to 0.
 
-Clearing START before DONE, or asserting ``trst_n``, aborts the test with
-the same exit sequence and without a result. Every BIST run leaves the
-memories' contents undefined and clears the weights-valid flag, so load the
-weights again after a test. An APB weight access during the test ends with
-``pslverr``. STATUS and BIST_RESULT show the same result over APB.
+If START is set with SELECT = 0, the test ends at once with DONE = 1,
+FAIL = 0 and every fail bit 0. The datapath is not stopped, so the stream,
+the memories and the weights-valid flag are left as they are and
+STATUS.BIST_ACTIVE stays 0. DONE clears when START returns to 0, as after a
+test.
+
+Clearing START before DONE aborts the test without a result. START is
+cleared by a BIST_CTRL update with START = 0, by ``trst_n`` and by a pass of
+the TAP through Test-Logic-Reset. An abort after the datapath has come to
+rest takes the same exit sequence as the end of a test. An abort while the
+datapath is still being brought to rest waits until it is at rest, so a
+packet that has begun is sent through its last word, and the datapath then
+restarts as after any abort. This wait lasts as long as ``m_axis_tready``
+holds the stream, and STATUS.BIST_ACTIVE stays 1 meanwhile. If START is set
+again before the datapath is at rest, the abort is withdrawn and the test
+runs on the memories that it began with, whatever SELECT the later update
+carried. After an abort at rest, a START that is set again before the
+restart begins a new test after it, with the SELECT then in force.
+
+Every test of one or more memories, aborted or not, leaves the memories'
+contents undefined and clears the weights-valid flag, so load the weights
+again after a test. An APB weight access while STATUS.BIST_ACTIVE is 1 ends
+with ``pslverr``. STATUS and BIST_RESULT show the same result over APB.

@@ -390,8 +390,10 @@ class Channelizer:
             raise RuntimeError(f"weight {WEIGHTS_PER_CARRIER * carrier + j} used before it was written")
         return value
 
+    # Run with the loop off at pilot bin 0, where the slope cannot turn the
+    # pilot and the integrator would only ramp to its limit
     def update_loop(self, bins, bank):
-        if not bank.loop_enable:
+        if not bank.loop_enable or bank.pilot_bin == 0:
             return loop_disabled(bank.slope_set)
         pilot = self.pilot_sign(bins[bank.pilot_bin], bank.pilot_bin, self.block)
         rotated = rotate(pilot, self.bin_phase(self.loop.slope, bank.pilot_bin))

@@ -130,7 +130,8 @@ module wfcc_bin_scheduler
       shadow_start <= bank.carrier_start;
       shadow_size <= bank.carrier_size;
       parity <= blocks[0];
-      loop_en <= bank.loop_en;
+      // A pilot in bin 0 gives the loop no error to act on, so the block runs with the loop off
+      loop_en <= bank.loop_en && (bank.pilot_bin != 8'd0);
       pilot_negative <= bank.pilot_bin[7];
       kp <= bank.kp;
       ki <= bank.ki;
