@@ -1,15 +1,21 @@
 # Whimbrel-FCC
 
 include flow/flow.mk
+include flow/eco.mk
+
+# Release 1.2's layout: the metal-only change on release 1.1
+FINAL := $(ECO_BUILD)
+FINAL_ENV := FLOW_DIR=flow BUILD_DIR=$(FINAL) THREADS=$(THREADS) SPARES_USED=$(FINAL)/7_spares_used.txt
 
 SIGNOFF_CONFIG := signoff/whimbrel_fcc.toml
 SIGNOFF_CORES ?= 6
 
 .PHONY: all cases check-rtl early ci picture signoff own-checks check-scan-shift check-four-state check-clock-skew \
-  check-clock-drop check-layout check-topmetal2 check-exceptions bist-record check-proofs
+  check-clock-drop check-layout check-topmetal2 check-exceptions bist-record check-proofs check-eco-tests check-eco-faults \
+  check-eco-faults-rtl
 
 .DEFAULT_GOAL := all
-all: gds final views
+all: eco views
 
 # Regenerate the bench's case files from the reference model
 cases:
@@ -29,10 +35,10 @@ ci:
 	$(MAKE) early check-floorplan
 
 # Layout pictures: the placed design by unit, and the routed GDS
-picture: $(FLOW_BUILD)/3_place.png $(FLOW_BUILD)/6_final.png
+picture: $(FLOW_BUILD)/3_place.png $(FINAL)/6_final.png
 
-$(FLOW_BUILD)/6_final.png: $(FLOW_BUILD)/6_final.gds scripts/draw_gds.py
-	$(PYTHON_EXE) scripts/draw_gds.py $(FLOW_BUILD)/6_final.gds $(KIT_KLAYOUT)/sg13g2.lyp $@ 2400
+$(FINAL)/6_final.png: $(FINAL)/6_final.gds scripts/draw_gds.py
+	$(PYTHON_EXE) scripts/draw_gds.py $(FINAL)/6_final.gds $(KIT_KLAYOUT)/sg13g2.lyp $@ 2400
 
 $(FLOW_BUILD)/3_place.png: $(FLOW_BUILD)/3_place.odb flow/picture.tcl scripts/draw_layout.py
 	ODB=$(FLOW_BUILD)/3_place.odb BOXES=$(FLOW_BUILD)/3_place_boxes.txt $(OPENROAD) -log $(FLOW_BUILD)/3_place_picture.log flow/picture.tcl
@@ -44,9 +50,9 @@ SIGNOFF_OUT := build/signoff/whimbrel_fcc
 # --record for a run of record, which renews runs/signoff.csv; without it the figures are held to that file
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-scan-shift check-four-state check-clock-skew check-clock-drop check-layout check-topmetal2 \
-  check-exceptions check-proofs check-views
+  check-exceptions check-proofs check-views check-eco-tests check-eco-faults check-eco-faults-rtl
 
-signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final_modes.rpt
+signoff: eco $(FLOW_BUILD)/1_synth.v
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
@@ -56,21 +62,37 @@ own-checks: $(OWN_CHECKS)
 	@echo "own checks passed: $(OWN_CHECKS)"
 
 # Shift through every chain of the final netlist
-check-scan-shift: $(FLOW_BUILD)/6_final.odb
-	scripts/check_scan_shift.sh $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/3_place_chains.txt $(CHECKS)/scan_shift
+check-scan-shift: $(FINAL)/6_final.odb
+	scripts/check_scan_shift.sh $(FINAL)/6_final.v $(FINAL)/3_place_chains.txt $(CHECKS)/scan_shift
 
 # No unknown control output after reset, in Icarus
-check-four-state: $(FLOW_BUILD)/6_final.odb
-	scripts/check_four_state.sh $(FLOW_BUILD)/6_final.v $(CHECKS)/four_state
+check-four-state: $(FINAL)/6_final.odb
+	scripts/check_four_state.sh $(FINAL)/6_final.v $(CHECKS)/four_state
+
+# Directed tests of release 1.2's fixes on its final netlist
+check-eco-tests: $(FINAL)/6_final.odb
+	scripts/check_eco_tests.sh $(FINAL)/6_final.v $(CHECKS)/eco_tests
+
+# The same tests on release 1.1's final netlist, where each must fail
+check-eco-faults: $(FINAL)/6_final.odb
+	scripts/check_eco_tests.sh --expect-fail $(BASE_FLOW)/6_final.v $(CHECKS)/eco_faults
+
+# And on release 1.1's RTL, read as one file
+check-eco-faults-rtl: $(BASE_DIR)/source/.unpacked
+	mkdir -p $(CHECKS)/eco_faults_rtl
+	cat $(BASE_DIR)/source/rtl/wfcc_pkg.sv $(filter-out %/wfcc_pkg.sv,$(sort $(wildcard $(BASE_DIR)/source/rtl/*.sv))) \
+	  > $(CHECKS)/eco_faults_rtl/release_1_1.sv
+	ECO_TESTS_RESET=0 scripts/check_eco_tests.sh --expect-fail $(CHECKS)/eco_faults_rtl/release_1_1.sv \
+	  $(CHECKS)/eco_faults_rtl
 
 # Register clock skew at every corner and mode, one corner loaded at a time
 SKEW_LIMIT_NS := 0.6
-check-clock-skew: $(FLOW_BUILD)/6_final.odb
+check-clock-skew: $(FINAL)/6_final.odb
 	mkdir -p $(CHECKS)/clock_skew
 	status=0; \
 	for mode in func shift mbist; do \
 	  for corner in slow typ fast; do \
-	    FLOW_DIR=flow ODB=$(FLOW_BUILD)/6_final.odb MODE=$$mode CORNER=$$corner SKEW_LIMIT_NS=$(SKEW_LIMIT_NS) \
+	    FLOW_DIR=flow ODB=$(FINAL)/6_final.odb MODE=$$mode CORNER=$$corner SKEW_LIMIT_NS=$(SKEW_LIMIT_NS) \
 	      REPORT=$(CHECKS)/clock_skew/$${mode}_$${corner}.rpt $(OPENROAD) \
 	      -log $(CHECKS)/clock_skew/$${mode}_$${corner}.log scripts/check_clock_skew.tcl || status=1; \
 	  done; \
@@ -79,23 +101,23 @@ check-clock-skew: $(FLOW_BUILD)/6_final.odb
 	exit $$status
 
 # Supply drop at every clock-tree cell, from sign-off's drop map scaled to 1.25 times the virus power
-check-clock-drop: $(FLOW_BUILD)/6_final.odb
+check-clock-drop: $(FINAL)/6_final.odb
 	mkdir -p $(CHECKS)/clock_drop
-	FLOW_DIR=flow ODB=$(FLOW_BUILD)/6_final.odb LIST=$(CHECKS)/clock_drop/clock_cells.txt $(OPENROAD) \
+	FLOW_DIR=flow ODB=$(FINAL)/6_final.odb LIST=$(CHECKS)/clock_drop/clock_cells.txt $(OPENROAD) \
 	  -log $(CHECKS)/clock_drop/clock_cells.log scripts/list_clock_cells.tcl
 	python3 scripts/check_clock_drop.py $(CHECKS)/clock_drop/clock_cells.txt $(SIGNOFF_OUT)/ir 1.25 18.0
 
 # Utilization, outline, memories, keep-outs, pins, chains and layers of the final layout
-check-layout: $(FLOW_BUILD)/6_final.odb
-	$(FLOW_ENV) ODB=$(FLOW_BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
+check-layout: $(FINAL)/6_final.odb
+	$(FINAL_ENV) ODB=$(FINAL)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # Equivalence proofs of the mutants that no test can kill
 check-proofs:
 	bash tb/proofs/prove.sh $(CHECKS)/proofs
 
 # TopMetal2 wide-line spacing in the GDS
-check-topmetal2: $(FLOW_BUILD)/6_final.gds
-	$(PYTHON_EXE) scripts/check_topmetal2.py $(FLOW_BUILD)/6_final.gds whimbrel_fcc
+check-topmetal2: $(FINAL)/6_final.gds
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL)/6_final.gds whimbrel_fcc
 
 # ---------------------------------------------------------------------------
 # Timing exceptions and the BIST record
@@ -104,7 +126,7 @@ check-topmetal2: $(FLOW_BUILD)/6_final.gds
 # path inside one clock, a memory path, or a false path from a port that no scan enable holds off
 EXCEPTIONS_ODB ?= $(SIGNOFF_OUT)/layout/final.odb
 EXCEPTIONS_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
-check-exceptions: $(FLOW_BUILD)/6_final.odb
+check-exceptions: $(FINAL)/6_final.odb
 	mkdir -p $(CHECKS)/exceptions
 	rm -f $(CHECKS)/exceptions/*.rpt
 	status=0; \
@@ -147,12 +169,12 @@ integration: pin-table ir-maps clock-insertion
 # Pins and tap pairs of the final layout into doc/pin_table.rst, and the outline that the drop maps draw
 pin-table:
 	mkdir -p $(INTEGRATION) $(TABLES)
-	$(FLOW_ENV) ODB=$(FLOW_BUILD)/6_final.odb RUN="$(RUN_LABEL)" TABLE=$(TABLES)/pin_table.rst OUTLINE=$(INTEGRATION)/outline.txt \
+	$(FINAL_ENV) ODB=$(FINAL)/6_final.odb RUN="$(RUN_LABEL)" TABLE=$(TABLES)/pin_table.rst OUTLINE=$(INTEGRATION)/outline.txt \
 	  $(OPENROAD) -log $(INTEGRATION)/pin_table.log scripts/pin_table.tcl
 
 # Drop maps and worst points at 1.25 times the virus power, from sign-off's drop maps
 ir-maps: pin-table
-	FLOW_DIR=flow ODB=$(FLOW_BUILD)/6_final.odb LIST=$(INTEGRATION)/clock_cells.txt $(OPENROAD) \
+	FLOW_DIR=flow ODB=$(FINAL)/6_final.odb LIST=$(INTEGRATION)/clock_cells.txt $(OPENROAD) \
 	  -log $(INTEGRATION)/clock_cells.log scripts/list_clock_cells.tcl
 	$(PYTHON_EXE) scripts/draw_ir_maps.py --ir $(SIGNOFF_OUT)/ir --report $(SIGNOFF_OUT)/report.json \
 	  --config $(SIGNOFF_CONFIG) --outline $(INTEGRATION)/outline.txt --clock-cells $(INTEGRATION)/clock_cells.txt \
@@ -188,7 +210,7 @@ margins-table:
 .PHONY: memory-paths
 memory-paths:
 	mkdir -p $(CHECKS)/memory_paths
-	$(FLOW_ENV) ODB=$(SIGNOFF_OUT)/layout/final.odb SPEF=$(SIGNOFF_OUT)/parasitics/CORNER.spef $(OPENROAD) \
+	$(FINAL_ENV) ODB=$(SIGNOFF_OUT)/layout/final.odb SPEF=$(SIGNOFF_OUT)/parasitics/CORNER.spef $(OPENROAD) \
 	  -log $(CHECKS)/memory_paths/memory_paths.log scripts/memory_paths.tcl > $(CHECKS)/memory_paths/memory_paths.rpt
 	python3 scripts/memory_paths.py $(CHECKS)/memory_paths/memory_paths.rpt | tee $(CHECKS)/memory_paths/memory_paths.txt
 
@@ -202,7 +224,7 @@ own-checks: ir-maps clock-insertion margins-table memory-paths
 VIEWS := build/views
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift mbist
-VIEW_ENV := $(FLOW_ENV) VIEWS_DIR=$(VIEWS)
+VIEW_ENV := $(FINAL_ENV) VIEWS_DIR=$(VIEWS)
 VIEW_LAYOUT := $(VIEWS)/whimbrel_fcc.lef $(VIEWS)/whimbrel_fcc.v $(VIEWS)/whimbrel_fcc_physical.v \
   $(VIEW_CORNERS:%=$(VIEWS)/whimbrel_fcc_%.spef)
 
@@ -214,20 +236,20 @@ views: $(VIEWS)/whimbrel_fcc.gds $(VIEW_LAYOUT) $(VIEW_MODES:%=$(VIEWS)/whimbrel
   $(VIEW_CORNERS:%=$(VIEWS)/whimbrel_fcc_%.lib)
 
 # GDS as sign-off reads it
-$(VIEWS)/whimbrel_fcc.gds: $(FLOW_BUILD)/6_final.gds
+$(VIEWS)/whimbrel_fcc.gds: $(FINAL)/6_final.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
 
 # Abstract, netlists, parasitics of each corner
-$(VIEWS)/work/layout.stamp: $(FLOW_BUILD)/6_final.odb FORCE
-	@$(STAMP) $@ $(FLOW_BUILD)/6_final.odb flow/views.tcl $(FLOW_COMMON) -- THREADS=$(THREADS) $(TOOL_VERSIONS)
+$(VIEWS)/work/layout.stamp: $(FINAL)/6_final.odb FORCE
+	@$(STAMP) $@ $(FINAL)/6_final.odb $(FINAL)/7_spares_used.txt flow/views.tcl $(FLOW_COMMON) -- THREADS=$(THREADS) $(TOOL_VERSIONS)
 
 $(VIEW_LAYOUT) &: $(VIEWS)/work/layout.stamp
 	$(VIEW_ENV) $(OPENROAD) -log $(VIEWS)/work/layout.log flow/views.tcl
 
 # Constraints of each mode with every number resolved
 $(VIEWS)/work/sdc_%.stamp: $(VIEW_LAYOUT) FORCE
-	@$(STAMP) $@ $(FLOW_BUILD)/6_final.odb $(VIEW_CORNERS:%=$(VIEWS)/whimbrel_fcc_%.spef) constraints/$*.sdc \
+	@$(STAMP) $@ $(FINAL)/6_final.odb $(VIEW_CORNERS:%=$(VIEWS)/whimbrel_fcc_%.spef) constraints/$*.sdc \
 	  flow/views_sdc.tcl $(FLOW_COMMON) -- THREADS=$(THREADS) $(TOOL_VERSIONS)
 
 $(VIEWS)/whimbrel_fcc_%.sdc: $(VIEWS)/work/sdc_%.stamp
@@ -235,7 +257,7 @@ $(VIEWS)/whimbrel_fcc_%.sdc: $(VIEWS)/work/sdc_%.stamp
 
 # Timing model of each corner in func mode, with the block's own port timing beside it
 $(VIEWS)/work/model_%.stamp: $(VIEWS)/whimbrel_fcc_func.sdc $(VIEWS)/whimbrel_fcc_%.spef FORCE
-	@$(STAMP) $@ $(FLOW_BUILD)/6_final.odb $(VIEWS)/whimbrel_fcc_$*.spef $(VIEWS)/work/whimbrel_fcc_func_model.sdc \
+	@$(STAMP) $@ $(FINAL)/6_final.odb $(VIEWS)/whimbrel_fcc_$*.spef $(VIEWS)/work/whimbrel_fcc_func_model.sdc \
 	  flow/views_model.tcl $(FLOW_COMMON) -- THREADS=$(THREADS) $(TOOL_VERSIONS)
 
 $(VIEWS)/whimbrel_fcc_%.lib: $(VIEWS)/work/model_%.stamp
@@ -243,4 +265,4 @@ $(VIEWS)/whimbrel_fcc_%.lib: $(VIEWS)/work/model_%.stamp
 
 # Views against one another, the die, the taps and the port timing
 check-views: views
-	python3 scripts/check_views.py $(VIEWS) $(FLOW_BUILD) $(SIGNOFF_CONFIG)
+	SPARES_USED=$(FINAL)/7_spares_used.txt python3 scripts/check_views.py $(VIEWS) $(FINAL) $(SIGNOFF_CONFIG)

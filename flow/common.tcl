@@ -357,3 +357,18 @@ proc clock_source {inst} {
   }
   return [list "" 0]
 }
+
+# Read sign-off's SPEF of each corner with its own divider, since the flat instance names hold "/"
+proc read_signoff_spefs {pattern corners} {
+  global stdcell_corner
+  utl::teeStringBegin
+  foreach corner $corners {
+    set spef [string map [list CORNER $stdcell_corner($corner)] $pattern]
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    read_spef -corner $corner $spef
+    sta::set_path_divider /
+  }
+  if {[regexp -line {^\[WARNING STA-[0-9]+\].*} [utl::teeStringEnd] warning]} {
+    error "reading the SPEFs: $warning"
+  }
+}

@@ -48,19 +48,48 @@ write_verilog -remove_cells $physical_cells $views/whimbrel_fcc.v
 write_verilog $views/whimbrel_fcc_physical.v
 
 step "spare cells"
+
+# Read the spares that the ECO took, by finding
+set used [dict create]
+if {[info exists ::env(SPARES_USED)]} {
+  set handle [open $::env(SPARES_USED)]
+  while {[gets $handle line] >= 0} {
+    if {[string trim $line] eq "" || [string index [string trimleft $line] 0] eq "#"} continue
+    if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+\(\s*(-?[0-9.]+),\s*(-?[0-9.]+)\)\s+(\S+ [0-9.]+(, \S+ [0-9.]+)*)\s*$} \
+            $line -> finding name] || [$block findInst $name] eq "NULL" || [dict exists $used $name]} {
+      error "$::env(SPARES_USED): unreadable line, unknown or repeated spare: $line"
+    }
+    dict set used $name $finding
+  }
+  close $handle
+  puts "[dict size $used] spares used by [lsort -unique [dict values $used]], from $::env(SPARES_USED)"
+}
+
+# Write each spare and tie with its state
 set orient_names {R0 N R90 W R180 S R270 E MY FN MX FS MXR90 FW MYR90 FE}
 set lines {}
 foreach inst [$block getInsts] {
-  if {![string match spare_* [$inst getName]]} continue
+  set name [$inst getName]
+  if {![string match spare_* $name]} continue
+  if {[regexp {^spare_.+_tie[0-9]+$} $name]} {
+    set state tie
+    set finding ""
+  } elseif {[dict exists $used $name]} {
+    set state used
+    set finding [dict get $used $name]
+  } else {
+    set state free
+    set finding ""
+  }
   lassign [$inst getLocation] x y
-  lappend lines [format "%s,%s,%.3f,%.3f,%s" [$inst getName] [[$inst getMaster] getName] \
-    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [dict get $orient_names [$inst getOrient]]]
+  lappend lines [format "%s,%s,%.3f,%.3f,%s,%s,%s" $name [[$inst getMaster] getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [dict get $orient_names [$inst getOrient]] $state $finding]
 }
 set table [open $views/whimbrel_fcc_spares.csv w]
-puts $table "instance,master,x_um,y_um,orientation"
+puts $table "instance,master,x_um,y_um,orientation,state,finding"
 puts $table [join [lsort $lines] \n]
 close $table
-puts "wrote $views/whimbrel_fcc_spares.csv, [llength $lines] spare cells and their ties"
+puts "wrote $views/whimbrel_fcc_spares.csv, [llength $lines] spare cells and their ties, [dict size $used] used"
 
 # Extract after the abstract, since extraction drops the router's patches from the database in memory
 step "parasitics"

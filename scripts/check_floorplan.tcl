@@ -416,6 +416,85 @@ foreach inst [$block getInsts] {
     dict set spares $cluster $type $inst
   }
 }
+
+# Spares taken by an ECO, each at the place its list gives
+set used [dict create]
+if {[info exists ::env(SPARES_USED)]} {
+  set used_list $::env(SPARES_USED)
+  set problems {}
+  if {![file isfile $used_list]} {
+    lappend problems "no file '$used_list'"
+  } else {
+    set handle [open $used_list]
+    set number 0
+    while {[gets $handle line] >= 0} {
+      incr number
+      if {[string trim $line] eq "" || [string index [string trimleft $line] 0] eq "#"} continue
+      if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+\(\s*(-?[0-9.]+),\s*(-?[0-9.]+)\)\s+(\S+ [0-9.]+(, \S+ [0-9.]+)*)\s*$} \
+              $line -> finding name master x y]} {
+        lappend problems "line $number unreadable: $line"
+        continue
+      }
+      set inst [$block findInst $name]
+      if {[dict exists $used $name]} {
+        lappend problems "$name listed twice"
+      } elseif {$inst eq "NULL"} {
+        lappend problems "$name is not in the layout"
+      } elseif {![regexp {^spare_(.+)_([a-z0-9]+)$} $name -> cluster type] || ![dict exists $spares $cluster $type]
+                || [dict get $spares $cluster $type] ne $inst} {
+        lappend problems "$name is no spare"
+      } elseif {[[$inst getMaster] getName] ne $master} {
+        lappend problems "$name is [[$inst getMaster] getName], listed as $master"
+      } else {
+        set box [$inst getBBox]
+        set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        if {abs($centre_x - $x) > 0.006 || abs($centre_y - $y) > 0.006} {
+          lappend problems [format "%s is at (%.2f, %.2f), listed at (%s, %s)" $name $centre_x $centre_y $x $y]
+        } else {
+          dict set used $name $finding
+        }
+      }
+    }
+    close $handle
+    if {![dict size $used] && ![llength $problems]} {
+      lappend problems "lists no spare"
+    }
+  }
+  set detail "[dict size $used] spares[expr {[dict size $used] ? " for [lsort -unique [dict values $used]]" : ""}] in $used_list"
+  result "spare cells: used list" [expr {![llength $problems]}] \
+    "$detail[expr {[llength $problems] ? ", [llength $problems] faults: [lrange $problems 0 3]" : ""}]"
+}
+
+proc spare_tie_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^spare_.+_tie[0-9]+$} [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Used spares: no input left on a spare tie, every output loaded
+if {[info exists ::env(SPARES_USED)]} {
+  set problems {}
+  dict for {name finding} $used {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && ($net eq "NULL" || [spare_tie_net $net])} {
+        lappend problems "$name/$pin is [expr {$net eq "NULL" ? "open" : "on [$net getName]"}]"
+      } elseif {[$iterm isOutputSignal]
+                && ($net eq "NULL" || [llength [$net getITerms]] - 1 + [llength [$net getBTerms]] == 0)} {
+        lappend problems "$name/$pin drives nothing"
+      }
+    }
+  }
+  result "spare cells: used ones connected" [expr {![llength $problems]}] \
+    "[dict size $used] used[expr {[llength $problems] ? ", [llength $problems] faults: [lrange $problems 0 3]" : ", inputs off the ties, outputs loaded"}]"
+}
+
 set spare_count 0
 set spare_area 0.0
 set counts {}
@@ -432,7 +511,9 @@ foreach {type master} $spare_types {
       lappend wrong "[$inst getName] is [[$inst getMaster] getName]"
     }
     incr count
-    set spare_area [expr {$spare_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / $dbu / $dbu}]
+    if {![dict exists $used [$inst getName]]} {
+      set spare_area [expr {$spare_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / $dbu / $dbu}]
+    }
   }
   lappend counts "$type $count"
   incr spare_count $count
@@ -448,30 +529,43 @@ set missing [lmap unit $spare_units {
   set name [string map {u_ {}} [file tail $unit]]
   expr {[dict exists $spares $name] ? [continue] : $name}
 }]
+
+# Used spares count as logic
 set logic_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master isFiller] || [string match spare_* [$inst getName]]} continue
+  if {[$master isBlock] || [$master isFiller]} continue
+  if {[string match spare_* [$inst getName]] && ![dict exists $used [$inst getName]]} continue
   if {![regexp {^sg13g2_(buf|dlygate|tie|antenna|fill|decap)} [$master getName]]} {
     incr logic_cells
   }
 }
-set share [expr {$logic_cells ? double($spare_count) / $logic_cells : 0}]
+set free_count [expr {$spare_count - [dict size $used]}]
+set share [expr {$logic_cells ? double($free_count) / $logic_cells : 0}]
 result "spare cells: types" [expr {[dict size $spares] && ![llength $wrong] && ![llength $misnamed]}] \
   "[dict size $spares] clusters; [join $counts {, }][expr {[llength $wrong] ? "; [lrange $wrong 0 5]" : ""}][expr {[llength $misnamed] ? "; misnamed [lrange $misnamed 0 5]" : ""}]"
 result "spare cells: unit clusters" [expr {![llength $missing]}] \
   "[llength $spare_units] units[expr {[llength $missing] ? ", missing $missing" : ""}]"
-result "spare cells: count" [expr {$share >= $spare_share_min}] [format "%d of %d logic cells (%.2f%%), %.0f um2" \
-  $spare_count $logic_cells [expr {100 * $share}] $spare_area]
+if {[info exists ::env(SPARES_USED)]} {
+  result "spare cells: count" [expr {$share >= $spare_share_min}] \
+    [format "%d free and %d used of %d, free %d of %d logic cells (%.2f%%), %.0f um2" $free_count [dict size $used] \
+      $spare_count $free_count $logic_cells [expr {100 * $share}] $spare_area]
+} else {
+  result "spare cells: count" [expr {$share >= $spare_share_min}] [format "%d of %d logic cells (%.2f%%), %.0f um2" \
+    $spare_count $logic_cells [expr {100 * $share}] $spare_area]
+}
 
-# Every spare input but the flops' clock on a tie of its own cluster, every output open; gates and ties
-# dont_touch, flops not
+# Every free spare input but the flops' clock on a tie of its own cluster, every output open; gates and
+# ties dont_touch, flops not
 set problems {}
 set tied 0
 set reset 0
+set unlisted {}
 foreach cluster [dict keys $spares] {
   set ties [expr {[dict exists $spare_ties $cluster] ? [dict get $spare_ties $cluster] : {}}]
   foreach inst [concat [dict values [dict get $spares $cluster]] $ties] {
+    if {[dict exists $used [$inst getName]]} continue
+    set connected 0
     set flop [expr {[$inst findITerm CLK] ne "NULL"}]
     if {[$inst isDoNotTouch] == $flop} {
       lappend problems "[$inst getName] dont_touch [$inst isDoNotTouch]"
@@ -503,6 +597,7 @@ foreach cluster [dict keys $spares] {
         }
         if {[llength $driver] != 1 || [lindex $driver 0] ni $ties || [[[lindex $driver 0] getMaster] getName] ne $spare_tie} {
           lappend problems "[$inst getName]/$pin is not on a $spare_tie of its cluster"
+          set connected [expr {$connected || $net ne "NULL"}]
         } else {
           incr tied
         }
@@ -510,6 +605,7 @@ foreach cluster [dict keys $spares] {
         set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
         if {$inst ni $ties && $loads} {
           lappend problems "[$inst getName]/$pin drives [$net getName]"
+          set connected 1
         }
         if {$inst in $ties} {
           foreach other [$net getITerms] {
@@ -524,10 +620,19 @@ foreach cluster [dict keys $spares] {
         }
       }
     }
+    if {$connected && $inst ni $ties} {
+      lappend unlisted [$inst getName]
+    }
   }
 }
 result "spare cells: inputs tied, outputs open" [expr {$tied && ![llength $problems]}] \
   "$tied inputs tied, $reset flops clocked and reset[expr {[llength $problems] ? ", [llength $problems] faults: [lrange $problems 0 3]" : ""}]"
+
+# A spare that is wired into the logic but not listed is a use that the ECO did not record
+if {[info exists ::env(SPARES_USED)]} {
+  result "spare cells: every use listed" [expr {![llength $unlisted]}] \
+    "[llength $unlisted] spares connected but not listed[expr {[llength $unlisted] ? ": [lrange [lsort $unlisted] 0 7]" : ""}]"
+}
 
 # Worst Manhattan distance from the rows to the nearest spare of each type, on a grid and at every row
 # corner. A point between samples can lie up to one step farther than its nearest sample, so the samples
@@ -586,14 +691,19 @@ puts "spare reach: [llength $samples] samples of the rows, every $spare_sample_s
 foreach {type master} $spare_types {
   set centres {}
   foreach cluster [dict keys $spares] {
-    if {[dict exists $spares $cluster $type] && [[dict get $spares $cluster $type] isPlaced]} {
+    if {![dict exists $spares $cluster $type] || [dict exists $used [[dict get $spares $cluster $type] getName]]} continue
+    if {[[dict get $spares $cluster $type] isPlaced]} {
       set box [[dict get $spares $cluster $type] getBBox]
       lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
     }
   }
   lassign [worst_distance $samples $centres $step $fine [expr {$spare_reach * $dbu}]] worst x y
-  result "spare reach: $type" [expr {[llength $centres] && $worst <= $spare_reach * $dbu}] \
-    [format "%.1f um at %.1f %.1f, limit %.0f um" [expr {$worst / $dbu}] [expr {$x / $dbu}] [expr {$y / $dbu}] $spare_reach]
+  set detail [format "%.1f um at %.1f %.1f, limit %.0f um" [expr {$worst / $dbu}] [expr {$x / $dbu}] [expr {$y / $dbu}] \
+    $spare_reach]
+  if {[info exists ::env(SPARES_USED)]} {
+    append detail ", [expr {[llength $centres] / 2}] free"
+  }
+  result "spare reach: $type" [expr {[llength $centres] && $worst <= $spare_reach * $dbu}] $detail
 }
 
 # A net that has the name of an instance breaks every netlist that is written from the layout

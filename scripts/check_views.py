@@ -28,6 +28,14 @@ PHYSICAL_CELLS = re.compile(r"^\s*sg13g2_(fill|decap|antenna)\w*\s", re.M)
 CONSTRAINT_TOLERANCE_NS = 0.002
 OUTPUT_TOLERANCE_NS = 0.100
 EPSILON_UM = 0.001
+SPARE_HEADER = "instance,master,x_um,y_um,orientation,state,finding"
+SPARE_TIE = re.compile(r"spare_(.+)_tie\d+")
+SPARE_GATE = re.compile(r"spare_(.+)_([a-z0-9]+)")
+# A free spare flop keeps its clock and reset, so only its other pins show a use
+SPARE_CLOCK_PINS = {"CLK", "RESET_B"}
+# Line of the ECO's list: finding, instance, cell, centre, then each connected pin with its distance
+USED_SPARE_LINE = re.compile(r"(\S+)\s+(\S+)\s+(\S+)\s+\(\s*(-?[0-9.]+),\s*(-?[0-9.]+)\)\s+"
+                             r"(\S+ [0-9.]+(?:, \S+ [0-9.]+)*)\s*")
 
 failures = []
 
@@ -334,41 +342,92 @@ def read_sdc(path):
 
 def read_spare_table(path):
     lines = read_text(path).splitlines()
-    if lines[0] != "instance,master,x_um,y_um,orientation":
+    if lines[0] != SPARE_HEADER:
         raise ViewError(f"{path}: header '{lines[0]}'")
     spares = {}
     for number, line in enumerate(lines[1:], start=2):
         fields = line.split(",")
-        if len(fields) != 5 or not fields[0].startswith("spare_"):
+        if len(fields) != 7 or not fields[0].startswith("spare_"):
             raise ViewError(f"{path}:{number}: unreadable line '{line}'")
-        if fields[0] in spares:
-            raise ViewError(f"{path}:{number}: {fields[0]} listed twice")
-        spares[fields[0]] = (fields[1], float(fields[2]), float(fields[3]), fields[4])
+        name, master, x, y, orientation, state, finding = fields
+        if name in spares:
+            raise ViewError(f"{path}:{number}: {name} listed twice")
+        tie = SPARE_TIE.fullmatch(name) is not None
+        if state not in ("free", "used", "tie") or (state == "tie") != tie or (state == "used") != (finding != ""):
+            raise ViewError(f"{path}:{number}: {name} is '{state}' with finding '{finding}'")
+        spares[name] = (master, float(x), float(y), orientation, state, finding)
     return spares
+
+
+def read_used_spares(path):
+    used = {}
+    for number, line in enumerate(read_text(path).splitlines(), start=1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        match = USED_SPARE_LINE.fullmatch(line)
+        if not match:
+            raise ViewError(f"{path}:{number}: unreadable line '{line}'")
+        if match.group(2) in used:
+            raise ViewError(f"{path}:{number}: {match.group(2)} listed twice")
+        used[match.group(2)] = match.group(1)
+    if not used:
+        raise ViewError(f"{path}: lists no spare")
+    return used
 
 
 def read_def_spares(path):
     units = None
     spares = {}
-    in_components = False
+    nets = []
+    pins = []
+    collecting = False
+    section = None
     with open(path) as stream:
         for line in stream:
-            match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+            match = units is None and re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
             if match:
                 units = int(match.group(1))
-            if line.startswith("COMPONENTS"):
-                in_components = True
-            elif line.startswith("END COMPONENTS"):
-                break
-            elif in_components and line.lstrip().startswith("- spare_"):
+            if line.startswith("COMPONENTS") or line.startswith("NETS"):
+                section = line.split()[0]
+            elif line.startswith("END "):
+                section = None
+            elif section == "COMPONENTS" and line.lstrip().startswith("- spare_"):
                 match = re.match(r"\s*- (\S+) (\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+) ;", line)
                 if not match or not units:
                     raise ViewError(f"{path}: unreadable component line '{line.strip()}'")
                 name, master, x, y, orientation = match.groups()
                 spares[name] = (master, int(x) / units, int(y) / units, orientation)
-    if not in_components:
-        raise ViewError(f"{path}: no COMPONENTS section")
-    return spares
+            elif section == "NETS":
+                text = line.strip()
+                if text.startswith("- "):
+                    words = text.split(None, 2)
+                    text = words[2] if len(words) == 3 else ""
+                    pins = []
+                    collecting = True
+                if collecting:
+                    head = re.split(r"(?:^|\s)[+;]", text, maxsplit=1)
+                    pins += re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head[0])
+                    if len(head) > 1:
+                        collecting = False
+                        if any(instance.startswith("spare_") for instance, _ in pins):
+                            nets.append(pins)
+    if not spares:
+        raise ViewError(f"{path}: no spare in the COMPONENTS section")
+    if not nets:
+        raise ViewError(f"{path}: no net of a spare in the NETS section")
+
+    # A spare is wired in when a pin other than a flop's clock or reset shares a net with another pin, and
+    # that net is not held by a tie of its own cluster
+    wired = set()
+    for pins in nets:
+        for instance, pin in pins:
+            gate = SPARE_GATE.fullmatch(instance)
+            if not gate or SPARE_TIE.fullmatch(instance) or pin in SPARE_CLOCK_PINS or len(pins) < 2:
+                continue
+            if not any(SPARE_TIE.fullmatch(other) and other.startswith(f"spare_{gate.group(1)}_tie")
+                       for other, _ in pins):
+                wired.add(instance)
+    return spares, wired
 
 
 def section(title, action):
@@ -573,23 +632,44 @@ def main():
 
     def spares():
         table = read_spare_table(f"{base}_spares.csv")
-        layout = read_def_spares(flow / "6_final.def")
-        if not layout:
-            fail(f"{flow / '6_final.def'} places no spare cell")
+        layout, wired = read_def_spares(flow / "6_final.def")
         for name in sorted(set(layout) - set(table)):
             fail(f"spare {name} of the layout is not in the table")
         for name in sorted(set(table) - set(layout)):
             fail(f"spare {name} of the table is not in the layout")
         for name in sorted(set(table) & set(layout)):
-            master, x, y, orientation = table[name]
+            master, x, y, orientation = table[name][:4]
             if master != layout[name][0] or orientation != layout[name][3] or \
                     abs(x - layout[name][1]) > EPSILON_UM or abs(y - layout[name][2]) > EPSILON_UM:
-                fail(f"spare {name} is {table[name]} in the table, {layout[name]} in the layout")
+                fail(f"spare {name} is {table[name][:4]} in the table, {layout[name]} in the layout")
+
+        # Used rows against the ECO's list, and every state against the wiring of the layout
+        listed = read_used_spares(os.environ["SPARES_USED"]) if "SPARES_USED" in os.environ else {}
+        used = {name: row[5] for name, row in table.items() if row[4] == "used"}
+        for name in sorted(set(listed) - set(used)):
+            fail(f"spare {name}, listed as used by {listed[name]}, is "
+                 f"{table[name][4] if name in table else 'missing'} in the table")
+        for name in sorted(set(used) - set(listed)):
+            fail(f"spare {name} is used by {used[name]} in the table but not listed")
+        for name in sorted(set(used) & set(listed)):
+            if used[name] != listed[name]:
+                fail(f"spare {name} is used by {used[name]} in the table, by {listed[name]} in the list")
+        for name, row in sorted(table.items()):
+            if row[4] != "tie" and row[4] != ("used" if name in wired else "free"):
+                fail(f"spare {name} is {row[4]} in the table but {'' if name in wired else 'not '}wired in the layout")
+        for name in sorted(wired - set(table)):
+            fail(f"spare {name} is wired in the layout but not in the table")
+
+        states = {}
         masters = {}
-        for master, *_ in table.values():
+        for master, x, y, orientation, state, finding in table.values():
             masters[master] = masters.get(master, 0) + 1
+            states[state] = states.get(state, 0) + 1
         print(f"{len(table)} spare cells in the table, {len(layout)} in the layout: " +
               ", ".join(f"{count} {master}" for master, count in sorted(masters.items())))
+        print("states: " + ", ".join(f"{count} {state}" for state, count in sorted(states.items())) +
+              f"; {len(wired)} wired in the layout, {len(listed)} listed as used"
+              f"{' in ' + os.environ['SPARES_USED'] if 'SPARES_USED' in os.environ else ''}")
 
     section("netlists", netlists)
     if "ports" not in found:

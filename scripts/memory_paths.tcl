@@ -8,17 +8,7 @@ read_db $::env(ODB)
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
-# Read each SPEF with its own divider, since the flat instance names hold "/"
-utl::teeStringBegin
-foreach corner {slow fast} {
-  set spef [string map [list CORNER $stdcell_corner($corner)] $::env(SPEF)]
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-  read_spef -corner $corner $spef
-  sta::set_path_divider /
-}
-if {[regexp -line {^\[WARNING STA-[0-9]+\].*} [utl::teeStringEnd] warning]} {
-  error "reading the SPEFs: $warning"
-}
+read_signoff_spefs $::env(SPEF) {slow fast}
 
 foreach corner {slow fast} {
   dict for {wrapper inst} [find_memories] {

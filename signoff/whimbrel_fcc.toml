@@ -4,10 +4,20 @@ include = "signoff/whimbrel_fcc.limits.toml"
 design = "design.json"
 patience = 4
 
+# Release 1.2: release 1.2's RTL synthesised, on release 1.1's layout changed in metal (flow/eco.mk)
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/eco/6_final.odb"
+gds = "build/eco/6_final.gds"
+
+# Release 1.1's final database, rebuilt from its commit, is the start of the metal-only change.
+# Its cells, places, fill, ports, pins, outline and clock tree stay; the change draws on Metal1 to Metal3
+# and Via1 and Via2 alone, so Metal4, Metal5, TopMetal1 and the vias between them keep release 1.1's masks.
+[frozen]
+start = "build/base/build/flow/6_final.odb"
+keep = ["base_layers", "ports", "pins", "outline", "clock_tree"]
+layers = ["Metal4", "Metal5", "TopMetal1", "Via3", "Via4", "TopVia1"]
+reason = "metal-only change of release 1.2: spare gates rewired, no cell added, moved or resized, no spare flip-flop used"
 
 # The flow's cell Liberty at every corner: the kit's release (0.1.4), not the flow scripts' older copy.
 # The memories come from the kit at the same corners, by [[macro]] name.
