@@ -15,7 +15,7 @@ SIGNOFF_CORES ?= 6
   check-eco-faults-rtl
 
 .DEFAULT_GOAL := all
-all: eco views
+all: metal-eco views
 
 # Regenerate the bench's case files from the reference model
 cases:
@@ -52,7 +52,7 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-scan-shift check-four-state check-clock-skew check-clock-drop check-layout check-topmetal2 \
   check-exceptions check-proofs check-views check-eco-tests check-eco-faults check-eco-faults-rtl
 
-signoff: eco $(FLOW_BUILD)/1_synth.v
+signoff: metal-eco $(FLOW_BUILD)/1_synth.v
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \

@@ -10,9 +10,9 @@ ECO_ENV := FLOW_DIR=flow BUILD_DIR=$(ECO_BUILD) THREADS=$(THREADS)
 # Layers that the change may draw on; every other layer must stay as release 1.1 drew it
 ECO_LAYERS := Metal1,Via1,Metal2,Via2,Metal3
 
-.PHONY: base eco eco-patch base-fingerprint
+.PHONY: base metal-eco eco-patch base-fingerprint
 
-eco: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final_modes.rpt $(ECO_BUILD)/layers.rpt
+metal-eco: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final_modes.rpt $(ECO_BUILD)/layers.rpt
 
 # Unpack release 1.1 from its commit, with its build folder beside it so that the sources can be renewed
 $(BASE_DIR)/source.stamp: FORCE
