@@ -541,3 +541,194 @@ resolve (C2), and the flow and sign-off read one library (C10, run 24).
 The memory schedule is set on global routes (C3), and what it does not
 reach is measured in :doc:`architecture`, Clock tree.
 
+
+Functional review of release 1.1
+--------------------------------
+
+The specification (:doc:`interface`, :doc:`datapath`) and the control RTL
+of release 1.1 were read against each other for behaviour that firmware or
+chip integration would meet and not expect. Nothing was simulated in that
+reading. Each finding was then confirmed by a directed test, written from
+the specification, that fails on release 1.1's RTL and on its final
+netlist, before the RTL was changed. Release 1.2 fixes F1 to F3 by a
+metal-only change; F4 needs a base-layer respin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 22 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A packet is part-sent with ``m_axis_tready`` low, and BIST_CTRL.START
+       is set, so the sequencer requests the stop and waits in STOP for an
+       idle output that cannot come. START is then cleared (a BIST_CTRL
+       update, ``trst_n`` or a pass through Test-Logic-Reset). STOP went
+       straight to RESTART, ``dp_rst_n`` fell for two cycles and
+       ``m_axis_tvalid`` fell with ``m_axis_tready`` low: TLAST never came,
+       TDEST dropped to 0, and the framer joined the next packet to the cut
+       one. The locked bench aborts only after BIST_EN has risen.
+     - high
+     - The sequencer holds the start (``start_held``) while STOP's idle
+       count is short, so the abort restarts the datapath only after the
+       packet has ended. Three spare gates, no flip-flop.
+     - ``+test=abort_stall`` of the ECO bench (three abort routes and a
+       withdrawn abort). Release 1.1: ``BENCH FAIL abort_stall:
+       m_axis_tvalid fell at 23577.2 ns while m_axis_tready = 0``.
+       Release 1.2: ``make check-eco-tests`` and sign-off's coverage and
+       mutants.
+   * - F2
+     - PILOT.BIN = 0 with LOOP_EN = 1. The pilot's phase is SLOPE x
+       signed(P), 0 for P = 0 whatever the slope, so the slope has no
+       effect on the error. Any Q offset at DC ramps the integrator, and
+       SLOPE saturates at +-2^23 within a few blocks. It follows from
+       reset (PILOT resets to 0) when a driver writes CTRL before PILOT,
+       since each write is a bank transfer of its own.
+     - medium
+     - A block whose bank has PILOT.BIN = 0 runs with the loop off (SLOPE =
+       SLOPE_SET, INTEG = SLOPE_SET x 256), in the specification, the model
+       and the scheduler's sampled ``loop_en``. Nine spare gates.
+     - ``+test=pilot_zero``. Release 1.1: ``BENCH FAIL pilot_zero: SLOPE
+       reads 0x006d6000 at block 3 with PILOT.BIN = 0 and LOOP_EN = 1``.
+       The model's cases regenerate unchanged.
+   * - F3
+     - BIST with START = 1 and SELECT = 0: SELECT goes to NONE, which
+       leaves only when START clears, and DONE is set only from state DONE.
+       A test program that polls DONE hangs.
+     - medium
+     - ``bist_done`` is also set in NONE, so an empty selection ends at
+       once with DONE = 1, FAIL = 0 and every fail bit 0, and the datapath
+       is not stopped. Four spare gates.
+     - ``+test=bist_empty``. Release 1.1: ``BENCH FAIL bist_empty:
+       BIST_STATUS.DONE still 0 84 tck cycles after START = 1 with SELECT =
+       0``.
+   * - F4
+     - DROPn saturates at 0xFFFF and only ``rst_n`` or a BIST run clears it.
+       A fully stalled carrier saturates its counter in about 0.12 s, after
+       which software sees no new drops.
+     - low
+     - Open. A clear on read, or by a write of 1, needs a clear on 64
+       counter bits, which no spare set within reach can build. It is left
+       for the next base-layer respin.
+     - None yet.
+
+Also noted, and not faults: software cannot clear the weights-valid flag
+(carriers are turned off with CARRIERn.EN instead), and configuration
+writes take effect one bank transfer at a time.
+
+Review of the metal-only change
+-------------------------------
+
+Release 1.2 was worked through before its run of record by a reviewer who
+had no part in the patch, on the development build of the change (the
+patched and routed release 1.1 rebuild of run 29, with sign-off's timing,
+frozen, routing and equivalence checks on it). The reviewer built an own
+miter of the patched cones against release 1.1's with ``start_seen``
+replaced by ``start_held`` (yosys ``sat``, proved for the 199 register
+pins that the 41 changed nets reach, and failing on two wrong variants),
+ran the layout check with the used-spare list, the ECO bench at gate
+level on the final netlist and on release 1.1's, and read the route and
+mask reports. No functional fault was found. The findings concern how
+the change is verified.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 22 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E12-1
+     - ``pilot_zero`` set only PILOT.BIN = 2 after the bin-0 phase, so the
+       upper half of the bin test (three ``clk_ctrl`` spares and the
+       200 um branches of ``cfg_q[84]`` to ``cfg_q[87]``) was never
+       exercised. A netlist mutant with that half's OR held at 0 passed
+       all three runs.
+     - medium
+     - ``pilot_zero`` walks one set bit through PILOT.BIN, 0x01 to 0x80,
+       and checks the loop's first step against the loop equations and
+       its return to SLOPE_SET.
+     - The mutant now fails at 0x10 (``scripts/check_eco_tests.sh``);
+       ``make check-eco-tests`` in the run of record.
+   * - E12-2
+     - Sign-off on the development route was partial: DRC, LVS, gatesim,
+       crossings, power and IR had not run. On an earlier route, sign-off's
+       routing check found two Min Area markers on ``u_bist/start_held``
+       where its cut-back left a via's landing pad, while the route's own
+       checks passed.
+     - medium
+     - The cut-back drops a via whose top or bottom metal reaches nothing,
+       and the release is made only on a whole sign-off.
+     - Run 29 (whole sign-off of the development route), and the run of
+       record.
+   * - E12-3
+     - The route holds the kept and cut-back wires as blockages, so the
+       router never checks them or their joints with the branches. A stub
+       left by the cut-back passes the route's own checks.
+     - medium
+     - flow/eco_check.tcl runs the router's rule checker in boxes around
+       every changed net, and the antenna check on each, and fails on any
+       marker.
+     - A Via2 stub added on ``start_held`` gives one Min Area marker and
+       fails it. The run of record: 0 markers.
+   * - E12-4
+     - A missing marker report of the router counted as 0 markers.
+     - low
+     - The route fails when the report is missing, since the router writes
+       it even when clean.
+     - flow/eco_route.tcl in the run of record.
+   * - E12-5
+     - The fingerprint held the rebuilt base's instances only. Sign-off's
+       ``[frozen]`` check and the layer comparison both take the rebuild as
+       their start, so a rebuild whose routing drifted above Metal3 would
+       pass both while the masks differ from the released ones.
+     - medium
+     - The fingerprint also holds a digest of every drawn box on Via3 and
+       above, and both the rebuilt base and the final release 1.2
+       database are checked against it.
+     - One Metal4 segment moved by one track, and one Via3 deleted, each
+       fail the check. The run of record checks both databases.
+   * - E12-6
+     - New wires near ``g26`` run 0.22 to 0.76 um from ``net19831``, a
+       branch of the datapath reset, whose load rose from 195.79 to
+       197.75 fF. The block's worst setup path, the ``dp_rst_q`` recovery
+       check to ``u_fdl_mem0``'s collar, went from +0.510 to +0.499 ns.
+     - low
+     - None needed: met with margin. The run record compares the block's
+       worst slack in every mode and corner with release 1.1's.
+     - The run of record (runs/release_1_2.rst).
+   * - E12-7
+     - A netlist mutant that drops the idle condition from ``start_held``
+       (so every abort in STOP leaves through HOLD, EN_OFF, HOLD_OFF and
+       SETTLE) passes all three runs. The ports see the same packet ending
+       and the same restart, a few cycles later, and the specification
+       gives no abort latency.
+     - low
+     - Recorded as equal at the ports; equivalence against the
+       resynthesised RTL tells the two apart.
+     - Sign-off's equivalence check.
+   * - E12-8
+     - ``[frozen]`` left out TopMetal2 and TopVia2, the configuration set no
+       target of its own for the change, and the layer split was written
+       in three places.
+     - low
+     - Both layers added; goals allow no cell added, removed, resized or
+       moved and at most the patch's 41 nets rerouted; the route reads
+       its top layer from flow/eco.mk, beside the list that the layer
+       comparison takes.
+     - Sign-off's frozen and goals checks in the run of record.
+   * - E12-9
+     - The requirements keep the frozen design's RTL as it is, with the
+       change as a patch applied to a copy. Here rtl/ holds release 1.2,
+       as the release asks, and eco/release_1_2.patch is its difference
+       from release 1.1.
+     - low
+     - Kept as it is: release 1.1's RTL and scripts stay buildable from
+       their commit (flow/eco.mk unpacks them), and the ECO stage applies
+       the patch to that copy and requires the result to equal rtl/.
+     - ``make metal-eco`` (rtl check) in the run of record.

@@ -110,6 +110,73 @@ memory. The RTL adds assertions: one access a cycle in every memory
 wrapper, the 11-cycle slope deadline, the block length and the BIST enable
 order.
 
+Directed tests of release 1.2
+-----------------------------
+
+tb/whimbrel_fcc_eco_tb.sv is a second testbench, written from
+:doc:`interface` for the three faults of release 1.1 that release 1.2
+fixes (:doc:`integration`, Spare cells and metal-only changes). It drives
+the ports alone, as the main bench does, and uses the memory models' fault
+hook. It has one run per finding, each stopped by a watchdog after
+400 us. signoff/whimbrel_fcc.toml lists it under ``[[extra_bench]]``, so
+sign-off's coverage and mutants checks run it beside the twelve runs of
+design.json. ``make check-eco-tests`` runs it on the final netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - Run
+     - Finding
+     - Checks
+   * - ``+test=abort_stall``
+     - F1
+     - Carrier 2 streams packets of 8 words from random samples. A packet
+       is held by TREADY = 0 after its first word, and BIST is started on
+       every memory, so the datapath stop waits for the packet. BIST is
+       then aborted, in turn by a BIST_CTRL update with START = 0, by
+       ``trst_n`` and by a pass through Test-Logic-Reset. STATUS.BIST_ACTIVE
+       must stay 1 while the packet is held, TVALID, TDATA, TLAST and TDEST
+       must hold while TREADY is 0, and the packet must end through TLAST
+       once TREADY returns. The datapath then restarts without a BIST
+       result or weights, BIST_STATUS reads 0, and no word leaves until the
+       weights are set again. In a fourth case BIST is started on
+       ``u_ovl_mem0``, aborted, and started again on every memory before
+       the stop completes. The test must run on the first selection alone
+       and pass, while a fault sits in ``u_out_mem3``, which only the later
+       SELECT names.
+   * - ``+test=pilot_zero``
+     - F2
+     - A tone in bin 2 with a DC offset of 100 LSB on Q, SLOPE_SET
+       0xF00000, LOOP_EN = 1 and PILOT.BIN = 0. SLOPE must read SLOPE_SET
+       in each of 12 blocks at KP 12 and KI 15, and in 3 more with both
+       gains 0. Then, with eight tones of 240 LSB in bins 1, 2, 4 ... 128,
+       each set 90 degrees ahead of its bin's phase at SLOPE_SET, one set
+       bit walks through PILOT.BIN (0x01 to 0x80). For each bin SLOPE must
+       leave SLOPE_SET within 4 blocks, with its first step within 8 of
+       the step that the loop equations give (+3,855, and -3,855 for the
+       negative bin 0x80), and PILOT.BIN = 0 must bring SLOPE back to
+       SLOPE_SET two blocks after the transfer. The walk covers both
+       halves of the bin test that the metal-only change builds from two
+       spare clusters; with the upper half's OR held at 0 the run fails
+       at 0x10.
+   * - ``+test=bist_empty``
+     - F3
+     - With the stream running, BIST_CTRL is written with START = 1 and
+       SELECT = 0 while STATUS and BLOCKS are polled over APB. BIST_STATUS
+       must read 0x0001 (DONE alone) within 64 ``tck`` cycles of
+       Update-DR. STATUS.BIST_ACTIVE stays 0, BLOCKS never falls back, and
+       the stream goes on for four blocks with at most 384 ``clk`` cycles
+       between packet ends. STATUS shows BIST_DONE with the weights still
+       valid, BIST_RESULT reads 0, and BIST_STATUS and STATUS.BIST_DONE
+       clear when START returns to 0.
+
+On release 1.1's RTL each run ends with its finding's symptom::
+
+   BENCH FAIL abort_stall: m_axis_tvalid fell at 23577.2 ns while m_axis_tready = 0, after 1 of 8 words of the TDEST 2 packet (now TLAST 0, TDEST 0)
+   BENCH FAIL pilot_zero: SLOPE reads 0x006d6000 at block 3 with PILOT.BIN = 0 and LOOP_EN = 1 (KP 12, KI 15), expected SLOPE_SET 0xfff00000
+   BENCH FAIL bist_empty: BIST_STATUS.DONE still 0 84 tck cycles after START = 1 with SELECT = 0 (BIST_STATUS 0x0000)
+
 Mutants
 -------
 
@@ -188,6 +255,11 @@ its branches over the twelve runs in run 22 (commit 9923cfb). Most of what is le
 is in the BIST sequencer's refusal paths and in saturation branches that the
 cases do not reach. CI runs it with the bench.
 
+From release 1.2 on, coverage and mutants also run the three runs of the
+ECO bench.
+
+@@RUN:release 1.2 coverage and mutants@@
+
 Checks on the layout
 --------------------
 
@@ -199,6 +271,8 @@ register for register, with the spare cells in place. Its results and the
 own checks' figures are in runs/release_1_1.rst. Release 1.0 was signed
 off by run 22 (runs/closure.rst) and rebuilt unchanged by run 23
 (runs/release_check.rst).
+
+@@RUN:release 1.2 summary@@
 
 ``make signoff`` runs the whole sign-off on the final layout and then the
 project's own checks, which cover what the sign-off command does not
@@ -246,13 +320,13 @@ each prints a single PASS or FAIL line last.
    * - ``check-floorplan``, ``check-layout``: spare cells
      - Counts the spare cells of each type by instance name and cell, one
        of each in every cluster, with every control unit's cluster present
-       and at least 1% of the logic cells. Checks that every input but a
-       flip-flop's clock and reset is on a tie cell of its own cluster,
-       that every output is open, that gates and ties, but not flip-flops,
-       are dont_touch, and that no net has the name of a cell. Measures the
-       Manhattan distance from the rows to the nearest spare of each type,
-       against 150 um, every 10 um and at each row corner, and every 1 um
-       near the limit.
+       and free spares at least 1% of the logic cells. Checks that every
+       input of a free spare but a flip-flop's clock and reset is on a tie
+       cell of its own cluster, that every output is open, that free gates
+       and ties, but not flip-flops, are dont_touch, and that no net has the
+       name of a cell. Measures the Manhattan distance from the rows to the
+       nearest free spare of each type, against 150 um, every 10 um and at
+       each row corner, and every 1 um near the limit.
      - the placed database without spares; a copy with cluster ``g40``
        deleted (223.7 um against 150); a copy with ``spare_g10_nand2/A``
        on ``adc_valid``; a copy with ``spare_g12_inv`` driving
@@ -264,6 +338,40 @@ each prints a single PASS or FAIL line last.
        orientations.
      - a table without ``spare_g40_flop`` and with ``spare_g12_inv`` moved;
        a missing table
+   * - ``check-layout``, ``check-views``: used spares
+     - With SPARES_USED set to build/eco/7_spares_used.txt,
+       ``check-layout`` reads the list (finding, spare, cell, centre and
+       the pins with their reach on each line) and fails on a line that it
+       cannot parse, on a name that is no spare, and on another cell or
+       place. Every used spare must have no input on a tie and a load on
+       its output, and every spare that is wired into the logic must be
+       listed. The spare checks of the row above then count free spares
+       only.
+       ``check-views`` holds the used rows of the spare table to the list,
+       and every state in the table to the wiring of the final DEF.
+     - a list with one line dropped (``spare_bist_inv`` of a development
+       patch named as wired but not listed); a broken coordinate; a tie
+       listed; a spare listed at a wrong place; a missing list; two unwired
+       spares listed, which fail and raise the ``nand2`` reach to 225.6 um;
+       for ``check-views``, table, list and DEF that disagree, each way
+   * - ``check-eco-tests``, ``check-eco-faults``, ``check-eco-faults-rtl``
+     - scripts/check_eco_tests.sh writes cell models from the kit's
+       typical Liberty with yosys, compiles a netlist with the ECO bench in
+       Verilator, and runs the three runs side by side, each limited to
+       600 s. ``check-eco-tests`` runs the final netlist from random
+       flip-flops, memory words and bench variables, and passes when every
+       run ends BENCH PASS without an error line. ``check-eco-faults`` runs
+       release 1.1's final netlist with ``--expect-fail`` and passes only
+       when every run ends with a BENCH FAIL line of its own test, and
+       then prints ECO TESTS FAIL AS EXPECTED last. A
+       time-out, a crash, an error line or a failure outside the test's own
+       checks is never an expected failure. ``check-eco-faults-rtl`` runs
+       release 1.1's RTL, read as one file, in the same way. It starts from
+       zeros, because the RTL's assertions hold only from a reachable
+       state.
+     - a missing netlist; a file that is not a netlist; yosys missing from
+       PATH; release 1.1's netlist without ``--expect-fail``; a run limit
+       of 1 s (time-outs); release 1.2's netlist with ``--expect-fail``
    * - ``check-topmetal2``
      - Applies the kit's TM2.bR (5 um between TopMetal2 lines where one
        is wider than 5 um over a run of more than 50 um) to the GDS. The
@@ -279,6 +387,58 @@ each prints a single PASS or FAIL line last.
      - a false path between the two flip-flops of a reset synchronizer, a
        multicycle path to a memory address pin, a setup false path from
        ``adc_valid``; a clock group it cannot read
+   * - ``eco``: base fingerprint
+     - scripts/base_fingerprint.tcl reduces a database to the instance
+       count, the die, the core, the row count, for each cell the count
+       and a SHA-256 digest of its instances' names, places, orientations
+       and placement status, and for each layer from Via3 up the count and
+       digest of every drawn box of wires, special wires and pins, and
+       compares them with eco/release_1_1.fingerprint, written from run
+       28's database. It checks the rebuilt release 1.1 database and the
+       final release 1.2 database, so the masks above Metal3 are held to
+       the released ones, not only to the rebuild. It names the cells and
+       layers that differ, and fails on a line that it cannot read.
+     - a filler moved by 480 dbu; a spare ``sg13g2_nand2_1`` swapped for
+       ``sg13g2_nand2_2``; one Metal4 segment moved by one track; one
+       Via3 deleted; an unreadable count line, a corrupt digest and a
+       repeated line; a missing database
+   * - ``eco``: route self-checks
+     - flow/eco_route.tcl compares the routed database with the patched
+       one, both read back from their files: every instance, port,
+       obstruction and via, and the connections and wires of every held
+       net. Each changed net must carry the router's wire, or its old wire
+       with the branch added, with every pin in one group, new shapes on
+       Metal1 to Metal3 only and no old shape lost above Metal3. A router
+       marker fails too, and so does a missing marker report, since the
+       router writes one even when clean.
+     - a moved instance, a destroyed held wire, a routed wire cut in half
+       and a branch left out (2 differences, 4 failures); the first route
+       of the release 1.2 patch, before the cut-back was added, on
+       ``u_bist/start_held`` (3 Metal4 and 2 Via3 shapes lost)
+   * - ``eco``: rule check around the change
+     - flow/eco_check.tcl reads the routed database, boxes every changed
+       net by its pins and wire with 10 um around, merges the boxes, and
+       runs the router's rule checker in each box and the antenna check on
+       every changed net. Each box must write a report, and one marker or
+       antenna violation fails. It covers the kept and cut-back wires and
+       their joints with the branches, which the route holds as blockages
+       and so never checks.
+     - the routed database with one Via2 added on ``u_bist/start_held``
+       where its cut-back left a stub (one Min Area marker on Metal2, as
+       sign-off's routing check found on an earlier route)
+   * - ``eco``: GDS layer comparison
+     - scripts/gds_layer_diff.py flattens release 1.1's and the new GDS and
+       compares every layer and purpose by shape count, XOR area and
+       texts, and the cells that the top cell places. It fails on a change
+       outside Metal1, Via1, Metal2, Via2 and Metal3, on a placed cell
+       added or removed, and on a file that it cannot read
+       (build/eco/layers.rpt).
+     - a GDS with one Metal4 box added and one Via3 box removed (both
+       layers named); a truncated GDS
+
+The base fingerprint, the route self-checks, the rule check and the layer comparison run
+in ``make metal-eco`` and stop it when they fail, so ``make signoff`` does not
+reach sign-off on a layout that fails them.
 
 Every flow stage and report script that reads a SPEF stops on a name
 that the timer cannot resolve, as the skew check does, because such a net
@@ -305,6 +465,8 @@ random state and once from all ones. In the whole sign-off of run 22
 final netlist passed with 109 checks each. runs/bist_final_netlist.rst
 keeps their lines. Run 28 repeats them on release 1.1's final netlist
 (``make bist-record`` passes).
+
+@@RUN:release 1.2 BIST record@@
 
 .. list-table::
    :header-rows: 1

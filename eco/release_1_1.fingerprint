@@ -67,3 +67,11 @@ master sg13g2_tielo 411 d1db0dc591d1ab0e5483becac5ce2e604ec291db30a624ba0a96d7c3
 master sg13g2_xnor2_1 5848 f58306feb6e7c53f93adac7365a8e72f645de5b8b7cc8905c99aaa96a2d61d74
 master sg13g2_xor2_1 2419 9f5bf6819e3a2e1af9a5aaa3ebf1f3fed99aaeb18eb29c8ef271a41f681a3988
 all e637536b0975e3755ef2cebf0716ab4fe7f339edad53f5aedd90ff244f88b61c
+layer Metal4 60476 08a89e237a2d0ebb9611742d03ba6ff633c14af45b7b2c7687fea1056a794e12
+layer Via3 92473 e99704402018344d1ddaeb5e28224994078dd682601b90410bfda2045381c098
+layer Via4 165462 79f94f2d7a26e46416740ea0689d8ae3694c567e183044498f82f6a2b8ddd536
+layer Metal5 39464 831e40662c65624115be4432e652edfc0006f9dac662e1d1b5e5d24e020cd1ae
+layer TopVia1 45372 7de0b91ffda171fbc27e85cdacce8f4ce0678461897c031ba161cab87fa1b5b5
+layer TopMetal1 10138 fcf10d7fb73b64358a1d268c1364fcaec90364263378f76eb778683707e6d77f
+layer TopVia2 0 e3b0c44298fc1c149afbf4c8996fb92427ae41e4649b934ca495991b7852b855
+layer TopMetal2 0 e3b0c44298fc1c149afbf4c8996fb92427ae41e4649b934ca495991b7852b855

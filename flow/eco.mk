@@ -7,7 +7,9 @@ BASE_FINGERPRINT := eco/release_1_1.fingerprint
 ECO_PATCH := eco/release_1_2.patch
 ECO_BUILD := build/eco
 ECO_ENV := FLOW_DIR=flow BUILD_DIR=$(ECO_BUILD) THREADS=$(THREADS)
-# Layers that the change may draw on; every other layer must stay as release 1.1 drew it
+# Top layer of the change's wires, and the layers that it may draw on; every other layer must stay as
+# release 1.1 drew it, and signoff/whimbrel_fcc.toml's [frozen] table holds the same split
+ECO_LAYER_MAX := Metal3
 ECO_LAYERS := Metal1,Via1,Metal2,Via2,Metal3
 
 .PHONY: base metal-eco eco-patch base-fingerprint
@@ -60,20 +62,26 @@ $(ECO_BUILD)/7_patch.odb: $(ECO_BUILD)/7_patch.stamp
 
 # Route the changed nets alone, every other wire held
 $(ECO_BUILD)/6_eco.stamp: $(ECO_BUILD)/7_patch.odb FORCE
-	@$(STAMP) $@ $(ECO_BUILD)/7_patch.odb $(ECO_BUILD)/7_patch_nets.txt flow/eco_route.tcl $(FLOW_COMMON) \
-	  -- THREADS=$(THREADS) $(TOOL_VERSIONS)
+	@$(STAMP) $@ $(ECO_BUILD)/7_patch.odb $(ECO_BUILD)/7_patch_nets.txt flow/eco_route.tcl flow/eco_check.tcl \
+	  $(FLOW_COMMON) -- ECO_LAYER_MAX=$(ECO_LAYER_MAX) THREADS=$(THREADS) $(TOOL_VERSIONS)
 
 $(ECO_BUILD)/6_eco.odb: $(ECO_BUILD)/6_eco.stamp
 	$(ECO_ENV) ECO_PATCHED_ODB=$(ECO_BUILD)/7_patch.odb ECO_NETS=$(ECO_BUILD)/7_patch_nets.txt ECO_OUT=$@ \
-	  $(OPENROAD) -log $(ECO_BUILD)/6_eco.log flow/eco_route.tcl
+	  ECO_LAYER_MAX=$(ECO_LAYER_MAX) $(OPENROAD) -log $(ECO_BUILD)/6_eco.log flow/eco_route.tcl
+	$(ECO_ENV) ECO_ODB=$@ ECO_NETS=$(ECO_BUILD)/7_patch_nets.txt $(OPENROAD) -log $(ECO_BUILD)/6_eco_check.log \
+	  flow/eco_check.tcl
 
-# Final views, as the flow writes them, and the scan chains of the base
+# Final views, as the flow writes them, and the scan chains of the base. The final database keeps release
+# 1.1's cells and its wires above Metal3, so it must match release 1.1's fingerprint too.
 $(ECO_BUILD)/6_final.stamp: $(ECO_BUILD)/6_eco.odb FORCE
-	@$(STAMP) $@ $(ECO_BUILD)/6_eco.odb $(BASE_FLOW)/3_place_chains.txt $(BASE_FLOW)/1_synth_sync.txt flow/final.tcl constraints/func.sdc \
+	@$(STAMP) $@ $(ECO_BUILD)/6_eco.odb $(BASE_FLOW)/3_place_chains.txt $(BASE_FLOW)/1_synth_sync.txt $(BASE_FINGERPRINT) \
+	  scripts/base_fingerprint.tcl flow/final.tcl constraints/func.sdc \
 	  $(FLOW_COMMON) -- THREADS=$(THREADS) $(TOOL_VERSIONS)
 
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.stamp
 	$(ECO_ENV) $(OPENROAD) -log $(ECO_BUILD)/6_final.log flow/final.tcl
+	$(ECO_ENV) BASE_ODB=$@ FINGERPRINT=$(BASE_FINGERPRINT) MODE=check OUT=$(ECO_BUILD)/final_fingerprint.txt \
+	  $(OPENROAD) -log $(ECO_BUILD)/final_fingerprint.log scripts/base_fingerprint.tcl
 	cp $(BASE_FLOW)/3_place_chains.txt $(BASE_FLOW)/1_synth_sync.txt $(ECO_BUILD)/
 
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb scripts/write_gds.py

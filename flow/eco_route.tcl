@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/common.tcl
 
 set patched_path $::env(ECO_PATCHED_ODB)
 set output_path $::env(ECO_OUT)
-set eco_layer_max Metal3
+set eco_layer_max $::env(ECO_LAYER_MAX)
 
 # Read the changed nets
 set handle [open $::env(ECO_NETS)]
@@ -277,6 +277,9 @@ proc foreign_pins {net} {
 # Write a wire from its steps, or add them to the net's wire. A junction refers to a point by its
 # place in the stream, which the new stream renumbers.
 proc write_wire {net steps} {
+  if {![llength $steps]} {
+    return
+  }
   set block [$net getBlock]
   set tech [[$block getDb] getTech]
   set encoder [odb::dbWireEncoder]
@@ -734,12 +737,13 @@ set start [clock seconds]
 set drc_report $build/eco_route_drc.rpt
 file delete -force $drc_report
 detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1
-set violations 0
-if {[file exists $drc_report]} {
-  set report [open $drc_report]
-  set violations [regexp -all {violation type} [read $report]]
-  close $report
+# The router writes its report even when clean, so a missing one means that the check did not run
+if {![file exists $drc_report]} {
+  error "the router wrote no marker report $drc_report"
 }
+set report [open $drc_report]
+set violations [regexp -all {violation type} [read $report]]
+close $report
 note "detailed route in [expr {[clock seconds] - $start}] s, router violations: $violations"
 set routed [dict create]
 set routed_shapes [dict create]

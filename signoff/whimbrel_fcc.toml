@@ -16,8 +16,30 @@ gds = "build/eco/6_final.gds"
 [frozen]
 start = "build/base/build/flow/6_final.odb"
 keep = ["base_layers", "ports", "pins", "outline", "clock_tree"]
-layers = ["Metal4", "Metal5", "TopMetal1", "Via3", "Via4", "TopVia1"]
+layers = ["Metal4", "Metal5", "TopMetal1", "TopMetal2", "Via3", "Via4", "TopVia1", "TopVia2"]
 reason = "metal-only change of release 1.2: spare gates rewired, no cell added, moved or resized, no spare flip-flop used"
+
+# Targets of the metal-only change: no cell added, removed, resized or moved, and only the nets of the
+# patch rerouted (41 in flow/eco_patch.tcl's list)
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 41
 
 # The flow's cell Liberty at every corner: the kit's release (0.1.4), not the flow scripts' older copy.
 # The memories come from the kit at the same corners, by [[macro]] name.

@@ -26,8 +26,11 @@ module whimbrel_fcc_eco_tb;
   localparam logic [23:0] SLOPE_SETTING = 24'hF0_0000;
   localparam logic [31:0] FAST_GAINS = 32'h0000_0F0C;
   localparam logic [11:0] DC_OFFSET_Q = 12'd100;
-  localparam int          PILOT_BIN = 2;
+  localparam int          TONE_BIN = 2;
   localparam int          TONE_AMPLITUDE = 1024;
+  localparam int          WALK_AMPLITUDE = 240;
+  localparam real         TWO_PI = 6.28318530717959;
+  localparam int          STEP_MARGIN = 8;
 
   // Clocks
   real  clk_period = 7.272;
@@ -234,8 +237,8 @@ module whimbrel_fcc_eco_tb;
   int  feed_mode = FEED_OFF;
   bit  feed_sent = 1'b0;
   int  feed_index = 0;
-  logic [11:0] tone_i [128];
-  logic [11:0] tone_q [128];
+  logic [11:0] tone_i [256];
+  logic [11:0] tone_q [256];
 
   always @(negedge clk) begin
     cycle++;
@@ -278,8 +281,8 @@ module whimbrel_fcc_eco_tb;
       feed_sent = 1'b1;
       adc_valid = 1'b1;
       if (feed_mode == FEED_TONE) begin
-        adc_i = tone_i[feed_index % 128];
-        adc_q = tone_q[feed_index % 128];
+        adc_i = tone_i[feed_index % 256];
+        adc_q = tone_q[feed_index % 256];
       end else begin
         {adc_i, adc_q} = 24'($urandom);
       end
@@ -752,18 +755,106 @@ module whimbrel_fcc_eco_tb;
                      32'(signed'(SLOPE_SETTING)), blocks_after, when));
   endtask
 
-  task automatic test_pilot_zero();
+  // Ramp angle of a bin, in turns, as the rotator quantizes it
+  function automatic real ramp_turns(longint slope, int bin);
+    longint phase;
+    phase = slope * longint'(bin < 128 ? bin : bin - 256);
+    return real'((phase & 64'hFF_FFFF) >> 14) / 1024.0;
+  endfunction
+
+  // Model the slope step of loop block 1 or 2 after a restart from SLOPE_SET, with KP = KI = 0
+  function automatic int model_step(int bin, int count);
+    longint slope_set;
+    longint slope;
+    longint integrator;
+    real lead;
+    int error;
+    slope_set = longint'(signed'(SLOPE_SETTING));
+    slope = slope_set;
+    integrator = slope_set * 256;
+    lead = ramp_turns(slope_set, bin) + 0.25;
+    for (int k = 0; k < count; k++) begin
+      error = $rtoi($floor(16.0 * real'(WALK_AMPLITUDE) * $sin(TWO_PI * (lead - ramp_turns(slope, bin))) + 0.5));
+      if (bin >= 128)
+        error = -error;
+      integrator += longint'(error);
+      slope = (integrator >>> 8) + longint'(error);
+    end
+    return int'(slope - slope_set);
+  endfunction
+
+  // Write PILOT = 0 and expect SLOPE_SET two blocks after the transfer
+  task automatic check_loop_off(string when);
     logic [31:0] value;
-    int blocks;
     int first_block;
-    int distance;
+    int blocks;
+    apb_write(REG_PILOT, 32'h0);
+    wait_bank_idle();
+    read_blocks(first_block);
+    wait_blocks(first_block + 2);
+    apb_read(REG_SLOPE, value);
+    read_blocks(blocks);
+    note($sformatf("PILOT.BIN = 0 %s, block %0d: SLOPE 0x%08h", when, blocks, value));
+    if (value != 32'(signed'(SLOPE_SETTING)))
+      fail($sformatf("SLOPE reads 0x%08h at block %0d, two blocks after PILOT.BIN = 0 was transferred (%s), expected SLOPE_SET 0x%08h",
+                     value, blocks, when, 32'(signed'(SLOPE_SETTING))));
+    else
+      pass($sformatf("SLOPE is back at SLOPE_SET within two blocks of PILOT.BIN = 0 (%s)", when));
+  endtask
+
+  // Write one pilot bin and expect the slope step of the first or second loop block
+  // The first SLOPE read that differs from SLOPE_SET can fall in either block, because the bank
+  // may be applied one block before BLOCKS is read.
+  task automatic check_loop_acts(logic [7:0] bin);
+    logic [31:0] value;
+    int first_block;
+    int blocks;
+    int first_step;
+    int second_step;
+    int step;
     bit moved;
-    bit wrong;
+    first_step = model_step(int'(bin), 1);
+    second_step = model_step(int'(bin), 2);
+    apb_write(REG_PILOT, 32'(bin));
+    wait_bank_idle();
+    read_blocks(first_block);
+    moved = 1'b0;
+    step = 0;
+    for (int k = 1; k <= 4 && !moved; k++) begin
+      wait_blocks(first_block + k);
+      apb_read(REG_SLOPE, value);
+      read_blocks(blocks);
+      step = int'(value) - int'(32'(signed'(SLOPE_SETTING)));
+      note($sformatf("PILOT.BIN = 0x%02h, block %0d: SLOPE 0x%08h, %0d from SLOPE_SET", bin, blocks, value, step));
+      if (value[31:24] != {8{value[23]}}) begin
+        fail($sformatf("SLOPE reads 0x%08h at block %0d, not a sign-extended 24-bit value", value, blocks));
+        return;
+      end
+      moved = step != 0;
+    end
+
+    // Check the direction and size of the first step
+    if (!moved)
+      fail($sformatf("SLOPE stays at SLOPE_SET for 4 blocks after PILOT.BIN = 0x%02h, the loop does not act", bin));
+    else if ((step > 0) != (first_step > 0))
+      fail($sformatf("SLOPE steps by %0d with PILOT.BIN = 0x%02h (signed %0d), expected %0d, so the error has the wrong sign",
+                     step, bin, bin[7] ? int'(bin) - 256 : int'(bin), first_step));
+    else if (step - first_step <= STEP_MARGIN && first_step - step <= STEP_MARGIN)
+      pass($sformatf("with PILOT.BIN = 0x%02h the loop starts from SLOPE_SET and steps by %0d, first loop block %0d", bin, step, first_step));
+    else if (step - second_step <= STEP_MARGIN && second_step - step <= STEP_MARGIN)
+      pass($sformatf("with PILOT.BIN = 0x%02h the loop starts from SLOPE_SET and steps by %0d, second loop block %0d", bin, step, second_step));
+    else
+      fail($sformatf("SLOPE steps by %0d with PILOT.BIN = 0x%02h, expected %0d or %0d (first or second loop block) within %0d, so the loop did not restart from SLOPE_SET or the error is wrong",
+                     step, bin, first_step, second_step, STEP_MARGIN));
+  endtask
+
+  task automatic test_pilot_zero();
+    int blocks;
     real angle;
 
     // Complex tone in the pilot bin, and a DC offset on Q
-    for (int n = 0; n < 128; n++) begin
-      angle = 2.0 * 3.14159265358979 * real'(PILOT_BIN * n) / 256.0;
+    for (int n = 0; n < 256; n++) begin
+      angle = 2.0 * 3.14159265358979 * real'(TONE_BIN * n) / 256.0;
       tone_i[n] = 12'($rtoi($floor(real'(TONE_AMPLITUDE) * $cos(angle) + 0.5)));
       tone_q[n] = 12'($rtoi($floor(real'(TONE_AMPLITUDE) * $sin(angle) + 0.5))) + DC_OFFSET_Q;
     end
@@ -787,33 +878,34 @@ module whimbrel_fcc_eco_tb;
     wait_blocks(blocks + 2);
     check_slope_set(3, "KP 0, KI 0");
 
-    // A pilot bin: the loop restarts from SLOPE_SET and acts
-    apb_write(REG_PILOT, 32'(PILOT_BIN));
-    wait_bank_idle();
-    read_blocks(first_block);
-    moved = 1'b0;
-    wrong = 1'b0;
-    for (int k = 1; k <= 4; k++) begin
-      wait_blocks(first_block + k);
-      apb_read(REG_SLOPE, value);
-      read_blocks(blocks);
-      distance = int'(value) - int'(32'(signed'(SLOPE_SETTING)));
-      note($sformatf("PILOT.BIN = %0d, block %0d: SLOPE 0x%08h, %0d from SLOPE_SET", PILOT_BIN, blocks, value, distance));
-      if (value != 32'(signed'(SLOPE_SETTING)))
-        moved = 1'b1;
-      if (!wrong && value[31:24] != {8{value[23]}}) begin
-        fail($sformatf("SLOPE reads 0x%08h at block %0d, not a sign-extended 24-bit value", value, blocks));
-        wrong = 1'b1;
-      end else if (!wrong && (distance > 65535 || distance < -65535)) begin
-        fail($sformatf("SLOPE reads 0x%08h at block %0d, %0d from SLOPE_SET, so the loop did not restart from SLOPE_SET",
-                       value, blocks, distance));
-        wrong = 1'b1;
+    // Replace the tone by one tone in every bit of PILOT.BIN, keeping the DC offset
+    // Each tone leads the ramp of its bin at SLOPE_SET by 90 degrees, so the first loop block sees
+    // r.im = 16 x WALK_AMPLITUDE. The phases hold because the feed began with sample 0 and feed_index runs on.
+    for (int n = 0; n < 256; n++) begin
+      real sum_i;
+      real sum_q;
+      sum_i = 0.0;
+      sum_q = 0.0;
+      for (int i = 0; i < 8; i++) begin
+        angle = TWO_PI * (real'((1 << i) * n) / 256.0 + ramp_turns(longint'(signed'(SLOPE_SETTING)), 1 << i) + 0.25);
+        sum_i += real'(WALK_AMPLITUDE) * $cos(angle);
+        sum_q += real'(WALK_AMPLITUDE) * $sin(angle);
       end
+      tone_i[n] = 12'($rtoi($floor(sum_i + 0.5)));
+      tone_q[n] = 12'($rtoi($floor(sum_q + 0.5))) + DC_OFFSET_Q;
     end
-    if (!moved)
-      fail($sformatf("SLOPE stays at SLOPE_SET for 4 blocks after PILOT.BIN = %0d, the loop does not act", PILOT_BIN));
-    else if (!wrong)
-      pass($sformatf("with PILOT.BIN = %0d the loop starts from SLOPE_SET and moves the slope", PILOT_BIN));
+    note($sformatf("tones of amplitude %0d in bins 1, 2, 4 ... 128 and the DC offset on Q", WALK_AMPLITUDE));
+
+    // Let the blocks fill with the new tones
+    read_blocks(blocks);
+    wait_blocks(blocks + 3);
+
+    // Walk one set bit through PILOT.BIN, each from a fresh SLOPE_SET
+    check_loop_off("before the walk");
+    for (int i = 0; i < 8; i++) begin
+      check_loop_acts(8'(1 << i));
+      check_loop_off($sformatf("after PILOT.BIN = 0x%02h", 1 << i));
+    end
   endtask
 
   // ---------------------------------------------------------------------
