@@ -3,11 +3,11 @@ Integration notes
 
 This chapter is for the chip team that places ``whimbrel_fcc`` in the
 remote unit's strip between the ADC front end and the fronthaul framer.
-Figures come from run 28 (release 1.1, commit 13c8994), the run of
-record, whose whole sign-off ends SIGNOFF PASS. Release 1.2 changes that
-layout in Metal1 to Metal3, Via1 and Via2 alone (Spare cells and
-metal-only changes), so its pins, outline and taps are those of release
-1.1. ``make signoff`` regenerates the pin table, the
+Figures come from run 30 (release 1.2, commit 6a5542f), the run of
+record, whose whole sign-off ends SIGNOFF PASS. Release 1.2 changes
+release 1.1's layout (run 28) in Metal1 to Metal3, Via1 and Via2 alone
+(Spare cells and metal-only changes), so its pins, outline and taps are
+those of release 1.1. ``make signoff`` regenerates the pin table, the
 drop maps and the insertion delay table from the final layout and the
 sign-off output of the run it makes.
 
@@ -158,7 +158,7 @@ of the sign-off. Both leave out glitch power, because the activity comes
 from a simulation without cell delays. The block's current flows in on VDD
 and back on VSS, so both rails carry it.
 
-.. list-table:: Power at the typical corner, run 28
+.. list-table:: Power at the typical corner, run 30
    :header-rows: 1
    :widths: 28 12 12 12 12 12 12
 
@@ -200,7 +200,7 @@ ideal supplies at the five tap points. The drop in the chip's grid up to
 those points adds to them, so the chip's share and the block's together
 must stay within the chip's budget.
 
-.. list-table:: Static drop at 1.25 times the virus power, run 28
+.. list-table:: Static drop at 1.25 times the virus power, run 30
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -227,20 +227,20 @@ drop maps.
 .. figure:: ../runs/ir_vdd.png
    :alt: VDD drop map
 
-   VDD drop at 1.25 times the virus power, run 28. Red frames are the VDD
+   VDD drop at 1.25 times the virus power, run 30. Red frames are the VDD
    straps of the tap pairs, blue frames the VSS straps, and the small squares
    sign-off's feed points.
 
 .. figure:: ../runs/ir_vss.png
    :alt: VSS drop map
 
-   VSS drop at 1.25 times the virus power, run 28.
+   VSS drop at 1.25 times the virus power, run 30.
 
 .. figure:: ../runs/ir_clock_cells.png
    :alt: drop at the clock-tree cells
 
    Drop on each rail at every clock-tree cell at 1.25 times the virus power,
-   coloured against the 18 mV limit, run 28.
+   coloured against the 18 mV limit, run 30.
 
 Keep-outs
 ---------
@@ -264,7 +264,7 @@ each domain's reset straight from its pin. The tester drives ``clk`` and
 the next edge captures. Both are timed at 40 ns in shift mode. The ``tck``
 domain and the memories are not scanned; the memories are tested by BIST.
 
-.. list-table:: Scan chains, run 28
+.. list-table:: Scan chains, run 30
    :header-rows: 1
    :widths: 20 20 60
 
@@ -360,9 +360,9 @@ each type.
 :doc:`interface` states the behaviour of release 1.2. The masks that
 release 1.2 changes are Metal1, Via1, Metal2, Via2 and Metal3. Every other
 layer, the cells, the pins and the outline are those of release 1.1.
-These are the layers that the layer comparison below found changed on a
-development build of the change. In the run of record it reports
-@@RUN:changed layers@@.
+These are the layers that the layer comparison below found changed in run
+30, the run of record (build/eco/layers.rpt), as on the development
+builds before it.
 
 Building a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -472,8 +472,9 @@ lists each file and what the models leave out.
 What is not signed off
 ----------------------
 
-The block is signed off: run 28's whole sign-off of release 1.1 ends
-SIGNOFF PASS (runs/signoff_run28.txt, runs/release_1_1.rst). Release 1.0
+The block is signed off: run 30's whole sign-off of release 1.2 ends
+SIGNOFF PASS (runs/signoff_run30.txt, runs/release_1_2.rst), as run 28's
+did for release 1.1 (runs/signoff_run28.txt, runs/release_1_1.rst). Release 1.0
 (commit aab041d) was signed off by run 22 and rebuilt unchanged by run 23
 (runs/release_check.rst). Outside the sign-off:
 

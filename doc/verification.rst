@@ -258,7 +258,11 @@ cases do not reach. CI runs it with the bench.
 From release 1.2 on, coverage and mutants also run the three runs of the
 ECO bench.
 
-@@RUN:release 1.2 coverage and mutants@@
+In run 30, the run of record of release 1.2, the two benches together reach
+98.5% of the lines and 95.3% of the branches, and the locked bench alone,
+which is what binds at a release, 98.0% and 94.6%. The mutant draw is
+release 1.1's: 90% of 30 (27) and 100% of 20 in control are caught, and
+the survivors are the same three equivalent mutants (12, 18 and 19).
 
 Checks on the layout
 --------------------
@@ -272,7 +276,14 @@ own checks' figures are in runs/release_1_1.rst. Release 1.0 was signed
 off by run 22 (runs/closure.rst) and rebuilt unchanged by run 23
 (runs/release_check.rst).
 
-@@RUN:release 1.2 summary@@
+The whole sign-off of run 30, the run of record of release 1.2, passes the
+same checks on the changed layout, with the release 1.2 synthesis as
+files.synth: equivalence with it (8,934 registers), the proof against
+release 1.2's RTL (9,128 registers), gatesim (24 of 24), and ``frozen``
+(13 of 13 items) and ``goals`` (no cell added, removed, resized or moved,
+41 nets rerouted) against the rebuilt release 1.1. Every own check passes,
+the release 1.2 bench on the final netlist and its failing runs on
+release 1.1's netlist and RTL among them (runs/release_1_2.rst).
 
 ``make signoff`` runs the whole sign-off on the final layout and then the
 project's own checks, which cover what the sign-off command does not
@@ -466,7 +477,10 @@ final netlist passed with 109 checks each. runs/bist_final_netlist.rst
 keeps their lines. Run 28 repeats them on release 1.1's final netlist
 (``make bist-record`` passes).
 
-@@RUN:release 1.2 BIST record@@
+Run 30 repeats them on release 1.2's final netlist: the four
+``+test=bist`` runs pass with 109 checks each, 11 of 11 faults found
+(``make bist-record GATESIM_OUT=build/signoff/whimbrel_fcc/gatesim/final``
+passes).
 
 .. list-table::
    :header-rows: 1

@@ -12,7 +12,7 @@ ECO_ENV := FLOW_DIR=flow BUILD_DIR=$(ECO_BUILD) THREADS=$(THREADS)
 ECO_LAYER_MAX := Metal3
 ECO_LAYERS := Metal1,Via1,Metal2,Via2,Metal3
 
-.PHONY: base metal-eco eco-patch base-fingerprint
+.PHONY: base metal-eco eco-patch base-fingerprint eco-pictures
 
 metal-eco: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final_modes.rpt $(ECO_BUILD)/layers.rpt
 
@@ -101,3 +101,11 @@ $(ECO_BUILD)/layers.rpt: $(ECO_BUILD)/6_final.gds scripts/gds_layer_diff.py
 	$(PYTHON_EXE) scripts/gds_layer_diff.py $(BASE_FLOW)/6_final.gds $(ECO_BUILD)/6_final.gds $@.tmp \
 	  --allowed $(ECO_LAYERS)
 	mv $@.tmp $@
+
+# Pictures of the change around the sequencer and the scheduler, new and removed wires drawn on the cells
+eco-pictures: $(ECO_BUILD)/6_final.gds scripts/draw_eco.py
+	mkdir -p $(PICTURES)
+	$(PYTHON_EXE) scripts/draw_eco.py $(BASE_FLOW)/6_final.gds $(ECO_BUILD)/6_final.gds $(KIT_KLAYOUT)/sg13g2.lyp \
+	  $(PICTURES)/eco_bist.png 1600 1620 240 1850 335 "BIST sequencer, $(RUN_LABEL)"
+	$(PYTHON_EXE) scripts/draw_eco.py $(BASE_FLOW)/6_final.gds $(ECO_BUILD)/6_final.gds $(KIT_KLAYOUT)/sg13g2.lyp \
+	  $(PICTURES)/eco_scheduler.png 1600 2770 130 2995 335 "Bin scheduler, $(RUN_LABEL)"

@@ -314,17 +314,38 @@ stage was not reached.
      - 0
      - 0 router; sign-off PASS, DRC and LVS clean
      - 3,386,768
+   * - 29
+     - base 13c8994, change at 99179aa
+     - release 1.1 rebuilt from a clean clone, metal-only change, whole sign-off
+     - 58,814 and 947 free spares
+     - +0.499
+     - 0.000
+     - +0.068
+     - 0
+     - 0 router, 0 around the change; sign-off PASS, DRC and LVS clean
+     - 3,386,768
+   * - 30
+     - base 13c8994, change at 6a5542f
+     - release 1.1 rebuilt from a clean clone, metal-only change, whole sign-off of record
+     - 58,814 and 947 free spares
+     - +0.499
+     - 0.000
+     - +0.068
+     - 0
+     - 0 router, 0 around the change; sign-off PASS, DRC and LVS clean
+     - 3,386,768
 
 Records: first_synthesis.rst (runs 1 to 3), placement_16.rst (runs 4 to 6),
 layout_16.rst (runs 7 to 11), route_signoff.rst (runs 13 to 20), closure.rst (runs 21 and 22),
 release_check.rst (run 23, release 1.0 rebuilt from its commit),
 release_1_1.rst (runs 24 to 28, release 1.1),
+release_1_2.rst (runs 29 and 30, release 1.2, the metal-only change),
 apb_placement.rst (a placement trial of the APB unit on run 19's grid
 database). Runs 13
 to 19 give the flow's own slack on extracted wires where they reached the
 ECO stage, and the worst hold over both corners; runs 15 and 16 give the
 figures after clock-tree repair. Run 12 and the runs before it give
 placement estimates.
-runs/signoff.csv holds the main figures of run 28, written by
+runs/signoff.csv holds the main figures of run 30, written by
 ``signoff run --record``; later whole runs are held to them within 2%.
 Bench and mutant results are in doc/verification.rst.
