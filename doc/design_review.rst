@@ -551,7 +551,8 @@ chip integration would meet and not expect. Nothing was simulated in that
 reading. Each finding was then confirmed by a directed test, written from
 the specification, that fails on release 1.1's RTL and on its final
 netlist, before the RTL was changed. Release 1.2 fixes F1 to F3 by a
-metal-only change; F4 needs a base-layer respin.
+metal-only change. F4 needed a base-layer respin and is fixed in release
+1.3.
 
 .. list-table::
    :header-rows: 1
@@ -610,10 +611,15 @@ metal-only change; F4 needs a base-layer respin.
        A fully stalled carrier saturates its counter in about 0.12 s, after
        which software sees no new drops.
      - low
-     - Open. A clear on read, or by a write of 1, needs a clear on 64
-       counter bits, which no spare set within reach can build. It is left
-       for the next base-layer respin.
-     - None yet.
+     - Release 1.3: DROPn is RW1C. A write with bit 0 = 1 reaches the
+       ``clk`` side through the access handshake, and ``u_clk_ctrl`` sends
+       a one-cycle ``drop_clear`` to that carrier's output buffer. A clear
+       in the cycle of a drop leaves the count at 1, so no drop is lost.
+     - ``+test=drop_clear`` (a write with bit 0 = 0, clears of two
+       carriers, the count after a clear and, on the RTL, a clear timed
+       onto a drop, seen by a probe bound into the output buffers).
+       Release 1.2: ``BENCH FAIL drop_clear: DROP2 reads 0x00000007 after
+       a write of 0x00000001, expected 0``.
 
 Also noted, and not faults: software cannot clear the weights-valid flag
 (carriers are turned off with CARRIERn.EN instead), and configuration

@@ -289,9 +289,10 @@ accesses that end with ``pslverr``. Byte address bits ``paddr[1:0]`` are
 ignored. An access to an address outside the map ends with ``pslverr`` and
 has no effect. Writes to read-only registers are ignored without an error.
 
-Registers in the ``pclk`` domain answer after one wait state. Registers in
-the ``clk`` domain and the weight table are reached through a four-phase
-handshake with held data. Such an access ends:
+Registers in the ``pclk`` domain answer after one wait state. Reads of the
+registers in the ``clk`` domain, writes to DROPn and every weight-table
+access are carried to the ``clk`` domain through a four-phase handshake with
+held data. Such an access ends:
 
 * normally, once the ``clk`` side has acknowledged it;
 * with ``pslverr``, at once, while the ``clk`` domain is in reset;
@@ -314,7 +315,10 @@ been seen low. After a time-out, the request and its held address and data
 stay raised until that request's acknowledge has risen and fallen, or the
 ``clk`` domain has been reset. The late result is discarded, and
 BANK_STATUS.ACCESS_STUCK is 1 meanwhile. This keeps a late acknowledge from
-being taken as that of a new access.
+being taken as that of a new access. A write that ended by time-out still
+takes effect if the ``clk`` side takes it later, so a timed-out write to
+DROPn or to the weight table may or may not have been applied: read the
+register back once ACCESS_STUCK is 0.
 
 If the ``clk`` domain is reset between its acknowledge and the end of the
 APB access, the access ends with ``pslverr`` and ``prdata`` = 0.
@@ -393,7 +397,7 @@ Register map
      - 0
    * - 0x050 + 4n
      - DROPn, n = 0 to 3
-     - RO
+     - RW1C
      - ``clk``
      - 0
    * - 0x400 + 4i
@@ -480,7 +484,8 @@ Fields not listed read 0 and ignore writes.
        ``b`` of :doc:`datapath` it reads ``b``
    * - DROPn
      - 15:0
-     - Blocks of carrier n dropped for want of room, saturating
+     - Blocks of carrier n dropped for want of room, saturating. A write
+       with bit 0 = 1 clears it (see Drop counters).
    * - WEIGHT[i]
      - 15:0
      - Weight, signed Q2.14; reads return it sign-extended. Entry
@@ -515,6 +520,22 @@ block. A weight written during a block is used from the first carrier bin
 read after the write, so for consistent blocks change weights only while
 the carrier is off or the weights-valid flag is clear. The contents are
 undefined after power-up and after memory BIST.
+
+Drop counters
+~~~~~~~~~~~~~
+
+DROPn counts the blocks of carrier n that found no room in its output
+buffer, and stops at 0xFFFF. To clear it, write 1 to bit 0 of DROPn. The
+other bits of the write are ignored, and a write with bit 0 = 0 has no
+effect. The count is cleared before the write ends, so a read that follows
+returns the drops since the clear. A write to DROPn is a ``clk``-domain
+access, so it ends with ``pslverr`` and clears nothing while that domain is
+in reset.
+
+If the clear falls in the ``clk`` cycle in which a block of the same carrier
+is dropped, the old count is cleared and the new drop is counted, so DROPn
+reads 1 and no drop is lost. ``rst_n`` and the datapath restart after memory
+BIST also clear every counter.
 
 Memory BIST and TAP
 -------------------

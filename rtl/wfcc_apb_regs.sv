@@ -79,6 +79,7 @@ module wfcc_apb_regs (
   logic           hit_command;
   logic           hit_bank_status;
   logic           hit_status;
+  logic           hit_drop;
   logic           hit_weight;
   logic           hit_local;
   logic           needs_clk;
@@ -165,9 +166,10 @@ module wfcc_apb_regs (
   assign hit_command = (word == 10'd12);
   assign hit_bank_status = (word == 10'd13);
   assign hit_status = (word[9:3] == 7'd2);
+  assign hit_drop = (word[9:2] == 8'd5);
   assign hit_weight = (word[9:8] == 2'b01);
   assign hit_local = hit_id | hit_ctrl | hit_pilot | hit_gain | hit_slope | hit_carrier | hit_command | hit_bank_status;
-  assign needs_clk = hit_weight | (hit_status & ~pwrite);
+  assign needs_clk = hit_weight | (hit_status & (~pwrite | hit_drop));
 
   // Qualify the first access cycle
   assign access = psel & penable & ~pready;

@@ -41,6 +41,7 @@ module wfcc_clk_ctrl (
   input  logic [23:0]         slope,
   input  logic [31:0]         blocks,
   input  logic [3:0][15:0]    drops,
+  output logic [3:0]          drop_clear,
 
   // Memory BIST
   input  logic                bist_restart,
@@ -92,6 +93,7 @@ module wfcc_clk_ctrl (
   logic           withdraw;
   logic           withdrawn;
   logic [31:0]    read_value;
+  logic           drop_write;
 
   logic           restart_delay;
   logic           dp_rst_q;
@@ -287,7 +289,7 @@ module wfcc_clk_ctrl (
   // Hold the response a cycle before the acknowledge
   always_ff @(posedge clk) begin
     if (access_state == ACCESS_DECODE) begin
-      acc_rdata <= access_weight ? '0 : read_value;
+      acc_rdata <= (access_weight || wt_write) ? '0 : read_value;
       acc_error <= access_weight;
     end else if (access_state == ACCESS_WEIGHT && wt_ack) begin
       acc_rdata <= wt_write ? '0 : {{16{wt_rdata[15]}}, wt_rdata};
@@ -300,6 +302,17 @@ module wfcc_clk_ctrl (
       acc_ack <= 1'b0;
     end else begin
       acc_ack <= (access_next == ACCESS_RESPOND);
+    end
+  end
+
+  // Clear a drop counter on a write of 1 to its DROPn
+  assign drop_write = (access_state == ACCESS_DECODE) & ~withdraw & ~access_weight & wt_write & wt_addr[2] & wt_wdata[0];
+
+  always_ff @(posedge clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      drop_clear <= '0;
+    end else begin
+      drop_clear <= drop_write ? (4'b0001 << wt_addr[1:0]) : 4'b0000;
     end
   end
 

@@ -27,6 +27,8 @@ module wfcc_out_buffer
   output logic                 mem_rd_en,
   output logic [7:0]           mem_rd_addr,
 
+  // Drop counter
+  input  logic                 drop_clear,
   output logic [15:0]          drop_count
 );
 
@@ -39,6 +41,7 @@ module wfcc_out_buffer
   logic                 first;
   logic                 room;
   logic                 accept;
+  logic                 drop;
   logic [7:0]           write_base;
   logic [7:0]           read_pointer;
   logic [8:0]           used;
@@ -63,16 +66,25 @@ module wfcc_out_buffer
 
   // Decide at the first value whether the whole block fits
   assign room = (used <= 9'd256 - 9'(half)) && (queued != 5'd16);
+  assign drop = sample_valid & first & ~room;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       accept <= 1'b0;
-      drop_count <= '0;
     end else if (sample_valid && first) begin
       accept <= room;
-      if (!room && (drop_count != 16'hffff)) begin
-        drop_count <= drop_count + 1'b1;
-      end
+    end
+  end
+
+  // Count dropped blocks
+  // A clear in the cycle of a drop restarts the count at 1, so that the drop is not lost.
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      drop_count <= '0;
+    end else if (drop_clear) begin
+      drop_count <= 16'(drop);
+    end else if (drop && (drop_count != 16'hffff)) begin
+      drop_count <= drop_count + 1'b1;
     end
   end
 

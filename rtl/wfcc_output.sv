@@ -23,6 +23,7 @@ module wfcc_output
   output logic [1:0]            m_axis_tdest,
 
   // Status and control
+  input  logic [3:0]            drop_clear,
   output logic [3:0][15:0]      drops,
   input  logic                  stop_req,
   output logic                  output_idle,
@@ -94,6 +95,7 @@ module wfcc_output
     .mem_wr_data     (mem_wr_data[0]),
     .mem_rd_en       (mem_rd_en[0]),
     .mem_rd_addr     (mem_rd_addr[0]),
+    .drop_clear      (drop_clear[0]),
     .drop_count      (drops[0])
   );
 
@@ -115,6 +117,7 @@ module wfcc_output
     .mem_wr_data     (mem_wr_data[1]),
     .mem_rd_en       (mem_rd_en[1]),
     .mem_rd_addr     (mem_rd_addr[1]),
+    .drop_clear      (drop_clear[1]),
     .drop_count      (drops[1])
   );
 
@@ -136,6 +139,7 @@ module wfcc_output
     .mem_wr_data     (mem_wr_data[2]),
     .mem_rd_en       (mem_rd_en[2]),
     .mem_rd_addr     (mem_rd_addr[2]),
+    .drop_clear      (drop_clear[2]),
     .drop_count      (drops[2])
   );
 
@@ -157,6 +161,7 @@ module wfcc_output
     .mem_wr_data     (mem_wr_data[3]),
     .mem_rd_en       (mem_rd_en[3]),
     .mem_rd_addr     (mem_rd_addr[3]),
+    .drop_clear      (drop_clear[3]),
     .drop_count      (drops[3])
   );
 

@@ -80,6 +80,7 @@ module whimbrel_fcc (
   logic [23:0] slope;
   logic [31:0] blocks;
   logic [3:0][15:0] drops;
+  logic [3:0]  drop_clear;
 
   logic        stop_req;
   logic        capture_idle;
@@ -228,6 +229,7 @@ module whimbrel_fcc (
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tlast  (m_axis_tlast),
     .m_axis_tdest  (m_axis_tdest),
+    .drop_clear    (drop_clear),
     .drops         (drops),
     .stop_req      (stop_req),
     .output_idle   (output_idle),
@@ -267,6 +269,7 @@ module whimbrel_fcc (
     .slope         (slope),
     .blocks        (blocks),
     .drops         (drops),
+    .drop_clear    (drop_clear),
     .bist_restart  (bist_restart),
     .bist_active   (bist_active),
     .bist_done     (bist_done),

@@ -88,7 +88,7 @@ model = ["tb/models/wfcc_tb_faults.sv", "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bi
 [[extra_bench]]
 top = "whimbrel_fcc_eco_tb"
 files = ["tb/wfcc_tb_pkg.sv", "tb/whimbrel_fcc_eco_tb.sv"]
-plusargs = ["+test=abort_stall", "+test=pilot_zero", "+test=bist_empty"]
+plusargs = ["+test=abort_stall", "+test=pilot_zero", "+test=bist_empty", "+test=drop_clear"]
 
 # scan chains are stitched after placement
 [[inserted]]

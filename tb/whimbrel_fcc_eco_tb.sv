@@ -2,6 +2,85 @@
 
 `timescale 1ns/1ps
 
+// Drop counter probe state, one entry per carrier
+package wfcc_eco_probe;
+
+  int          probes = 0;
+  int          arrivals [4] = '{default: 0};
+  realtime     arrival_time [4] = '{default: 0.0};
+  realtime     arrival_period [4] = '{default: 0.0};
+  int          clears [4] = '{default: 0};
+  int          clear_arrivals [4] = '{default: 0};
+  realtime     clear_time [4] = '{default: 0.0};
+  bit          clear_arrival [4] = '{default: 1'b0};
+  logic [15:0] clear_before [4] = '{default: '0};
+  logic [15:0] clear_after [4] = '{default: '0};
+
+endpackage
+
+// Watch one output buffer's first values and drop count
+// No port shows in which clk cycle a DROPn clear lands, so drop_clear needs this probe to see a clear
+// meet a drop. It is bound by module name, so a flattened design or a netlist gets none, and drop_clear
+// then checks the clear at the ports alone.
+module wfcc_eco_drop_probe (
+  input logic        clk,
+  input logic        dp_rst_n,
+  input logic        arrival,
+  input logic [15:0] drop_count
+);
+
+  import wfcc_eco_probe::*;
+
+  int          carrier = -1;
+  bit          primed = 1'b0;
+  bit          last_arrival = 1'b0;
+  logic [15:0] last_count = '0;
+
+  // Take the carrier from the instance name
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    for (int i = 0; i + 12 < path.len(); i++)
+      if (path.substr(i, i + 11) == "u_out_buffer")
+        carrier = int'(path.getc(i + 12)) - 48;
+    if (carrier >= 0 && carrier < 4)
+      probes++;
+  end
+
+  // Judge each rising edge after it: the first value that it took and the count before and after
+  // A change of the count other than none or one up is a clear.
+  always @(negedge clk) begin
+    if (!dp_rst_n) begin
+      primed = 1'b0;
+    end else if (carrier >= 0 && carrier < 4) begin
+      if (primed && last_arrival) begin
+        arrival_period[carrier] = $realtime - arrival_time[carrier];
+        arrival_time[carrier] = $realtime;
+        arrivals[carrier]++;
+      end
+      if (primed && drop_count != last_count && drop_count != 16'(last_count + 16'd1)) begin
+        clears[carrier]++;
+        clear_arrivals[carrier] = arrivals[carrier];
+        clear_time[carrier] = $realtime;
+        clear_arrival[carrier] = last_arrival;
+        clear_before[carrier] = last_count;
+        clear_after[carrier] = drop_count;
+      end
+      last_arrival = arrival;
+      last_count = drop_count;
+      primed = 1'b1;
+    end
+  end
+
+endmodule
+
+bind wfcc_out_buffer wfcc_eco_drop_probe u_drop_probe (
+  .clk        (clk),
+  .dp_rst_n   (dp_rst_n),
+  .arrival    (sample_valid & first),
+  .drop_count (drop_count)
+);
+
 module whimbrel_fcc_eco_tb;
 
   import wfcc_tb_pkg::*;
@@ -320,6 +399,7 @@ module whimbrel_fcc_eco_tb;
   logic [31:0] apb_request_data;
   logic [31:0] apb_response_data;
   bit          apb_response_error;
+  realtime     apb_setup_time = 0.0;
 
   initial begin
     int waits;
@@ -329,6 +409,7 @@ module whimbrel_fcc_eco_tb;
 
       // Setup phase
       @(negedge pclk);
+      apb_setup_time = $realtime;
       psel = 1'b1;
       penable = 1'b0;
       pwrite = apb_request_write;
@@ -1020,6 +1101,228 @@ module whimbrel_fcc_eco_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // DROPn cleared by a write of 1
+
+  localparam int          SECOND_CARRIER = 1;
+  localparam logic [31:0] SECOND_SETTING = 32'h0030_0401;
+  localparam int          MEETING_TRIALS = 40;
+
+  function automatic logic [11:0] drop_address(int carrier);
+    return REG_DROP0 + 12'(4 * carrier);
+  endfunction
+
+  // Poll DROPn until it differs from last, so that a drop has just been counted
+  task automatic wait_drop(input int carrier, input logic [31:0] last, output logic [31:0] value, output realtime seen);
+    for (int i = 0; i < 400; i++) begin
+      apb_read(drop_address(carrier), value);
+      seen = $realtime;
+      if (value != last)
+        return;
+    end
+    fail($sformatf("DROP%0d stays at %0d for 400 reads", carrier, last));
+  endtask
+
+  // Expect DROPn to step by one, one block after the last step
+  task automatic expect_step(input int carrier, inout logic [31:0] value, inout realtime last_seen, input string what);
+    logic [31:0] next;
+    realtime seen;
+    realtime block;
+    block = 256.0 * clk_period;
+    wait_drop(carrier, value, next, seen);
+    if (next != value + 32'd1)
+      fail($sformatf("DROP%0d goes from %0d to %0d %s, expected one step", carrier, value, next, what));
+    else if (last_seen > 0.0 && (seen - last_seen < 0.5 * block || seen - last_seen > 1.5 * block))
+      fail($sformatf("DROP%0d steps to %0d %0.1f ns after the last step %s, expected one block (%0.1f ns)",
+                     carrier, next, seen - last_seen, what, block));
+    else
+      pass($sformatf("DROP%0d steps to %0d %s", carrier, next, what));
+    value = next;
+    last_seen = seen;
+  endtask
+
+  // Write DROPn just after a drop, expect it to read 0, and the other carrier's count to stay
+  task automatic clear_after_drop(int carrier, int other, logic [31:0] data);
+    logic [31:0] value;
+    logic [31:0] other_before;
+    logic [31:0] other_after;
+    realtime seen;
+    bit error;
+    apb_read(drop_address(carrier), value);
+    wait_drop(carrier, value, value, seen);
+    apb_read(drop_address(other), other_before);
+    apb_access(1'b1, drop_address(carrier), data, value, error);
+    seen = apb_setup_time - seen;
+    if (error || value != '0)
+      fail($sformatf("write of 0x%08h to DROP%0d ends with PSLVERR %0d and PRDATA 0x%08h, expected 0 and 0", data, carrier, error, value));
+    apb_read(drop_address(carrier), value);
+    apb_read(drop_address(other), other_after);
+    note($sformatf("DROP%0d written with 0x%08h from %0.1f ns after a drop was seen: reads 0x%08h, DROP%0d %0d then %0d",
+                   carrier, data, seen, value, other, other_before, other_after));
+    if (value != '0)
+      fail($sformatf("DROP%0d reads 0x%08h after a write of 0x%08h, expected 0", carrier, value, data));
+    else
+      pass($sformatf("DROP%0d reads 0 after a write of 0x%08h", carrier, data));
+    if (other_after < other_before)
+      fail($sformatf("DROP%0d goes from %0d to %0d when DROP%0d is cleared", other, other_before, other_after, carrier));
+    else
+      pass($sformatf("DROP%0d keeps its count when DROP%0d is cleared", other, carrier));
+  endtask
+
+  task automatic wait_arrivals(int carrier, int count, string what);
+    int target;
+    target = wfcc_eco_probe::arrivals[carrier] + count;
+    for (int i = 0; i < 400 * count && wfcc_eco_probe::arrivals[carrier] < target; i++)
+      clk_cycles(8);
+    if (wfcc_eco_probe::arrivals[carrier] < target)
+      fail($sformatf("%s: only %0d of %0d blocks of carrier %0d arrived", what,
+                     count - target + wfcc_eco_probe::arrivals[carrier], count, carrier));
+  endtask
+
+  // Aim the write so that its clear lands on the carrier's next first value, and judge what the clear met
+  task automatic clear_trial(int carrier, input realtime latency, output realtime measured, output bit met, output bit seen);
+    logic [31:0] value;
+    realtime target;
+    realtime setup;
+    realtime start;
+    int clears;
+    int arrivals;
+    int expected;
+
+    // Let the count reach 2, so that any clear changes it
+    wait_arrivals(carrier, 2, "before a timed clear");
+    target = wfcc_eco_probe::arrival_time[carrier] + wfcc_eco_probe::arrival_period[carrier];
+    while (target - latency - $realtime < 4.0 * pclk_period)
+      target += wfcc_eco_probe::arrival_period[carrier];
+
+    // Start so that the setup edge falls within half a pclk period of the aim
+    start = target - latency - 0.5 * pclk_period;
+    #(start - $realtime);
+    clears = wfcc_eco_probe::clears[carrier];
+    apb_write(drop_address(carrier), 32'h1);
+    setup = apb_setup_time;
+    seen = wfcc_eco_probe::clears[carrier] == clears + 1;
+    met = 1'b0;
+    measured = latency;
+    if (!seen) begin
+      fail($sformatf("a write of 1 to DROP%0d at %0t did not clear it (probe: %0d clears)", carrier, setup,
+                     wfcc_eco_probe::clears[carrier] - clears));
+      return;
+    end
+    measured = wfcc_eco_probe::clear_time[carrier] - setup;
+    met = wfcc_eco_probe::clear_arrival[carrier];
+
+    // Read back before the next block
+    arrivals = wfcc_eco_probe::arrivals[carrier];
+    apb_read(drop_address(carrier), value);
+    if (wfcc_eco_probe::arrivals[carrier] != arrivals) begin
+      note("a block arrived during the read back, so the trial is repeated");
+      met = 1'b0;
+      return;
+    end
+    expected = int'(wfcc_eco_probe::clear_after[carrier]) + arrivals - wfcc_eco_probe::clear_arrivals[carrier];
+    if (met) begin
+      note($sformatf("clear met a first value of carrier %0d at %0t: count %0d before, %0d after, DROP%0d reads %0d",
+                     carrier, wfcc_eco_probe::clear_time[carrier], wfcc_eco_probe::clear_before[carrier],
+                     wfcc_eco_probe::clear_after[carrier], carrier, value));
+      if (wfcc_eco_probe::clear_after[carrier] != 16'd1 || value != 32'(expected))
+        fail($sformatf("a clear of DROP%0d in the cycle of a drop leaves the count at %0d and DROP%0d reads %0d, expected 1 (the old count cleared and the new drop counted)",
+                       carrier, wfcc_eco_probe::clear_after[carrier], carrier, value));
+      else
+        pass($sformatf("a clear of DROP%0d in the cycle of a drop clears the old count %0d and counts the new drop: DROP%0d reads 1",
+                       carrier, wfcc_eco_probe::clear_before[carrier], carrier));
+    end else begin
+      note($sformatf("clear at %0t, %0.1f ns from the aim, met no first value: DROP%0d reads %0d",
+                     wfcc_eco_probe::clear_time[carrier], wfcc_eco_probe::clear_time[carrier] - target, carrier, value));
+      if (wfcc_eco_probe::clear_after[carrier] != '0 || value != 32'(expected))
+        fail($sformatf("a clear of DROP%0d leaves the count at %0d and DROP%0d reads %0d, expected 0 and %0d",
+                       carrier, wfcc_eco_probe::clear_after[carrier], carrier, value, expected));
+    end
+  endtask
+
+  // Aim clears at drops until one lands in the cycle of a drop
+  task automatic meet_drop(int carrier);
+    realtime latency;
+    realtime measured;
+    bit met;
+    bit seen;
+    int trials;
+    latency = 0.0;
+    measured = 0.0;
+    met = 1'b0;
+    seen = 1'b1;
+    trials = 0;
+    note($sformatf("blocks of carrier %0d every %0.1f ns at the output buffer", carrier, wfcc_eco_probe::arrival_period[carrier]));
+    while (!met && seen && trials < MEETING_TRIALS) begin
+      clear_trial(carrier, latency, measured, met, seen);
+      latency = measured;
+      trials++;
+    end
+    if (seen && !met)
+      fail($sformatf("no clear of DROP%0d met a drop in the same clk cycle in %0d trials", carrier, trials));
+    else if (met)
+      note($sformatf("a clear met a drop after %0d trials", trials));
+  endtask
+
+  task automatic test_drop_clear();
+    logic [31:0] value;
+    logic [31:0] kept;
+    realtime last_seen;
+
+    // Carriers 1 and 2 on with TREADY low, so that each fills its queue and then drops every block
+    configure_carrier();
+    apb_write(REG_CARRIER0 + 12'(4 * SECOND_CARRIER), SECOND_SETTING);
+    for (int j = 0; j < 2 * packet_words; j++)
+      apb_write(REG_WEIGHT0 + 12'(4 * (64 * SECOND_CARRIER + j)), UNIT_WEIGHT);
+    ready_mode = READY_OFF;
+    feed_mode = FEED_RANDOM;
+    enable_stream();
+    note($sformatf("carriers %0d and %0d on with TREADY low", SECOND_CARRIER, CARRIER));
+    wait_drop(SECOND_CARRIER, '0, value, last_seen);
+    apb_read(drop_address(CARRIER), value);
+    while (value < 2)
+      wait_drop(CARRIER, value, value, last_seen);
+
+    // One count for each block
+    last_seen = 0.0;
+    for (int i = 0; i < 3; i++)
+      expect_step(CARRIER, value, last_seen, "with TREADY low");
+    apb_expect(drop_address(0), '0, "DROP0 of a carrier that is off");
+    apb_expect(drop_address(3), '0, "DROP3 of a carrier that is off");
+
+    // A write with bit 0 = 0 keeps the count
+    wait_drop(CARRIER, value, kept, last_seen);
+    apb_write(drop_address(CARRIER), 32'hFFFF_FFFE);
+    apb_expect(drop_address(CARRIER), kept, $sformatf("DROP%0d after a write of 0xfffffffe", CARRIER));
+
+    // A write of 1 clears its own carrier's count, and later drops count from zero
+    clear_after_drop(CARRIER, SECOND_CARRIER, 32'h1);
+    value = '0;
+    last_seen = 0.0;
+    for (int i = 0; i < 3; i++)
+      expect_step(CARRIER, value, last_seen, "after the clear");
+
+    // Writing all ones clears as well
+    clear_after_drop(SECOND_CARRIER, CARRIER, 32'hFFFF_FFFF);
+    value = '0;
+    last_seen = 0.0;
+    for (int i = 0; i < 2; i++)
+      expect_step(SECOND_CARRIER, value, last_seen, "after the clear");
+
+    // A clear in the cycle of a drop, seen by the probe
+    if (wfcc_eco_probe::probes == 4)
+      meet_drop(CARRIER);
+    else
+      note($sformatf("%0d drop counter probes in this design (flattened or a netlist), so the clear that meets a drop is left to the RTL run",
+                     wfcc_eco_probe::probes));
+
+    // Counting goes on
+    apb_read(drop_address(CARRIER), value);
+    last_seen = 0.0;
+    for (int i = 0; i < 2; i++)
+      expect_step(CARRIER, value, last_seen, "at the end");
+  endtask
+
+  // ---------------------------------------------------------------------
   // Run control
 
   longint watchdog_ns = 400_000;
@@ -1041,7 +1344,7 @@ module whimbrel_fcc_eco_tb;
       $display("BENCH FAIL no +test= given");
       $finish;
     end
-    if (test_name != "abort_stall" && test_name != "pilot_zero" && test_name != "bist_empty") begin
+    if (test_name != "abort_stall" && test_name != "pilot_zero" && test_name != "bist_empty" && test_name != "drop_clear") begin
       $display("BENCH FAIL unknown test %s", test_name);
       $finish;
     end
@@ -1054,6 +1357,7 @@ module whimbrel_fcc_eco_tb;
   initial begin wait (powered); if (test_name == "abort_stall") begin test_abort_stall(); finish_run(); end end
   initial begin wait (powered); if (test_name == "pilot_zero")  begin test_pilot_zero();  finish_run(); end end
   initial begin wait (powered); if (test_name == "bist_empty")  begin test_bist_empty();  finish_run(); end end
+  initial begin wait (powered); if (test_name == "drop_clear")  begin test_drop_clear();  finish_run(); end end
 
   // Stop a run that hangs
   initial begin
