@@ -173,6 +173,48 @@ less hold slack at fast (+0.021 against +0.049 ns, at ``u_bin_mem1``
 ``A_ADDR[7]``) than the older copy (run 24). Hold repair therefore aims at
 the figures that sign-off judges.
 
+Clock gating
+------------
+
+Most of the datapath after the FFT is idle for most of each 256-cycle
+block, so its registers are clocked through clock gates. Every gate is a
+``wfcc_clock_gate`` (``sg13g2_slgcp_1``, a latch and an AND), one for each
+bank of eight or more flip-flops that share a load condition. The bank takes
+its inputs at the rising edge that ends a cycle exactly when the gate's
+enable is 1 in that cycle, as a flip-flop with an enable would. The enable
+is the bank's own load condition or the OR of the valid bits that cover its
+pipeline section, and it comes from registers of the gate's own clock
+through a few gates. Registers that hold also hold the operands of the
+multipliers and adders behind them, so the IFFT's butterflies and the
+rotator's and weighting's multipliers stop toggling between blocks. The
+FFT takes a point in every cycle and is not gated.
+
+:doc:`units` lists every gate with its bank, its enable and its duty at the
+typical workload. There are 59 of them, 55 on ``clk`` and 4 on ``pclk``,
+beside the eleven BIST collars' gates. The phase accumulator of the
+rotator, the synchronizers, the valid bits that form the enables and the
+registers that ``m_axis_tready`` drives stay on the free-running clock.
+
+Two rules keep the function unchanged:
+
+* An enable is 1 in every cycle in which its bank must take a value,
+  synchronous clears and loads included. A register with a synchronous
+  clear behind a gate that is off would keep its old value.
+* A gate whose bank has an asynchronous reset is also open while that reset
+  is asserted. The flip-flops reset at once in silicon, but a simulation
+  that starts in reset sees no reset edge and resets them only at a clock
+  edge.
+
+The gates' test enable is ``scan_en``. During shift every gate is open, and
+in capture each gate follows its enable, so capture cycles test the enable
+logic too. The BIST collars' gates keep ``scan_mode`` as their test enable.
+
+A gate's clock arrives ahead of its flip-flops' clocks, by the delay of the
+tree below it, so the enable path is timed to that earlier edge. The
+``sg13g2_slgcp_1`` setup and hold checks at the ``GATE`` pin are ordinary
+timing checks in every mode and corner, and the final report lists the
+gates' enable slack beside the block's worst paths.
+
 Clock tree
 ----------
 
@@ -332,8 +374,9 @@ the ``pclk`` domain, so no chain changes clock and none needs a lockup
 latch. The tester drives ``clk`` and ``pclk`` in shift mode, and each scan
 port is timed against its own chain's clock. The ``tck`` domain is not
 scanned, because the TAP controls test and is tested through its own
-instructions. ``scan_mode`` forces every clock gate on and takes each
-domain's reset from its pin. No chain ends on a synchronizer's first stage.
+instructions. ``scan_mode`` takes each domain's reset from its pin and turns
+the BIST collars' clock gates on, and ``scan_en`` opens the datapath's gates
+while the chains shift. No chain ends on a synchronizer's first stage.
 
 Memory BIST runs March C- through the macros' BIST ports, with ``A_DLY``
 and ``B_DLY`` tied to 1, on every single port and on both ports of the

@@ -258,10 +258,12 @@ Test
 In functional use, tie ``scan_mode`` and ``scan_en`` low. ``scan_out`` is
 then 0.
 
-For scan, set ``scan_mode`` high, which turns every clock gate on and takes
-each domain's reset straight from its pin. The tester drives ``clk`` and
-``pclk`` at 25 MHz and shifts with ``scan_en`` high; with ``scan_en`` low
-the next edge captures. Both are timed at 40 ns in shift mode. The ``tck``
+For scan, set ``scan_mode`` high, which takes each domain's reset straight
+from its pin and turns the BIST collars' clock gates on. The tester drives
+``clk`` and ``pclk`` at 25 MHz and shifts with ``scan_en`` high, which also
+opens every datapath clock gate. With ``scan_en`` low the next edge
+captures, and each datapath gate passes it only where its enable is 1, so
+an ATPG model must keep the gates' enables in the capture cycle. Both are timed at 40 ns in shift mode. The ``tck``
 domain and the memories are not scanned; the memories are tested by BIST.
 
 .. list-table:: Scan chains, run 30

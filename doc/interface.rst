@@ -90,7 +90,7 @@ Ports
    * - ``scan_en``
      - in
      - ``clk``, ``pclk``
-     - 1 to shift the scan chains
+     - 1 to shift the scan chains. It also opens every datapath clock gate.
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
      - see below
@@ -223,8 +223,11 @@ Modes
      - functional pins as in ``func``, ``clk`` at 7.272 ns with the
        memories' BIST ports selected
 
-``scan_mode`` forces every clock gate on and takes each domain's reset
-straight from its pin, so the tester controls both.
+``scan_mode`` takes each domain's reset straight from its pin, so the
+tester controls it, and turns the BIST collars' clock gates on. The
+datapath's clock gates follow ``scan_en`` instead: they are open while
+``scan_en`` is 1, and in a capture cycle each passes the clock only when its
+own enable is 1, as in functional use.
 
 ADC input
 ---------

@@ -5,8 +5,9 @@ The top module ``whimbrel_fcc`` connects the units below. A unit's ports
 carry the names of the signals in the tables below. Each unit keeps its
 memories inside it, so every memory wrapper's instance name (``u_ovl_mem0``
 and so on) appears in the flattened path of its macro. All ``clk`` units take
-the datapath reset ``dp_rst_n``, the memory BIST bus ``bist_bus`` and
-``scan_mode`` (the test enable of their clock gates).
+the datapath reset ``dp_rst_n``, the memory BIST bus ``bist_bus``,
+``scan_mode`` (the test enable of the BIST collars' clock gates) and
+``scan_en`` (the test enable of the datapath's clock gates).
 
 Timing conventions
 ------------------
@@ -162,3 +163,268 @@ Control signals
      - BIST, clk control
      - one-cycle pulse at the end of a run or abort: reset the datapath,
        clear the weights-valid flag and request the bank again
+
+Clock gates
+-----------
+
+Every clock gate is a ``wfcc_clock_gate``. Its bank takes its inputs at the
+end of a cycle exactly when the enable is 1 in that cycle. The datapath's
+gates below take ``scan_en`` as their test enable, so they are open while
+the chains shift and follow their enables in a capture cycle. The eleven
+BIST collars' gates (``.../u_collar/u_clock_gate``) are open only around a
+memory BIST run and take ``scan_mode`` as their test enable.
+
+The duty is the highest fraction of the clock's cycles in which the gate
+may pass the clock at the typical workload (``+test=track``), measured over
+32 blocks and rounded up with 0.03 to spare. ``+test=gating_track`` of
+tb/whimbrel_fcc_gating_tb.sv fails above it. Flip-flop counts are those of
+the run of record's layout, spare and hold cells aside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 7 20 9 24 10
+
+   * - Gate
+     - Clock
+     - Bank
+     - Flip-flops
+     - Enable
+     - Duty
+   * - ``u_capture/u_input_gate``
+     - clk
+     - ADC sample registers
+     - 24
+     - ``adc_valid`` (port)
+     - 0.53
+   * - ``u_capture/u_sample_gate``
+     - clk
+     - sample index and held sample
+     - 48
+     - ``accept``, or ``dp_rst_n`` low
+     - 0.53
+   * - ``u_capture/u_write_gate``
+     - clk
+     - overlap-buffer write address and data
+     - 32
+     - ``issue``
+     - 0.53
+   * - ``u_capture/u_read_gate``
+     - clk
+     - overlap-buffer read address
+     - 8
+     - odd frame cycles, or ``dp_rst_n`` low
+     - 0.53
+   * - ``u_capture/u_ovl_memN/u_read_gate``, N = 0, 1
+     - clk
+     - memory read register
+     - 32 each
+     - a read in the cycle before
+     - 0.53
+   * - ``u_bin_buffer/u_bin_memN/u_read_gate``, N = 0, 1
+     - clk
+     - memory read register
+     - 32 each
+     - a read in the cycle before
+     - 0.12
+   * - ``u_bin_path/u_scheduler/u_config_gate``
+     - clk
+     - copy of the bank for the next block
+     - 96
+     - scheduler not busy
+     - 0.73
+   * - ``u_bin_path/u_scheduler/u_shadow_gate``
+     - clk
+     - settings of the block in progress
+     - 80
+     - block start
+     - 0.04
+   * - ``u_bin_path/u_scheduler/u_read_gate``
+     - clk
+     - bin read address and tags
+     - 40
+     - busy or block start, or ``dp_rst_n`` low
+     - 0.34
+   * - ``u_bin_path/u_scheduler/u_next_gate``
+     - clk
+     - next carrier's start and size
+     - 20
+     - pilot or first-bin tag
+     - 0.05
+   * - ``u_bin_path/u_scheduler/u_count_gate``
+     - clk
+     - BLOCKS counter
+     - 32
+     - block done, or ``dp_rst_n`` low
+     - 0.04
+   * - ``u_bin_path/u_weighting/u_capture_gate``
+     - clk
+     - bin and weight address
+     - 40
+     - bin tags 0 to 2 and the pilot capture
+     - 0.23
+   * - ``u_bin_path/u_weighting/u_multiply_gate``
+     - clk
+     - weight multipliers and weighted bin
+     - 238
+     - bin tags 3 to 5
+     - 0.23
+   * - ``u_bin_path/u_weighting/u_table_gate``
+     - clk
+     - weight-table access registers
+     - 44
+     - ``wt_req``
+     - 0.03
+   * - ``u_bin_path/u_weighting/u_wgt_mem/u_read_gate``
+     - clk
+     - memory read register
+     - 16
+     - a read in the cycle before
+     - 0.21
+   * - ``u_bin_path/u_rotator/u_tag_gate``
+     - clk
+     - tag pipelines
+     - 108
+     - a bin or pilot tag in the pipe, or ``dp_rst_n`` low
+     - 0.36
+   * - ``u_bin_path/u_rotator/u_operand_gate``
+     - clk
+     - slope products and wrap step
+     - 94
+     - block start, first bin or bin-128 crossing
+     - 0.05
+   * - ``u_bin_path/u_rotator/u_sincos_gate``
+     - clk
+     - sine and cosine table
+     - 64
+     - bin tags 4, 5 and pilot tags 1, 2
+     - 0.23
+   * - ``u_bin_path/u_rotator/u_rotate_gate``
+     - clk
+     - complex multiplier
+     - 478
+     - bin tags 6 to 10 and pilot tags 3 to 7
+     - 0.27
+   * - ``u_bin_path/u_phase_loop/u_loop_gate``
+     - clk
+     - loop error, integrator and slope
+     - 160
+     - the three update cycles, or ``dp_rst_n`` low
+     - 0.05
+   * - ``u_output/u_ifft/u_input_gate``
+     - clk
+     - IFFT input word and tags
+     - 40
+     - ``ifft_valid``, or ``dp_rst_n`` low
+     - 0.21
+   * - ``u_output/u_ifft/g_stage[S].u_stage/u_stage_gate``, S = 0 to 3
+     - clk
+     - stage loop, butterfly and tags
+     - 657, 192, 112, 80
+     - a value in or entering the stage, or ``dp_rst_n`` low
+     - 0.20 to 0.24
+   * - ``u_output/u_ifft/u_descriptor_gate``
+     - clk
+     - block descriptors
+     - 10
+     - a block enters
+     - 0.05
+   * - ``u_output/u_ifft/u_output_gate``
+     - clk
+     - IFFT output word and tags
+     - 48
+     - a value leaves stage 3, or ``dp_rst_n`` low
+     - 0.21
+   * - ``u_output/u_out_bufferN/u_write_gate``, N = 0 to 3
+     - clk
+     - memory write address and data
+     - 40 each
+     - a kept sample of carrier N
+     - 0.04 to 0.07
+   * - ``u_output/u_out_bufferN/u_queue_gate``, N = 0 to 3
+     - clk
+     - block queue
+     - 64 each
+     - a block ends, or ``dp_rst_n`` low
+     - 0.04
+   * - ``u_output/u_out_bufferN/u_count_gate``, N = 0 to 3
+     - clk
+     - read pointers and counts
+     - 28 each
+     - a block ends or a word is read, or ``dp_rst_n`` low
+     - 0.05 to 0.07
+   * - ``u_output/u_out_bufferN/u_drop_gate``, N = 0 to 3
+     - clk
+     - DROPn counter
+     - 16 each
+     - a block's first sample or a clear, or ``dp_rst_n`` low
+     - 0.04
+   * - ``u_output/u_out_memN/u_read_gate``, N = 0 to 3
+     - clk
+     - memory read register
+     - 32 each
+     - a read in the cycle before
+     - 0.04 to 0.07
+   * - ``u_output/u_arbiter/u_drain_gate``
+     - clk
+     - read, hold and slice words
+     - 160
+     - a packet in flight, or ``dp_rst_n`` low
+     - 0.21
+   * - ``u_clk_ctrl/u_copy_gate``
+     - clk
+     - bank as it crosses from ``pclk``
+     - 96
+     - a bank taken, or ``clk_rst_n`` low
+     - 0.03
+   * - ``u_clk_ctrl/u_config_gate``
+     - clk
+     - bank in use
+     - 96
+     - the cycle after a take, or ``clk_rst_n`` low
+     - 0.03
+   * - ``u_clk_ctrl/u_request_gate``
+     - clk
+     - access request as it crosses
+     - 28
+     - an access taken, or ``clk_rst_n`` low
+     - 0.05
+   * - ``u_clk_ctrl/u_reply_gate``
+     - clk
+     - access read data
+     - 36
+     - the decode cycle, or the weight acknowledge
+     - 0.05
+   * - ``u_bist/u_run_gate``
+     - clk
+     - BIST sequencer
+     - 128
+     - a run, its start and three cycles after it, or ``clk_rst_n`` low
+     - 0.03
+   * - ``u_apb/u_config_gate``
+     - pclk
+     - configuration bank
+     - 96
+     - an APB write, or ``p_rst_n`` low
+     - 0.03
+   * - ``u_apb/u_transfer_gate``
+     - pclk
+     - bank being transferred
+     - 96
+     - a transfer start
+     - 0.03
+   * - ``u_apb/u_access_gate``
+     - pclk
+     - access to the ``clk`` side
+     - 28
+     - an access start
+     - 0.08
+   * - ``u_apb/u_response_gate``
+     - pclk
+     - ``prdata``, ``pready``, ``pslverr``
+     - 36
+     - an access phase, a wait or ``pready``, or ``p_rst_n`` low
+     - 0.37
+
+The valid bits that form the enables, the rotator's phase accumulator, the
+synchronizers and the registers that ``m_axis_tready`` drives stay on the
+free-running clock, as do banks of fewer than eight flip-flops.

@@ -5,6 +5,7 @@ module wfcc_apb_regs (
   input  logic                p_rst_n,
   input  logic                clk_rst_n,
   input  logic                scan_mode,
+  input  logic                scan_en,
 
   // APB3
   input  logic                psel,
@@ -111,6 +112,15 @@ module wfcc_apb_regs (
   logic           fail;
   logic [31:0]    value;
 
+  logic           config_enable;
+  logic           config_clk;
+  logic           transfer_enable;
+  logic           transfer_clk;
+  logic           access_enable;
+  logic           access_clk;
+  logic           response_enable;
+  logic           response_clk;
+
   // Track the clk domain's reset state
   wfcc_reset_sync u_clk_state (
     .clk       (pclk),
@@ -190,8 +200,20 @@ module wfcc_apb_regs (
     end
   end
 
+  // Gate the configuration bank outside write accesses. The gate is also
+  // open in reset, because a simulation that starts in reset has no reset
+  // edge and resets these flip-flops only at a clock edge.
+  assign config_enable = (start & pwrite) | ~p_rst_n;
+
+  wfcc_clock_gate u_config_gate (
+    .clk         (pclk),
+    .enable      (config_enable),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
   // Write the configuration bank
-  always_ff @(posedge pclk or negedge p_rst_n) begin
+  always_ff @(posedge config_clk or negedge p_rst_n) begin
     if (!p_rst_n) begin
       bank <= BANK_RESET;
     end else if (local_write) begin
@@ -289,12 +311,20 @@ module wfcc_apb_regs (
     end
   end
 
+  // Gate the transfer copy until a transfer starts
+  assign transfer_enable = bank_start;
+
+  wfcc_clock_gate u_transfer_gate (
+    .clk         (pclk),
+    .enable      (transfer_enable),
+    .test_enable (scan_en),
+    .gated_clk   (transfer_clk)
+  );
+
   // Hold the bank for the transfer
-  always_ff @(posedge pclk) begin
-    if (bank_start) begin
-      bank_data <= bank;
-      bank_token <= token_pending;
-    end
+  always_ff @(posedge transfer_clk) begin
+    bank_data <= bank;
+    bank_token <= token_pending;
   end
 
   // Follow the clk-domain access
@@ -345,19 +375,37 @@ module wfcc_apb_regs (
     end
   end
 
-  always_ff @(posedge pclk or negedge p_rst_n) begin
+  // Gate the response registers between accesses. A response is only set
+  // with pready following, and the gate is open in that pready cycle, so the
+  // registers are back at zero whenever the gate closes.
+  assign response_enable = (psel & penable) | waiting | pready | ~p_rst_n;
+
+  wfcc_clock_gate u_response_gate (
+    .clk         (pclk),
+    .enable      (response_enable),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge p_rst_n) begin
     if (!p_rst_n) begin
       pready <= 1'b0;
       pslverr <= 1'b0;
       prdata <= '0;
+    end else begin
+      pready <= finish;
+      pslverr <= fail;
+      prdata <= value;
+    end
+  end
+
+  always_ff @(posedge pclk or negedge p_rst_n) begin
+    if (!p_rst_n) begin
       waiting <= 1'b0;
       raised <= 1'b0;
       stuck <= 1'b0;
       timer <= '0;
     end else begin
-      pready <= finish;
-      pslverr <= fail;
-      prdata <= value;
       raised <= raised_next;
 
       // Wait for the clk side or the time-out
@@ -398,14 +446,22 @@ module wfcc_apb_regs (
     end
   end
 
+  // Gate the access copy until a clk-side access starts
+  assign access_enable = remote_start;
+
+  wfcc_clock_gate u_access_gate (
+    .clk         (pclk),
+    .enable      (access_enable),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
   // Hold the access for the clk side
-  always_ff @(posedge pclk) begin
-    if (remote_start) begin
-      acc_write <= pwrite;
-      acc_weight <= hit_weight;
-      acc_index <= hit_weight ? word[7:0] : {5'd0, word[2:0]};
-      acc_wdata <= pwdata[15:0];
-    end
+  always_ff @(posedge access_clk) begin
+    acc_write <= pwrite;
+    acc_weight <= hit_weight;
+    acc_index <= hit_weight ? word[7:0] : {5'd0, word[2:0]};
+    acc_wdata <= pwdata[15:0];
   end
 
 endmodule

@@ -6,6 +6,7 @@ module wfcc_bin_path
   input  logic        clk,
   input  logic        dp_rst_n,
   input  logic        scan_mode,
+  input  logic        scan_en,
 
   // Bin buffer
   input  logic        blk_ready,
@@ -44,6 +45,7 @@ module wfcc_bin_path
   output logic        bist_fail_wgt
 );
 
+  logic                 block_start;
   logic                 tag_pilot;
   logic                 tag_bin;
   logic                 tag_first;
@@ -70,10 +72,13 @@ module wfcc_bin_path
   logic signed [15:0]   weighted_im;
   logic                 pipe_busy;
   logic                 table_busy;
+  logic [5:1]           valid_stages;
+  logic                 pilot_capture;
 
   wfcc_bin_scheduler u_scheduler (
     .clk            (clk),
     .dp_rst_n       (dp_rst_n),
+    .scan_en        (scan_en),
     .blk_ready      (blk_ready),
     .blk_done       (blk_done),
     .bin_rd_en      (bin_rd_en),
@@ -87,6 +92,7 @@ module wfcc_bin_path
     .slope_done     (slope_done),
     .pipe_busy      (pipe_busy),
     .table_busy     (table_busy),
+    .block_start    (block_start),
     .tag_pilot      (tag_pilot),
     .tag_bin        (tag_bin),
     .tag_first      (tag_first),
@@ -108,10 +114,13 @@ module wfcc_bin_path
     .clk           (clk),
     .dp_rst_n      (dp_rst_n),
     .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
     .tag_bin       (tag_bin),
     .tag_negate    (tag_negate),
     .tag_carrier   (tag_carrier),
     .tag_index     (tag_index),
+    .valid_stages  (valid_stages),
+    .pilot_capture (pilot_capture),
     .bin_rd_data   (bin_rd_data),
     .bin_re        (bin_re),
     .bin_im        (bin_im),
@@ -131,6 +140,7 @@ module wfcc_bin_path
   wfcc_phase_loop u_phase_loop (
     .clk            (clk),
     .dp_rst_n       (dp_rst_n),
+    .scan_en        (scan_en),
     .pilot_valid    (pilot_valid),
     .pilot_im       (pilot_im),
     .loop_en        (loop_en),
@@ -143,30 +153,34 @@ module wfcc_bin_path
   );
 
   wfcc_rotator u_rotator (
-    .clk          (clk),
-    .dp_rst_n     (dp_rst_n),
-    .tag_pilot    (tag_pilot),
-    .tag_bin      (tag_bin),
-    .tag_first    (tag_first),
-    .tag_last     (tag_last),
-    .tag_cross    (tag_cross),
-    .tag_carrier  (tag_carrier),
-    .tag_size     (tag_size),
-    .phase_bin    (phase_bin),
-    .slope        (slope),
-    .bin_re       (bin_re),
-    .bin_im       (bin_im),
-    .weighted_re  (weighted_re),
-    .weighted_im  (weighted_im),
-    .ifft_valid   (ifft_valid),
-    .ifft_first   (ifft_first),
-    .ifft_last    (ifft_last),
-    .ifft_carrier (ifft_carrier),
-    .ifft_size    (ifft_size),
-    .ifft_data    (ifft_data),
-    .pilot_valid  (pilot_valid),
-    .pilot_im     (pilot_im),
-    .pipe_busy    (pipe_busy)
+    .clk           (clk),
+    .dp_rst_n      (dp_rst_n),
+    .scan_en       (scan_en),
+    .block_start   (block_start),
+    .tag_pilot     (tag_pilot),
+    .tag_bin       (tag_bin),
+    .tag_first     (tag_first),
+    .tag_last      (tag_last),
+    .tag_cross     (tag_cross),
+    .tag_carrier   (tag_carrier),
+    .tag_size      (tag_size),
+    .phase_bin     (phase_bin),
+    .slope         (slope),
+    .bin_re        (bin_re),
+    .bin_im        (bin_im),
+    .weighted_re   (weighted_re),
+    .weighted_im   (weighted_im),
+    .ifft_valid    (ifft_valid),
+    .ifft_first    (ifft_first),
+    .ifft_last     (ifft_last),
+    .ifft_carrier  (ifft_carrier),
+    .ifft_size     (ifft_size),
+    .ifft_data     (ifft_data),
+    .pilot_valid   (pilot_valid),
+    .pilot_im      (pilot_im),
+    .pipe_busy     (pipe_busy),
+    .valid_stages  (valid_stages),
+    .pilot_capture (pilot_capture)
   );
 
 endmodule

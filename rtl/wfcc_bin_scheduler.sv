@@ -5,6 +5,7 @@ module wfcc_bin_scheduler
 (
   input  logic                 clk,
   input  logic                 dp_rst_n,
+  input  logic                 scan_en,
 
   // Bin buffer
   input  logic                 blk_ready,
@@ -26,6 +27,7 @@ module wfcc_bin_scheduler
   input  logic                 table_busy,
 
   // Tags of the read in this cycle
+  output logic                 block_start,
   output logic                 tag_pilot,
   output logic                 tag_bin,
   output logic                 tag_first,
@@ -82,6 +84,17 @@ module wfcc_bin_scheduler
   logic                       finish;
   logic [7:0]                 block_cycle;
 
+  logic                       config_enable;
+  logic                       config_clk;
+  logic                       shadow_enable;
+  logic                       shadow_clk;
+  logic                       next_enable;
+  logic                       next_clk;
+  logic                       count_enable;
+  logic                       count_clk;
+  logic                       read_enable;
+  logic                       read_clk;
+
   // Count the idle cycles the IFFT needs before a smaller block
   function automatic logic [GAP_WIDTH-1:0] gap_length(input logic [2:0] previous, input logic [2:0] next);
     logic [GAP_WIDTH-1:0] points;
@@ -104,7 +117,18 @@ module wfcc_bin_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the configuration copy while a block runs. Only the start and the idle
+  // phase product read it, and both see the copy of the cycle before the start.
+  assign config_enable = !busy;
+
+  wfcc_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (config_enable),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     cfg_q <= cfg;
   end
 
@@ -119,24 +143,33 @@ module wfcc_bin_scheduler
   assign gap_ok = (next_gap == '0) || (!tag_bin && ({1'b0, gap_count} + 1'b1 >= {1'b0, next_gap}));
   assign begin_carrier = busy && slope_ok && !tail && !more_bins && (remaining != 4'b0000) && gap_ok;
   assign finish = busy && slope_ok && !tail && !more_bins && (remaining == 4'b0000);
+  assign block_start = start;
 
   // Feed the pilot bin to the phase product while idle. The product register then holds the
   // pilot's phase at the start edge without a path from blk_ready into the multiplier.
   assign phase_bin = busy ? current_start : bank.pilot_bin;
 
+  // Gate the block's settings except at its start
+  assign shadow_enable = start;
+
+  wfcc_clock_gate u_shadow_gate (
+    .clk         (clk),
+    .enable      (shadow_enable),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clk)
+  );
+
   // Sample the bank at the block start
-  always_ff @(posedge clk) begin
-    if (start) begin
-      shadow_start <= bank.carrier_start;
-      shadow_size <= bank.carrier_size;
-      parity <= blocks[0];
-      // A pilot in bin 0 gives the loop no error to act on, so the block runs with the loop off
-      loop_en <= bank.loop_en && (bank.pilot_bin != 8'd0);
-      pilot_negative <= bank.pilot_bin[7];
-      kp <= bank.kp;
-      ki <= bank.ki;
-      slope_set <= bank.slope_set;
-    end
+  always_ff @(posedge shadow_clk) begin
+    shadow_start <= bank.carrier_start;
+    shadow_size <= bank.carrier_size;
+    parity <= blocks[0];
+    // A pilot in bin 0 gives the loop no error to act on, so the block runs with the loop off
+    loop_en <= bank.loop_en && (bank.pilot_bin != 8'd0);
+    pilot_negative <= bank.pilot_bin[7];
+    kp <= bank.kp;
+    ki <= bank.ki;
+    slope_set <= bank.slope_set;
   end
 
   // Pick the next active carrier
@@ -149,7 +182,18 @@ module wfcc_bin_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the next-carrier choice except in the cycle after a start or a carrier begins.
+  // Its inputs change only at those edges, and no carrier begins in that cycle.
+  assign next_enable = tag_pilot || tag_first;
+
+  wfcc_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (next_enable),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
     next_carrier <= lowest;
     next_start <= shadow_start[lowest];
     next_size <= shadow_size[lowest];
@@ -166,7 +210,6 @@ module wfcc_bin_scheduler
       blk_done <= 1'b0;
       slope_fresh <= 1'b0;
       remaining <= 4'b0000;
-      blocks <= 32'd0;
     end else begin
       if (start) begin
         busy <= 1'b1;
@@ -191,14 +234,43 @@ module wfcc_bin_scheduler
       end else if (begin_carrier) begin
         remaining[next_carrier] <= 1'b0;
       end
-      if (blk_done) begin
-        blocks <= blocks + 32'd1;
-      end
     end
   end
 
+  // Gate the block counter except at a block's end
+  // Open in reset too, so that a reset held from power-up clears the bank in simulation
+  assign count_enable = blk_done | ~dp_rst_n;
+
+  wfcc_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_enable),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  // Count the blocks
+  always_ff @(posedge count_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      blocks <= 32'd0;
+    end else begin
+      blocks <= blocks + 32'd1;
+    end
+  end
+
+  // Gate the read issue while no block runs. Outside a block every tag is already
+  // low and every address holds, since the block ends three cycles after its last read.
+  // Open in reset too, so that a reset held from power-up clears the bank in simulation
+  assign read_enable = busy || start || !dp_rst_n;
+
+  wfcc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
   // Issue the reads and their tags
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  always_ff @(posedge read_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       bin_rd_en <= 1'b0;
       bin_rd_addr <= 8'd0;

@@ -3,6 +3,7 @@
 module wfcc_bist_seq (
   input  logic                        clk,
   input  logic                        clk_rst_n,
+  input  logic                        scan_en,
 
   // Control and result from and to the TAP
   input  logic                        bist_start,
@@ -31,6 +32,7 @@ module wfcc_bist_seq (
   localparam logic [2:0]  SWITCH_CYCLES = 3'd3;
   localparam logic [2:0]  SETTLE_CYCLES = 3'd5;
   localparam logic [2:0]  RELEASE_CYCLES = 3'd3;
+  localparam logic [2:0]  CLEAR_CYCLES = 3'd3;
 
   typedef enum logic [3:0] {
     STATE_IDLE,
@@ -87,6 +89,9 @@ module wfcc_bist_seq (
   logic        march;
   logic [10:0] out_men;
 
+  logic        run_enable;
+  logic        run_clk;
+
   // Synchronize the start from the TAP
   wfcc_sync u_start_sync (
     .clk   (clk),
@@ -113,8 +118,22 @@ module wfcc_bist_seq (
   // so that a packet stalled by m_axis_tready is finished before the datapath is reset.
   assign start_held = start_seen || (state == STATE_STOP && idle_run != IDLE_CYCLES);
 
+  // Gate the sequencer between runs. The gate stays open for three cycles
+  // after the return to idle, counted by the free-running count, so that
+  // bist_result and port_b clear and port_b reaches the collar buses. It is
+  // open during reset too, because a simulation that starts in reset sees no
+  // reset edge and resets these flip-flops only at a clock edge.
+  assign run_enable = start_seen | (state != STATE_IDLE) | (count != CLEAR_CYCLES) | ~clk_rst_n;
+
+  wfcc_clock_gate u_run_gate (
+    .clk         (clk),
+    .enable      (run_enable),
+    .test_enable (scan_en),
+    .gated_clk   (run_clk)
+  );
+
   // Register the incoming levels
-  always_ff @(posedge clk or negedge clk_rst_n) begin
+  always_ff @(posedge run_clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       idle_seen <= '0;
       all_idle <= 1'b0;
@@ -219,7 +238,7 @@ module wfcc_bist_seq (
     endcase
   end
 
-  always_ff @(posedge clk or negedge clk_rst_n) begin
+  always_ff @(posedge run_clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       state <= STATE_IDLE;
       selected <= '0;
@@ -285,7 +304,7 @@ module wfcc_bist_seq (
   end
 
   // Drive the outputs from the next state
-  always_ff @(posedge clk or negedge clk_rst_n) begin
+  always_ff @(posedge run_clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       stop_req <= 1'b0;
       bist_restart <= 1'b0;
@@ -309,7 +328,7 @@ module wfcc_bist_seq (
   // Form the next operation on the buses
   assign march = (state == STATE_MARCH);
 
-  always_ff @(posedge clk or negedge clk_rst_n) begin
+  always_ff @(posedge run_clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       bus_hold <= 1'b0;
       bus_en <= 1'b0;
@@ -341,7 +360,7 @@ module wfcc_bist_seq (
   end
 
   // Register the buses again on their way along the strip
-  always_ff @(posedge clk or negedge clk_rst_n) begin
+  always_ff @(posedge run_clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       bist_bus <= '0;
     end else begin

@@ -4,6 +4,7 @@ module wfcc_capture (
   input  logic                          clk,
   input  logic                          dp_rst_n,
   input  logic                          scan_mode,
+  input  logic                          scan_en,
   input  logic                          adc_valid,
   input  logic [11:0]                   adc_i,
   input  logic [11:0]                   adc_q,
@@ -52,6 +53,15 @@ module wfcc_capture (
   logic [1:0]  read_from_odd;
   logic [31:0] mem_rd_data [2];
 
+  logic        input_enable;
+  logic        input_clk;
+  logic        sample_enable;
+  logic        sample_clk;
+  logic        write_enable;
+  logic        write_clk;
+  logic        read_enable;
+  logic        read_clk;
+
   // Register the ADC port
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -61,7 +71,19 @@ module wfcc_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the port register while no sample is offered. The enable comes
+  // straight from the port, whose input budget leaves most of the cycle
+  // before the gate's early clock edge.
+  assign input_enable = adc_valid;
+
+  wfcc_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (input_enable),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     adc_i_q <= adc_i;
     adc_q_q <= adc_q;
   end
@@ -74,18 +96,35 @@ module wfcc_capture (
   // 255 reads it.
   assign complete = accept & primed & (sample_index[6:0] == 7'h7f);
 
-  // Number the accepted samples
+  // Mark the cycle after an accepted sample
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       accepted <= 1'b0;
+    end else begin
+      accepted <= accept;
+    end
+  end
+
+  // Gate the sample count and holding register between accepted samples.
+  // The gate is also open in reset, because a simulation that starts in
+  // reset has no reset edge and resets these flip-flops only at a clock edge.
+  assign sample_enable = accept | ~dp_rst_n;
+
+  wfcc_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (sample_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  // Number the accepted samples
+  always_ff @(posedge sample_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
       sample_index <= '0;
       primed <= 1'b0;
     end else begin
-      accepted <= accept;
-      if (accept) begin
-        sample_index <= sample_index + 10'd1;
-      end
-      if (accept && sample_index[7]) begin
+      sample_index <= sample_index + 10'd1;
+      if (sample_index[7]) begin
         primed <= 1'b1;
       end
     end
@@ -105,12 +144,10 @@ module wfcc_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      hold_index <= sample_index;
-      hold_i <= adc_i_q;
-      hold_q <= adc_q_q;
-    end
+  always_ff @(posedge sample_clk) begin
+    hold_index <= sample_index;
+    hold_i <= adc_i_q;
+    hold_q <= adc_q_q;
   end
 
   // Register the write port
@@ -124,11 +161,19 @@ module wfcc_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      write_index <= hold_index;
-      write_data <= {hold_i, 4'd0, hold_q, 4'd0};
-    end
+  // Gate the write address and data until the held sample issues
+  assign write_enable = issue;
+
+  wfcc_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_index <= hold_index;
+    write_data <= {hold_i, 4'd0, hold_q, 4'd0};
   end
 
   // Start the pending block at a frame boundary unless stopped
@@ -154,13 +199,24 @@ module wfcc_capture (
     end
   end
 
+  // Gate the read address in even frame cycles. A block starts in frame
+  // cycle 255, which is odd, so the gate passes that load too.
+  assign read_enable = frame_position[0] | ~dp_rst_n;
+
+  wfcc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
   // Read samples 128 b to 128 b + 255 in order
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  always_ff @(posedge read_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       read_address <= '0;
     end else if (block_start) begin
       read_address <= {block_count[1:0], 6'd0};
-    end else if (frame_position[0]) begin
+    end else begin
       read_address <= read_address + 8'd1;
     end
   end
@@ -225,6 +281,7 @@ module wfcc_capture (
     .clk       (clk),
     .rst_n     (dp_rst_n),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .wr_en     (write_even),
     .wr_addr   (write_index[8:1]),
     .wr_data   (write_data),
@@ -241,6 +298,7 @@ module wfcc_capture (
     .clk       (clk),
     .rst_n     (dp_rst_n),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .wr_en     (write_odd),
     .wr_addr   (write_index[8:1]),
     .wr_data   (write_data),

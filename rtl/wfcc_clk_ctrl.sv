@@ -6,6 +6,7 @@ module wfcc_clk_ctrl (
   input  logic                p_rst_n,
   input  logic                rst_n,
   input  logic                scan_mode,
+  input  logic                scan_en,
 
   // Configuration bank from the APB side
   input  logic                bank_req,
@@ -98,6 +99,15 @@ module wfcc_clk_ctrl (
   logic           restart_delay;
   logic           dp_rst_q;
 
+  logic           copy_enable;
+  logic           copy_clk;
+  logic           config_enable;
+  logic           config_clk;
+  logic           request_enable;
+  logic           request_clk;
+  logic           reply_enable;
+  logic           reply_clk;
+
   // Track the pclk domain's reset state
   wfcc_reset_sync u_pclk_state (
     .clk       (clk),
@@ -138,16 +148,32 @@ module wfcc_clk_ctrl (
   assign bank_take = ~bank_taken & bank_req_seen & ~pclk_down;
   assign bank_taken_next = bank_take | (bank_taken & bank_req_seen & ~pclk_down);
 
+  // Gate the bank copy until a bank is taken. The gate is also open in
+  // reset, because a simulation that starts in reset has no reset edge and
+  // resets these flip-flops only at a clock edge.
+  assign copy_enable = bank_take | ~clk_rst_n;
+
+  wfcc_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (copy_enable),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      cfg_copy <= BANK_RESET;
+    end else begin
+      cfg_copy <= bank_data;
+    end
+  end
+
   always_ff @(posedge clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       bank_taken <= 1'b0;
-      cfg_copy <= BANK_RESET;
       weights_valid_copy <= 1'b0;
     end else begin
       bank_taken <= bank_taken_next;
-      if (bank_take) begin
-        cfg_copy <= bank_data;
-      end
       if (bist_restart) begin
         weights_valid_copy <= 1'b0;
       end else if (bank_take && bank_token) begin
@@ -172,13 +198,30 @@ module wfcc_clk_ctrl (
 
   assign bank_valid = cfg_valid_copy;
 
+  // Gate the strip copy while no bank is taken. The copy changes only at a
+  // take, and bank_taken is set in the cycle after it.
+  assign config_enable = bank_taken | ~clk_rst_n;
+
+  wfcc_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (config_enable),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
   // Register the configuration on its way along the strip
-  always_ff @(posedge clk or negedge clk_rst_n) begin
+  always_ff @(posedge config_clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       cfg <= BANK_RESET;
-      weights_valid <= 1'b0;
     end else begin
       cfg <= cfg_copy;
+    end
+  end
+
+  always_ff @(posedge clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      weights_valid <= 1'b0;
+    end else begin
       weights_valid <= weights_valid_copy;
     end
   end
@@ -239,25 +282,38 @@ module wfcc_clk_ctrl (
     endcase
   end
 
-  always_ff @(posedge clk or negedge clk_rst_n) begin
+  // Gate the request copy until an access is taken
+  assign request_enable = access_take | ~clk_rst_n;
+
+  wfcc_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_enable),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  // Capture the held request
+  always_ff @(posedge request_clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
-      access_state <= ACCESS_IDLE;
       access_weight <= 1'b0;
-      withdrawn <= 1'b0;
-      wt_req <= 1'b0;
       wt_write <= 1'b0;
       wt_addr <= '0;
       wt_wdata <= '0;
     end else begin
-      access_state <= access_next;
+      access_weight <= acc_weight;
+      wt_write <= acc_write;
+      wt_addr <= acc_index;
+      wt_wdata <= acc_wdata;
+    end
+  end
 
-      // Capture the held request
-      if (access_take) begin
-        access_weight <= acc_weight;
-        wt_write <= acc_write;
-        wt_addr <= acc_index;
-        wt_wdata <= acc_wdata;
-      end
+  always_ff @(posedge clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      access_state <= ACCESS_IDLE;
+      withdrawn <= 1'b0;
+      wt_req <= 1'b0;
+    end else begin
+      access_state <= access_next;
 
       // Note a withdrawn request
       if (access_take) begin
@@ -286,12 +342,22 @@ module wfcc_clk_ctrl (
     end
   end
 
+  // Gate the response outside the cycles that set it
+  assign reply_enable = (access_state == ACCESS_DECODE) | ((access_state == ACCESS_WEIGHT) & wt_ack);
+
+  wfcc_clock_gate u_reply_gate (
+    .clk         (clk),
+    .enable      (reply_enable),
+    .test_enable (scan_en),
+    .gated_clk   (reply_clk)
+  );
+
   // Hold the response a cycle before the acknowledge
-  always_ff @(posedge clk) begin
+  always_ff @(posedge reply_clk) begin
     if (access_state == ACCESS_DECODE) begin
       acc_rdata <= (access_weight || wt_write) ? '0 : read_value;
       acc_error <= access_weight;
-    end else if (access_state == ACCESS_WEIGHT && wt_ack) begin
+    end else begin
       acc_rdata <= wt_write ? '0 : {{16{wt_rdata[15]}}, wt_rdata};
       acc_error <= 1'b0;
     end

@@ -5,6 +5,7 @@ module wfcc_ifft
 (
   input  logic                 clk,
   input  logic                 dp_rst_n,
+  input  logic                 scan_en,
   input  logic                 ifft_valid,
   input  logic                 ifft_first,
   input  logic                 ifft_last,
@@ -52,17 +53,40 @@ module wfcc_ifft
   logic [4:0]           descriptor_head;
   logic                 push;
   logic                 pop;
+  logic                 input_enable;
+  logic                 input_clk;
+  logic                 descriptor_enable;
+  logic                 descriptor_clk;
+  logic                 output_enable;
+  logic                 output_clk;
 
   // Register the inputs
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       input_valid <= 1'b0;
+    end else begin
+      input_valid <= ifft_valid;
+    end
+  end
+
+  // Gate the input word while no value arrives
+  // Open in reset too, so that a reset held from power-up clears the bank in simulation
+  assign input_enable = ifft_valid | ~dp_rst_n;
+
+  wfcc_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (input_enable),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
       input_first <= 1'b0;
       input_last <= 1'b0;
       input_carrier <= '0;
       input_size <= '0;
     end else begin
-      input_valid <= ifft_valid;
       input_first <= ifft_first;
       input_last <= ifft_last;
       input_carrier <= ifft_carrier;
@@ -70,7 +94,7 @@ module wfcc_ifft
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge input_clk) begin
     input_data <= ifft_data;
   end
 
@@ -126,6 +150,7 @@ module wfcc_ifft
     ) u_stage (
       .clk       (clk),
       .dp_rst_n  (dp_rst_n),
+      .scan_en   (scan_en),
       .in_valid  (stage_in_valid[stage]),
       .in_first  (stage_in_first[stage]),
       .in_data   (stage_in_data[stage]),
@@ -144,10 +169,18 @@ module wfcc_ifft
   assign pop = final_valid & final_first;
   assign descriptor_head = descriptor[descriptor_read];
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      descriptor[descriptor_write] <= {input_carrier, input_size};
-    end
+  // Gate the descriptors while no block enters
+  assign descriptor_enable = push;
+
+  wfcc_clock_gate u_descriptor_gate (
+    .clk         (clk),
+    .enable      (descriptor_enable),
+    .test_enable (scan_en),
+    .gated_clk   (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
+    descriptor[descriptor_write] <= {input_carrier, input_size};
   end
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
@@ -174,15 +207,26 @@ module wfcc_ifft
     end
   end
 
+  // Gate the output registers while no value leaves the last stage
+  // Open in reset too, so that a reset held from power-up clears the bank in simulation
+  assign output_enable = final_valid | ~dp_rst_n;
+
+  wfcc_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_enable),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
   // Number the outputs within their block
   assign final_position = final_first ? '0 : final_count;
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  always_ff @(posedge output_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       final_count <= '0;
       block_carrier <= '0;
       block_size <= '0;
-    end else if (final_valid) begin
+    end else begin
       final_count <= final_position + 1'b1;
       if (final_first) begin
         block_carrier <= descriptor_head[4:3];
@@ -199,12 +243,18 @@ module wfcc_ifft
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       out_valid <= 1'b0;
+    end else begin
+      out_valid <= final_valid;
+    end
+  end
+
+  always_ff @(posedge output_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
       out_position <= '0;
       out_last <= 1'b0;
       out_carrier <= '0;
       out_size <= '0;
     end else begin
-      out_valid <= final_valid;
       out_position <= final_position;
       out_last <= final_last;
       out_carrier <= final_first ? descriptor_head[4:3] : block_carrier;
@@ -212,7 +262,7 @@ module wfcc_ifft
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge output_clk) begin
     out_data <= stage_out_data[STAGES-1];
   end
 

@@ -5,6 +5,7 @@ module wfcc_ifft_stage #(
 ) (
   input  logic        clk,
   input  logic        dp_rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic        in_first,
   input  logic [31:0] in_data,
@@ -43,6 +44,8 @@ module wfcc_ifft_stage #(
   logic [31:0]        push;
   logic [DELAY:0]     valid_line;
   logic [DELAY:0]     first_line;
+  logic               stage_enable;
+  logic               stage_clk;
 
   function automatic logic [15:0] sat16(input logic signed [17:0] value);
     if (value > 18'sd32767) begin
@@ -54,10 +57,21 @@ module wfcc_ifft_stage #(
     end
   endfunction
 
+  // Gate the stage registers while no block is in the stage
+  // Open in reset too, so that a reset held from power-up clears the bank in simulation
+  assign stage_enable = in_valid | busy | ~dp_rst_n;
+
+  wfcc_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (stage_enable),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
   // Count positions within the block
   assign position = in_first ? '0 : count;
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  always_ff @(posedge stage_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       count <= '0;
     end else if (in_valid) begin
@@ -78,12 +92,12 @@ module wfcc_ifft_stage #(
   assign push = butterfly ? lower : in_data;
 
   // Emit the upper result or the delayed lower result
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     out_data <= butterfly ? upper : head;
   end
 
   // Delay the tags by the stage latency
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  always_ff @(posedge stage_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       valid_line <= '0;
       first_line <= '0;
@@ -102,7 +116,7 @@ module wfcc_ifft_stage #(
   // which returns them unchanged.
   if (DELAY == 1) begin : g_plain
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       head <= push;
     end
 
@@ -113,7 +127,7 @@ module wfcc_ifft_stage #(
     logic [31:0] rotated;
 
     // Register the pushed value
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       entry <= push;
       rotate <= butterfly & position[0];
     end
@@ -121,7 +135,7 @@ module wfcc_ifft_stage #(
     // Multiply by j where n = 1
     assign rotated = {sat16(-18'(signed'(entry[15:0]))), entry[31:16]};
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       head <= rotate ? rotated : entry;
     end
 
@@ -151,7 +165,7 @@ module wfcc_ifft_stage #(
     endfunction
 
     // Register the pushed value and its twiddle
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       entry <= push;
       code <= butterfly ? position[1:0] : 2'd0;
     end
@@ -160,7 +174,7 @@ module wfcc_ifft_stage #(
     assign entry_re = entry[31:16];
     assign entry_im = entry[15:0];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       unity <= ~code[0];
       case (code)
         2'd0: begin
@@ -183,7 +197,7 @@ module wfcc_ifft_stage #(
     end
 
     // Multiply by the constant
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       product_re <= scale(operand_re, unity);
       product_im <= scale(operand_im, unity);
     end
@@ -192,7 +206,7 @@ module wfcc_ifft_stage #(
     assign rounded_re = 18'((product_re + 32'sd8192) >>> 14);
     assign rounded_im = 18'((product_im + 32'sd8192) >>> 14);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       head <= {sat16(rounded_re), sat16(rounded_im)};
     end
 
@@ -211,7 +225,7 @@ module wfcc_ifft_stage #(
     logic [31:0]          tail [TAIL];
 
     // Register the pushed value and its twiddle index
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       entry <= push;
       index <= position[HALF_BIT-1:0];
       unity <= ~butterfly;
@@ -222,7 +236,7 @@ module wfcc_ifft_stage #(
     assign coefficient_sin = unity ? 16'sd0 : TWIDDLE_SIN[32'(index) * STEP];
 
     wfcc_cmul u_twiddle (
-      .clk  (clk),
+      .clk  (stage_clk),
       .a_re (entry[31:16]),
       .a_im (entry[15:0]),
       .c    (coefficient_cos),
@@ -232,7 +246,7 @@ module wfcc_ifft_stage #(
     );
 
     // Delay the rest of the loop
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       tail[0] <= {twiddled_re, twiddled_im};
       for (int word = 1; word < TAIL; word++) begin
         tail[word] <= tail[word-1];

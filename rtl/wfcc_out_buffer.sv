@@ -5,6 +5,7 @@ module wfcc_out_buffer
 (
   input  logic                 clk,
   input  logic                 dp_rst_n,
+  input  logic                 scan_en,
 
   // IFFT output of this carrier
   input  logic                 sample_valid,
@@ -51,6 +52,14 @@ module wfcc_out_buffer
   logic [2:0]           queue_size [16];
   logic                 enqueue;
   logic                 dequeue;
+  logic                 drop_enable;
+  logic                 drop_clk;
+  logic                 write_enable;
+  logic                 write_clk;
+  logic                 queue_enable;
+  logic                 queue_clk;
+  logic                 count_enable;
+  logic                 count_clk;
 
   // Keep samples M/4 to 3M/4 - 1 of the block
   for (genvar bit_index = 0; bit_index < IFFT_LOG2; bit_index++) begin : g_reverse
@@ -76,9 +85,20 @@ module wfcc_out_buffer
     end
   end
 
+  // Gate the drop counter between first values and clears
+  // Open in reset too, so that a reset held from power-up clears the bank in simulation
+  assign drop_enable = (sample_valid & first) | drop_clear | ~dp_rst_n;
+
+  wfcc_clock_gate u_drop_gate (
+    .clk         (clk),
+    .enable      (drop_enable),
+    .test_enable (scan_en),
+    .gated_clk   (drop_clk)
+  );
+
   // Count dropped blocks
   // A clear in the cycle of a drop restarts the count at 1, so that the drop is not lost.
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  always_ff @(posedge drop_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       drop_count <= '0;
     end else if (drop_clear) begin
@@ -99,11 +119,19 @@ module wfcc_out_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_next) begin
-      mem_wr_addr <= write_base + offset;
-      mem_wr_data <= sample_data;
-    end
+  // Gate the write address and data while no kept sample arrives
+  assign write_enable = write_next;
+
+  wfcc_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    mem_wr_addr <= write_base + offset;
+    mem_wr_data <= sample_data;
   end
 
   // Read where the arbiter asks, never in a write cycle
@@ -120,25 +148,49 @@ module wfcc_out_buffer
   assign enqueue = sample_valid & sample_last & accept;
   assign dequeue = read_request & read_last;
 
-  always_ff @(posedge clk) begin
-    if (enqueue) begin
-      queue_size[queue_write] <= sample_size;
+  // Gate the block queue while no block ends
+  // Open in reset too, so that a reset held from power-up clears the bank in simulation
+  assign queue_enable = enqueue | ~dp_rst_n;
+
+  wfcc_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (queue_enable),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    queue_size[queue_write] <= sample_size;
+  end
+
+  always_ff @(posedge queue_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      write_base <= '0;
+      queue_write <= '0;
+    end else begin
+      write_base <= write_base + 8'(half);
+      queue_write <= queue_write + 1'b1;
     end
   end
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  // Gate the read pointers and counts while no block ends or drains
+  // Open in reset too, so that a reset held from power-up clears the bank in simulation
+  assign count_enable = enqueue | read_request | ~dp_rst_n;
+
+  wfcc_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_enable),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      write_base <= '0;
       read_pointer <= '0;
       used <= '0;
       queued <= '0;
-      queue_write <= '0;
       queue_read <= '0;
     end else begin
-      if (enqueue) begin
-        write_base <= write_base + 8'(half);
-        queue_write <= queue_write + 1'b1;
-      end
       if (read_request) begin
         read_pointer <= read_pointer + 1'b1;
       end

@@ -6,6 +6,7 @@ module wfcc_output
   input  logic                  clk,
   input  logic                  dp_rst_n,
   input  logic                  scan_mode,
+  input  logic                  scan_en,
 
   // IFFT input from the bin path
   input  logic                  ifft_valid,
@@ -58,6 +59,7 @@ module wfcc_output
   wfcc_ifft u_ifft (
     .clk          (clk),
     .dp_rst_n     (dp_rst_n),
+    .scan_en      (scan_en),
     .ifft_valid   (ifft_valid),
     .ifft_first   (ifft_first),
     .ifft_last    (ifft_last),
@@ -80,6 +82,7 @@ module wfcc_output
   wfcc_out_buffer u_out_buffer0 (
     .clk             (clk),
     .dp_rst_n        (dp_rst_n),
+    .scan_en         (scan_en),
     .sample_valid    (carrier_valid[0]),
     .sample_position (sample_position),
     .sample_last     (sample_last),
@@ -102,6 +105,7 @@ module wfcc_output
   wfcc_out_buffer u_out_buffer1 (
     .clk             (clk),
     .dp_rst_n        (dp_rst_n),
+    .scan_en         (scan_en),
     .sample_valid    (carrier_valid[1]),
     .sample_position (sample_position),
     .sample_last     (sample_last),
@@ -124,6 +128,7 @@ module wfcc_output
   wfcc_out_buffer u_out_buffer2 (
     .clk             (clk),
     .dp_rst_n        (dp_rst_n),
+    .scan_en         (scan_en),
     .sample_valid    (carrier_valid[2]),
     .sample_position (sample_position),
     .sample_last     (sample_last),
@@ -146,6 +151,7 @@ module wfcc_output
   wfcc_out_buffer u_out_buffer3 (
     .clk             (clk),
     .dp_rst_n        (dp_rst_n),
+    .scan_en         (scan_en),
     .sample_valid    (carrier_valid[3]),
     .sample_position (sample_position),
     .sample_last     (sample_last),
@@ -172,6 +178,7 @@ module wfcc_output
     .clk       (clk),
     .rst_n     (dp_rst_n),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .wr_en     (mem_wr_en[0]),
     .wr_addr   (mem_wr_addr[0]),
     .wr_data   (mem_wr_data[0]),
@@ -188,6 +195,7 @@ module wfcc_output
     .clk       (clk),
     .rst_n     (dp_rst_n),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .wr_en     (mem_wr_en[1]),
     .wr_addr   (mem_wr_addr[1]),
     .wr_data   (mem_wr_data[1]),
@@ -204,6 +212,7 @@ module wfcc_output
     .clk       (clk),
     .rst_n     (dp_rst_n),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .wr_en     (mem_wr_en[2]),
     .wr_addr   (mem_wr_addr[2]),
     .wr_data   (mem_wr_data[2]),
@@ -220,6 +229,7 @@ module wfcc_output
     .clk       (clk),
     .rst_n     (dp_rst_n),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .wr_en     (mem_wr_en[3]),
     .wr_addr   (mem_wr_addr[3]),
     .wr_data   (mem_wr_data[3]),
@@ -234,6 +244,7 @@ module wfcc_output
   wfcc_stream_arbiter u_arbiter (
     .clk           (clk),
     .dp_rst_n      (dp_rst_n),
+    .scan_en       (scan_en),
     .stop_req      (stop_req),
     .queue_ready   (queue_ready),
     .head_size     (head_size),

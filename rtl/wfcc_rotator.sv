@@ -3,8 +3,10 @@
 module wfcc_rotator (
   input  logic               clk,
   input  logic               dp_rst_n,
+  input  logic               scan_en,
 
   // Tags of the read in this cycle
+  input  logic               block_start,
   input  logic               tag_pilot,
   input  logic               tag_bin,
   input  logic               tag_first,
@@ -32,7 +34,11 @@ module wfcc_rotator (
   // Rotated pilot
   output logic               pilot_valid,
   output logic signed [15:0] pilot_im,
-  output logic               pipe_busy
+  output logic               pipe_busy,
+
+  // Delayed tags for the weighting's clock gates
+  output logic [5:1]         valid_stages,
+  output logic               pilot_capture
 );
 
   // Cycles from bin read to IFFT output
@@ -58,8 +64,29 @@ module wfcc_rotator (
   logic signed [15:0]    rotated_re;
   logic signed [15:0]    rotated_im;
 
+  logic                  tag_enable;
+  logic                  tag_clk;
+  logic                  operand_enable;
+  logic                  operand_clk;
+  logic                  sincos_enable;
+  logic                  sincos_clk;
+  logic                  rotate_enable;
+  logic                  rotate_clk;
+
+  // Gate the tag pipes while they and their inputs are empty. The carrier and size
+  // tags change only with a valid bin, so the held stages match the ungated ones.
+  // Open in reset too, so that a reset held from power-up clears the bank in simulation
+  assign tag_enable = tag_bin || tag_pilot || pipe_busy || (pilot_pipe != '0) || !dp_rst_n;
+
+  wfcc_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (tag_enable),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
   // Delay the tags along the datapath
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  always_ff @(posedge tag_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       valid_pipe <= '0;
       first_pipe <= '0;
@@ -80,16 +107,29 @@ module wfcc_rotator (
   end
 
   assign pipe_busy = |valid_pipe;
+  assign valid_stages = valid_pipe[5:1];
+  assign pilot_capture = pilot_pipe[2];
+
+  // Gate the phase operands except ahead of a load or a wrap. The pilot's product
+  // is taken in the start cycle, while the scheduler still shows the pilot bin.
+  assign operand_enable = block_start || first_pipe[2] || cross_pipe[2];
+
+  wfcc_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (operand_enable),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
 
   // Multiply the slope by the signed start bin in three slices
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operand_clk) begin
     product_low <= slope * 24'(phase_bin[2:0]);
     product_mid <= 21'(slope[20:0] * 21'(phase_bin[5:3]));
     product_high <= (phase_bin[6] ? slope[17:0] : 18'd0) - (phase_bin[7] ? {slope[16:0], 1'b0} : 18'd0);
   end
 
   // Precompute the step from bin 127 to bin 128
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operand_clk) begin
     slope_wrap <= slope - {slope[15:0], 8'd0};
   end
 
@@ -102,8 +142,18 @@ module wfcc_rotator (
     end
   end
 
+  // Gate the sine table except for the phases of a bin or the pilot
+  assign sincos_enable = valid_pipe[4] || valid_pipe[5] || pilot_pipe[1] || pilot_pipe[2];
+
+  wfcc_clock_gate u_sincos_gate (
+    .clk         (clk),
+    .enable      (sincos_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sincos_clk)
+  );
+
   wfcc_sincos u_sincos (
-    .clk           (clk),
+    .clk           (sincos_clk),
     .phase         (phase[23:14]),
     .cos_value     (cos_value),
     .neg_sin_value (neg_sin_value)
@@ -113,8 +163,18 @@ module wfcc_rotator (
   assign rotate_re = pilot_pipe[3] ? bin_re : weighted_re;
   assign rotate_im = pilot_pipe[3] ? bin_im : weighted_im;
 
+  // Gate the multiplier while no bin or pilot is in it
+  assign rotate_enable = (valid_pipe[10:6] != '0) || (pilot_pipe[7:3] != '0);
+
+  wfcc_clock_gate u_rotate_gate (
+    .clk         (clk),
+    .enable      (rotate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (rotate_clk)
+  );
+
   wfcc_cmul u_cmul (
-    .clk  (clk),
+    .clk  (rotate_clk),
     .a_re (rotate_re),
     .a_im (rotate_im),
     .c    (cos_value),

@@ -6,6 +6,7 @@ module wfcc_sram_1p #(
   input  logic                clk,
   input  logic                rst_n,
   input  logic                scan_mode,
+  input  logic                scan_en,
   input  logic                wr_en,
   input  logic [7:0]          wr_addr,
   input  logic [WIDTH-1:0]    wr_data,
@@ -20,6 +21,8 @@ module wfcc_sram_1p #(
   logic [WIDTH-1:0] dout;
   logic             men;
   logic [7:0]       addr;
+  logic             read_d1;
+  logic             read_clk;
 
   // One access per cycle on a single port
   always_ff @(posedge clk) begin
@@ -73,8 +76,25 @@ module wfcc_sram_1p #(
     );
   end
 
+  // Note each read, functional or BIST, for the capture in the next cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_d1 <= 1'b0;
+    end else begin
+      read_d1 <= rd_en | bist_q.ren;
+    end
+  end
+
+  // Gate the read register outside the cycle after a read, since the macro's output changes only on a read
+  wfcc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_d1),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
   // Capture read data at the macro pins
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     rd_data <= dout;
   end
 

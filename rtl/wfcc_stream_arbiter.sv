@@ -5,6 +5,7 @@ module wfcc_stream_arbiter
 (
   input  logic             clk,
   input  logic             dp_rst_n,
+  input  logic             scan_en,
   input  logic             stop_req,
 
   // Output buffers
@@ -60,6 +61,8 @@ module wfcc_stream_arbiter
   logic [31:0]           main_data;
   logic                  skid_valid;
   logic [34:0]           skid_word;
+  logic                  drain_enable;
+  logic                  drain_clk;
 
   // Pick the next carrier after the one sent last
   always_comb begin
@@ -107,8 +110,20 @@ module wfcc_stream_arbiter
     end
   end
 
+  // Gate the read, holding and slice words while no packet drains
+  // Open in reset too, so that a reset held from power-up clears the bank in simulation
+  assign drain_enable = active | request_valid | fetch_valid | return_valid | (hold_count != 2'd0) | skid_valid |
+    ~dp_rst_n;
+
+  wfcc_clock_gate u_drain_gate (
+    .clk         (clk),
+    .enable      (drain_enable),
+    .test_enable (scan_en),
+    .gated_clk   (drain_clk)
+  );
+
   // Track each read until its data leaves the memory wrapper
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  always_ff @(posedge drain_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       read_request <= '0;
       read_last <= 1'b0;
@@ -136,13 +151,13 @@ module wfcc_stream_arbiter
   assign hold_head = hold_word[hold_read];
   assign take = (hold_count != 2'd0) && !skid_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge drain_clk) begin
     if (return_valid) begin
       hold_word[hold_write] <= {return_last, return_carrier, read_data[return_carrier]};
     end
   end
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  always_ff @(posedge drain_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       hold_count <= '0;
       hold_write <= 1'b0;
@@ -186,7 +201,7 @@ module wfcc_stream_arbiter
   assign next_word = skid_valid ? skid_word : hold_head;
   assign load_main = (!main_valid || m_axis_tready) && (skid_valid || take);
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  always_ff @(posedge drain_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       main_tag <= '0;
     end else if (load_main) begin
@@ -194,7 +209,7 @@ module wfcc_stream_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge drain_clk) begin
     if (load_main) begin
       main_data <= next_word[31:0];
     end

@@ -6,12 +6,17 @@ module wfcc_weighting
   input  logic                 clk,
   input  logic                 dp_rst_n,
   input  logic                 scan_mode,
+  input  logic                 scan_en,
 
   // Tags of the read in this cycle
   input  logic                 tag_bin,
   input  logic                 tag_negate,
   input  logic [1:0]           tag_carrier,
   input  logic [IFFT_LOG2-1:0] tag_index,
+
+  // Tags delayed by the rotator
+  input  logic [5:1]           valid_stages,
+  input  logic                 pilot_capture,
 
   // Bins in, bins out
   input  logic [31:0]          bin_rd_data,
@@ -55,6 +60,13 @@ module wfcc_weighting
   logic                      mem_rd_en;
   logic [7:0]                mem_rd_addr;
 
+  logic                      capture_enable;
+  logic                      capture_clk;
+  logic                      multiply_enable;
+  logic                      multiply_clk;
+  logic                      table_enable;
+  logic                      table_clk;
+
   function automatic logic signed [15:0] negate(input logic signed [15:0] value);
     negate = (value == 16'sh8000) ? 16'sh7fff : -value;
   endfunction
@@ -87,12 +99,22 @@ module wfcc_weighting
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the address and bin registers from a carrier read to its bin capture
+  assign capture_enable = tag_bin || valid_stages[1] || valid_stages[2] || pilot_capture;
+
+  wfcc_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_enable),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     weight_addr <= {tag_carrier, 6'(tag_index)};
   end
 
   // Capture the bin and remove the hop sign
-  always_ff @(posedge clk) begin
+  always_ff @(posedge capture_clk) begin
     bin_re <= negate_d2 ? negate(bin_rd_data[31:16]) : bin_rd_data[31:16];
     bin_im <= negate_d2 ? negate(bin_rd_data[15:0]) : bin_rd_data[15:0];
   end
@@ -106,7 +128,18 @@ module wfcc_weighting
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the table access registers while no request is held. The request stays
+  // asserted from before the grant until after the read data is taken.
+  assign table_enable = wt_req;
+
+  wfcc_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (table_enable),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
     wt_write_q <= wt_write;
     wt_addr_q <= wt_addr;
     wt_wdata_q <= wt_wdata;
@@ -136,7 +169,7 @@ module wfcc_weighting
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge table_clk) begin
     if (access_d2 && !wt_write_q) begin
       wt_rdata <= weight;
     end
@@ -148,6 +181,7 @@ module wfcc_weighting
     .clk       (clk),
     .rst_n     (dp_rst_n),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .wr_en     (mem_wr_en),
     .wr_addr   (wt_addr_q),
     .wr_data   (wt_wdata_q),
@@ -158,12 +192,22 @@ module wfcc_weighting
     .bist_fail (bist_fail_wgt)
   );
 
+  // Gate the multipliers and the rounding while no carrier bin is in them
+  assign multiply_enable = valid_stages[3] || valid_stages[4] || valid_stages[5];
+
+  wfcc_clock_gate u_multiply_gate (
+    .clk         (clk),
+    .enable      (multiply_enable),
+    .test_enable (scan_en),
+    .gated_clk   (multiply_clk)
+  );
+
   // Weight both components
   wfcc_mult #(
     .AW (16),
     .BW (16)
   ) u_mult_re (
-    .clk (clk),
+    .clk (multiply_clk),
     .a   (bin_re),
     .b   (weight),
     .p   (product_re)
@@ -173,13 +217,13 @@ module wfcc_weighting
     .AW (16),
     .BW (16)
   ) u_mult_im (
-    .clk (clk),
+    .clk (multiply_clk),
     .a   (bin_im),
     .b   (weight),
     .p   (product_im)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge multiply_clk) begin
     weighted_re <= round_q14(product_re);
     weighted_im <= round_q14(product_im);
   end
