@@ -1,21 +1,20 @@
 # Whimbrel-FCC
 
 include flow/flow.mk
-include flow/eco.mk
 
-# Release 1.2's layout: the metal-only change on release 1.1
-FINAL := $(ECO_BUILD)
-FINAL_ENV := FLOW_DIR=flow BUILD_DIR=$(FINAL) THREADS=$(THREADS) SPARES_USED=$(FINAL)/7_spares_used.txt
+# The release's layout is the flow's own
+FINAL := $(FLOW_BUILD)
+FINAL_ENV := FLOW_DIR=flow BUILD_DIR=$(FINAL) THREADS=$(THREADS)
 
 SIGNOFF_CONFIG := signoff/whimbrel_fcc.toml
 SIGNOFF_CORES ?= 6
 
 .PHONY: all cases check-rtl early ci picture signoff own-checks check-scan-shift check-four-state check-clock-skew \
-  check-clock-drop check-layout check-topmetal2 check-exceptions bist-record check-proofs check-eco-tests check-eco-faults \
-  check-eco-faults-rtl
+  check-clock-drop check-layout check-topmetal2 check-exceptions bist-record check-proofs check-review-tests \
+  check-review-faults-rtl check-power-typical
 
 .DEFAULT_GOAL := all
-all: metal-eco views
+all: gds final views
 
 # Regenerate the bench's case files from the reference model
 cases:
@@ -50,9 +49,9 @@ SIGNOFF_OUT := build/signoff/whimbrel_fcc
 # --record for a run of record, which renews runs/signoff.csv; without it the figures are held to that file
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-scan-shift check-four-state check-clock-skew check-clock-drop check-layout check-topmetal2 \
-  check-exceptions check-proofs check-views check-eco-tests check-eco-faults check-eco-faults-rtl
+  check-exceptions check-proofs check-views check-review-tests check-review-faults-rtl check-power-typical
 
-signoff: metal-eco $(FLOW_BUILD)/1_synth.v
+signoff: gds final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
@@ -69,21 +68,31 @@ check-scan-shift: $(FINAL)/6_final.odb
 check-four-state: $(FINAL)/6_final.odb
 	scripts/check_four_state.sh $(FINAL)/6_final.v $(CHECKS)/four_state
 
-# Directed tests of release 1.2's fixes on its final netlist
-check-eco-tests: $(FINAL)/6_final.odb
-	scripts/check_eco_tests.sh $(FINAL)/6_final.v $(CHECKS)/eco_tests
+# Directed tests of the review findings on the final netlist
+REVIEW_TESTS := abort_stall pilot_zero bist_empty drop_clear
+check-review-tests: $(FINAL)/6_final.odb
+	scripts/check_eco_tests.sh --tests "$(REVIEW_TESTS)" $(FINAL)/6_final.v $(CHECKS)/review_tests
 
-# The same tests on release 1.1's final netlist, where each must fail
-check-eco-faults: $(FINAL)/6_final.odb
-	scripts/check_eco_tests.sh --expect-fail $(BASE_FLOW)/6_final.v $(CHECKS)/eco_faults
+# Release 1.2's RTL, read as one file, where the tests of later findings must fail
+REVIEW_BASE_COMMIT := 6a5542f
+REVIEW_FAULT_TESTS := drop_clear
+REVIEW_FAULTS := $(CHECKS)/review_faults_rtl
+check-review-faults-rtl:
+	rm -rf $(REVIEW_FAULTS)
+	mkdir -p $(REVIEW_FAULTS)
+	git rev-parse --verify $(REVIEW_BASE_COMMIT)^{commit}
+	git archive -o $(REVIEW_FAULTS)/release_1_2.tar $(REVIEW_BASE_COMMIT) rtl
+	tar -x -f $(REVIEW_FAULTS)/release_1_2.tar -C $(REVIEW_FAULTS)
+	test -s $(REVIEW_FAULTS)/rtl/wfcc_pkg.sv
+	cat $(REVIEW_FAULTS)/rtl/wfcc_pkg.sv $$(ls $(REVIEW_FAULTS)/rtl/*.sv | grep -v '/wfcc_pkg\.sv$$' | LC_ALL=C sort) \
+	  > $(REVIEW_FAULTS)/release_1_2.sv
+	ECO_TESTS_RESET=0 scripts/check_eco_tests.sh --expect-fail --tests "$(REVIEW_FAULT_TESTS)" \
+	  $(REVIEW_FAULTS)/release_1_2.sv $(REVIEW_FAULTS)
 
-# And on release 1.1's RTL, read as one file
-check-eco-faults-rtl: $(BASE_DIR)/source/.unpacked
-	mkdir -p $(CHECKS)/eco_faults_rtl
-	cat $(BASE_DIR)/source/rtl/wfcc_pkg.sv $(filter-out %/wfcc_pkg.sv,$(sort $(wildcard $(BASE_DIR)/source/rtl/*.sv))) \
-	  > $(CHECKS)/eco_faults_rtl/release_1_1.sv
-	ECO_TESTS_RESET=0 scripts/check_eco_tests.sh --expect-fail $(CHECKS)/eco_faults_rtl/release_1_1.sv \
-	  $(CHECKS)/eco_faults_rtl
+# Release 1.2's RTL change on release 1.1 (13c8994), the record of that metal-only release
+.PHONY: eco-patch
+eco-patch:
+	git diff 13c8994 $(REVIEW_BASE_COMMIT) -- rtl > eco/release_1_2.patch
 
 # Register clock skew at every corner and mode, one corner loaded at a time
 SKEW_LIMIT_NS := 0.6
@@ -200,6 +209,12 @@ power-typical:
 	grep -q '^workload = "$(TYPICAL_WORKLOAD)"$$' $(INTEGRATION)/whimbrel_fcc.toml
 	signoff run $(INTEGRATION)/whimbrel_fcc.toml -j $(SIGNOFF_CORES) --only power --out $(INTEGRATION)/signoff_typical
 
+# Total power at the typical workload against its own ceiling, from that run's report
+TYPICAL_POWER_LIMIT_MW := 115.9
+check-power-typical: power-typical
+	python3 scripts/check_power_typical.py $(INTEGRATION)/signoff_typical/report.json "$(TYPICAL_WORKLOAD)" \
+	  $(TYPICAL_POWER_LIMIT_MW)
+
 # Margins by corner and mode for the clocking section, from sign-off's report and the skew check
 .PHONY: margins-table
 margins-table:
@@ -242,7 +257,7 @@ $(VIEWS)/whimbrel_fcc.gds: $(FINAL)/6_final.gds
 
 # Abstract, netlists, parasitics of each corner
 $(VIEWS)/work/layout.stamp: $(FINAL)/6_final.odb FORCE
-	@$(STAMP) $@ $(FINAL)/6_final.odb $(FINAL)/7_spares_used.txt flow/views.tcl $(FLOW_COMMON) -- THREADS=$(THREADS) $(TOOL_VERSIONS)
+	@$(STAMP) $@ $(FINAL)/6_final.odb flow/views.tcl $(FLOW_COMMON) -- THREADS=$(THREADS) $(TOOL_VERSIONS)
 
 $(VIEW_LAYOUT) &: $(VIEWS)/work/layout.stamp
 	$(VIEW_ENV) $(OPENROAD) -log $(VIEWS)/work/layout.log flow/views.tcl
@@ -265,4 +280,26 @@ $(VIEWS)/whimbrel_fcc_%.lib: $(VIEWS)/work/model_%.stamp
 
 # Views against one another, the die, the taps and the port timing
 check-views: views
-	SPARES_USED=$(FINAL)/7_spares_used.txt python3 scripts/check_views.py $(VIEWS) $(FINAL) $(SIGNOFF_CONFIG)
+	python3 scripts/check_views.py $(VIEWS) $(FINAL) $(SIGNOFF_CONFIG)
+
+# ---------------------------------------------------------------------------
+# Power by group and unit, and register-bank duty, measured ahead of clock gating
+
+MEASURE := build/measure
+MEASURE_THREADS ?= 4
+
+.PHONY: power-table bank-duty
+
+# Sign-off's per-instance power at the typical workload and the virus, grouped by the clock-tree cell list
+power-table:
+	mkdir -p $(MEASURE)
+	FLOW_DIR=flow ODB=$(FINAL)/6_final.odb LIST=$(MEASURE)/clock_cells.txt $(OPENROAD) \
+	  -log $(MEASURE)/clock_cells.log scripts/list_clock_cells.tcl
+	python3 scripts/power_table.py --clock-cells $(MEASURE)/clock_cells.txt --run "$(RUN_LABEL)" \
+	  --out $(MEASURE)/power_table.rst typical=$(INTEGRATION)/signoff_typical/power/instances.tsv \
+	  virus=$(SIGNOFF_OUT)/power/instances.tsv
+
+# RTL simulation of the track and virus tests, read against the synthesized netlist's registers
+bank-duty: $(FLOW_BUILD)/1_synth.v
+	THREADS=$(MEASURE_THREADS) scripts/bank_duty.sh $(FLOW_BUILD)/1_synth.v $(MEASURE)/bank_duty $(MEASURE) \
+	  "$(RUN_LABEL)"

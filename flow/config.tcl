@@ -72,6 +72,7 @@ set spare_types {
   flop sg13g2_sdfrbpq_1
 }
 set spare_tie sg13g2_tielo
+set spare_reset_tie sg13g2_tiehi
 set spare_tie_loads 8
 set spare_clock clk
 set spare_units {
@@ -87,6 +88,7 @@ set spare_margin 15.0
 set spare_sample_step 10.0
 
 # Clock tree
+set clock_gate_cell sg13g2_slgcp_1
 set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_cluster_size 8

@@ -29,6 +29,8 @@ note "[dict size $memory_clock_pins] memories taken off the clock while the tree
 
 # Build one tree per clock from its port. Liberty's fanout limit of 8 binds the tree too,
 # so leaves are clustered by 8 and the trunk from the mid-south clk pin is buffered every 100 um.
+# The builder gives each clock gate's bank a tree of its own and balances it against the rest with delay
+# buffers ahead of the gate; -balance_levels adds nothing to that in this OpenROAD (CTS-0132, obsolete).
 step "clock tree"
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
@@ -36,6 +38,63 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance -repair_clock_nets
 report_cts
+
+# Split every tree net that drives more loads than the fanout limit. The builder gave the roots of some
+# small trees (tck, and banks behind clock gates) 16 loads in run 31.
+step "split wide clock nets"
+set clock_split_buffer sg13g2_buf_8
+set block [ord::get_db_block]
+set split_master [[ord::get_db] findMaster $clock_split_buffer]
+set split_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] <= $clock_cluster_size} continue
+  if {[[$driver getMaster] getName] ni [concat $clock_root_buffer $clock_buffers $clock_gate_cell]} continue
+
+  # Group the loads from west to east, each group behind a buffer at its centre
+  set loads [lsort -integer -index 1 [lmap iterm $loads {
+    lassign [$iterm getAvgXY] - x y
+    list $iterm $x $y
+  }]]
+  set groups [expr {([llength $loads] + $clock_cluster_size - 1) / $clock_cluster_size}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member - x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set name "[$net getName]_split$group"
+    set buffer [odb::dbInst_create $block $split_master "clkbuf_$name"]
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "clknet_$name"]
+    $output setSigType CLOCK
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+  }
+  note "[$net getName]: [llength $loads] loads split over $groups buffers"
+  incr split_nets
+}
+note "$split_nets clock nets split"
+global_connect
 
 step "legalize the tree"
 detailed_placement
@@ -65,9 +124,15 @@ while {[llength $pending]} {
   }
 }
 
+# Loads that chosen moves will add to a tree net, until the moves are made
+set tap_loads [dict create]
+
 # Tree nets near a point with room for one more load, with their drivers' arrival at slow
-proc tree_candidates {x y} {
-  global tree_nets dbu clock_cluster_size memory_clock_reach
+proc tree_candidates {x y {reach ""}} {
+  global tree_nets dbu clock_cluster_size memory_clock_reach tap_loads
+  if {$reach eq ""} {
+    set reach $memory_clock_reach
+  }
   set found {}
   foreach net $tree_nets {
     set driver ""
@@ -88,9 +153,12 @@ proc tree_candidates {x y} {
       set x1 [expr {max($x1, $pin_x)}]
       set y1 [expr {max($y1, $pin_y)}]
     }
+    if {[dict exists $tap_loads [$net getName]]} {
+      incr loads [dict get $tap_loads [$net getName]]
+    }
     if {$driver eq "" || $loads >= $clock_cluster_size} continue
     set distance [expr {(max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1)) / double($dbu)}]
-    if {$distance > $memory_clock_reach} continue
+    if {$distance > $reach} continue
     lappend found $net [get_property [get_pins [[$driver getInst] getName]/X] arrival_max_rise]
   }
   return $found
@@ -110,6 +178,22 @@ proc choose_source {candidates delay target floor} {
     }
   }
   return $best
+}
+
+# A memory's tap within the usual reach if one lands between the floor and the target, else within twice
+# the reach. In run 31 the taps near u_bin_mem1 and u_wgt_mem all arrived 0.5 ns after the target.
+proc choose_memory_tap {x y delay target floor} {
+  global memory_clock_reach
+  foreach reach [list $memory_clock_reach [expr {2 * $memory_clock_reach}]] {
+    set candidates [tree_candidates $x $y $reach]
+    set chosen [choose_source $candidates $delay $target $floor]
+    foreach {net arrival} $candidates {
+      if {$net eq $chosen && $arrival + $delay <= $target && $arrival + $delay >= $floor} {
+        return $chosen
+      }
+    }
+  }
+  return $chosen
 }
 
 proc driver_arrival {net} {
@@ -219,6 +303,133 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# Move each clock gate of the logic to the tap that brings the median of its bank to that of the ungated
+# registers. The tree builder balances the gated branches with delay buffers on placement estimates, and on
+# global routes the banks then came from 0.32 ns ahead of the ungated registers to 0.22 ns behind them at slow.
+step "clock gates on global routes"
+set gate_tolerance 0.05
+# A tap's wire to the gate loads the tap's other sinks too, so the gate looks only among nearby tree nets
+set gate_clock_reach 150.0
+
+# The clock gate ahead of a register, through buffers, or none
+proc clock_gate_of {inst} {
+  global clock_gate_cell
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL" && ![llength [$net getBTerms]]} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[[$driver getMaster] getName] eq $clock_gate_cell} {
+      return $driver
+    }
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Remove the buffers that a moved gate leaves without a load, and their nets
+proc remove_unloaded_buffers {net} {
+  global tree_nets
+  while {$net ne "NULL" && ![llength [$net getBTerms]] && [llength [$net getITerms]] == 1} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return
+    }
+    set upstream [[$driver findITerm A] getNet]
+    set index [lsearch -exact $tree_nets $net]
+    if {$index >= 0} {
+      set tree_nets [lreplace $tree_nets $index $index]
+    }
+    note "removed [$driver getName], which only fed a moved clock gate"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+
+set gate_clock_pins [dict create]
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $clock_gate_cell"] \
+    -filter "lib_pin_name == CLK"] {
+  dict set gate_clock_pins [sta::sta_to_db_inst [$pin instance]] $pin
+}
+set banks [dict create]
+set ungated {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[[$inst getMaster] getName] in $memory_masters || [$inst findITerm CLK] eq "NULL"} continue
+  set arrival [get_property $pin arrival_max_rise]
+  set gate [clock_gate_of $inst]
+  if {$gate eq ""} {
+    lappend ungated $arrival
+  } elseif {![string match */u_collar/* [string map {\\ {}} [$gate getName]]]} {
+    dict lappend banks $gate $arrival
+  }
+}
+set reference [median $ungated]
+
+# Clock arrival of the registers of clk at slow, late, without the memories
+proc register_range {} {
+  global memory_masters
+  set arrivals [lmap pin [all_registers -clock clk -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    expr {$arrival eq "" || [get_property [get_cells -of_objects $pin] ref_name] in $memory_masters ? [continue] : $arrival}
+  }]
+  return [format "%.3f to %.3f ns" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+note [format "registers of clk from %s at slow, ungated median %.3f ns over %d" [register_range] $reference \
+  [llength $ungated]]
+set moves {}
+dict for {gate arrivals} $banks {
+  set shift [expr {$reference - [median $arrivals]}]
+  set input [$gate findITerm CLK]
+  set source [$input getNet]
+  set chosen $source
+  if {abs($shift) > $gate_tolerance} {
+    set gate_arrival [get_property [dict get $gate_clock_pins $gate] arrival_max_rise]
+    set delay [expr {$gate_arrival - [driver_arrival $source]}]
+    lassign [$gate getLocation] x y
+    set chosen [choose_source [tree_candidates $x $y $gate_clock_reach] $delay [expr {$gate_arrival + $shift}] 0.0]
+    if {$chosen eq ""} {
+      set chosen $source
+    }
+  }
+  note [format "clock gate %s: %d flops at %.3f ns, %+.3f ns from the ungated median, tap %s -> %s" \
+    [string map {\\ {}} [$gate getName]] [llength $arrivals] [median $arrivals] [expr {-$shift}] \
+    [$source getName] [$chosen getName]]
+  if {$chosen ne $source} {
+    lappend moves $input $chosen
+    dict incr tap_loads [$chosen getName]
+  }
+}
+# Clear the old branches only once every gate is on its new tap, since a new tap can lie on one of them
+global_route -start_incremental
+set old_nets {}
+foreach {input net} $moves {
+  lappend old_nets [[$input getNet] getName]
+  $input disconnect
+  $input connect $net
+}
+foreach name $old_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    remove_unloaded_buffers $net
+  }
+}
+global_route -end_incremental
+estimate_parasitics -global_routing
+set tap_loads [dict create]
+note [format "%d of %d clock gates moved to another tap; registers of clk from %s at slow" \
+  [expr {[llength $moves] / 2}] [dict size $banks] [register_range]]
+
 # Move each collar's clock gate to a later tap, so that its flip-flops arrive with the registers that
 # write the memory's functional port. The tree builder balances them on placement estimates, but on
 # routes the collar flops came 0.3 to 0.5 ns ahead of the rest, the earliest sinks of clk (run 22), and
@@ -263,6 +474,7 @@ dict for {wrapper inst} [find_memories] {
     $collar [median $writers] $gate_arrival [$source getName] [$chosen getName]]
   if {$chosen ne $source} {
     lappend moves $input $chosen
+    dict incr tap_loads [$chosen getName]
   }
 }
 global_route -start_incremental
@@ -272,12 +484,14 @@ foreach {input net} $moves {
 }
 global_route -end_incremental
 estimate_parasitics -global_routing
+set tap_loads [dict create]
 
 step "schedule memory clocks on global routes"
 set memory_schedule_passes 4
 set memory_clock_skew_budget 0.50
 set memories [find_memories]
 proc move_taps {moves} {
+  global tap_loads
   global_route -start_incremental
   foreach {buffer net} $moves {
     set input [$buffer findITerm A]
@@ -286,6 +500,7 @@ proc move_taps {moves} {
   }
   global_route -end_incremental
   estimate_parasitics -global_routing
+  set tap_loads [dict create]
 }
 
 # Clock pin arrival of each memory at slow, late
@@ -334,11 +549,12 @@ for {set pass 1} {$pass <= $memory_schedule_passes} {incr pass} {
     set delay [expr {$arrival - [driver_arrival $source]}]
     set target [expr {max($arrival - $lag - $memory_clock_lead, $floor)}]
     lassign [$buffer getLocation] x y
-    set chosen [choose_source [tree_candidates $x $y] $delay $target $floor]
+    set chosen [choose_memory_tap $x $y $delay $target $floor]
     note [format "pass %d %-10s lag %+.3f ns, clock %.3f ns, target %.3f, floor %.3f, tap %s -> %s" $pass $wrapper \
       $lag $arrival $target $floor [$source getName] [expr {$chosen eq "" ? "none" : [$chosen getName]}]]
     if {$chosen ne "" && $chosen ne $source} {
       lappend moves $buffer $chosen
+      dict incr tap_loads [$chosen getName]
     }
   }
   if {![llength $moves]} {
@@ -366,11 +582,12 @@ dict for {wrapper arrival} [memory_arrivals] {
   set source [[$buffer findITerm A] getNet]
   set delay [expr {$arrival - [driver_arrival $source]}]
   lassign [$buffer getLocation] x y
-  set chosen [choose_source [tree_candidates $x $y] $delay [expr {$floor + $memory_clock_lead}] $floor]
+  set chosen [choose_memory_tap $x $y $delay [expr {$floor + $memory_clock_lead}] $floor]
   note [format "%s at %.3f ns under the floor %.3f, tap %s -> %s" $wrapper $arrival $floor [$source getName] \
     [expr {$chosen eq "" ? "none" : [$chosen getName]}]]
   if {$chosen ne "" && $chosen ne $source} {
     lappend moves $buffer $chosen
+    dict incr tap_loads [$chosen getName]
   }
 }
 if {[llength $moves]} {

@@ -87,6 +87,42 @@ foreach box $halos {
 # at a memory pin inside a halo find no legal site outside the fence within the legalizer's reach.
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
+
+# Put each clock gate of the logic at the centroid of the clock pins that it drives, so that the tree below
+# it stays short. The collars' gates stay, since the tree stage moves them to later taps.
+step "clock gates beside their banks"
+proc centre_distance {inst x y} {
+  global dbu
+  set box [$inst getBBox]
+  return [expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)) / $dbu}]
+}
+set gate_centroids [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+  if {[string match */u_collar/* [string map {\\ {}} [$inst getName]]]} continue
+  set output [[$inst findITerm GCLK] getNet]
+  set sinks [expr {$output eq "NULL" ? {} : [lmap iterm [$output getITerms] {
+    expr {[$iterm isInputSignal] ? $iterm : [continue]}
+  }]}]
+  if {![llength $sinks]} {
+    error "clock gate [$inst getName] drives no clock pin"
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    set sum_x [expr {$sum_x + $pin_x}]
+    set sum_y [expr {$sum_y + $pin_y}]
+  }
+  set centre_x [expr {$sum_x / [llength $sinks]}]
+  set centre_y [expr {$sum_y / [llength $sinks]}]
+  set moved [centre_distance $inst $centre_x $centre_y]
+  set box [$inst getBBox]
+  $inst setLocation [expr {round($centre_x - [$box getDX] / 2.0)}] [expr {round($centre_y - [$box getDY] / 2.0)}]
+  $inst setPlacementStatus PLACED
+  dict set gate_centroids $inst [list $centre_x $centre_y [llength $sinks] $moved]
+}
+note "[dict size $gate_centroids] clock gates moved to the centroids of their clock pins"
 estimate_parasitics -placement
 report_worst_slack -max
 
@@ -106,6 +142,17 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
+
+# Report how far legalization left each gate from its centroid
+set worst_offset 0.0
+dict for {inst entry} $gate_centroids {
+  lassign $entry centre_x centre_y count moved
+  set offset [centre_distance $inst $centre_x $centre_y]
+  set worst_offset [expr {max($worst_offset, $offset)}]
+  note [format "clock gate %s: %d clock pins, moved %.1f um to their centroid, %.1f um from it once legal" \
+    [string map {\\ {}} [$inst getName]] $count $moved $offset]
+}
+note [format "clock gates legal within %.1f um of their centroids" $worst_offset]
 
 step "checks"
 global_connect

@@ -50,6 +50,54 @@ foreach corner $corner_names {
 }
 puts $report ""
 
+# Enable checks of every clock gate: setup and hold of GATE against the gate's own CLK, from the cell's Liberty
+step "clock gate enables"
+set gate_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $clock_gate_cell"] \
+  -filter "lib_pin_name == GATE"]
+if {![llength $gate_pins]} {
+  error "no $clock_gate_cell found"
+}
+set gate_slacks [dict create]
+puts $report "Clock gate enables, GATE against CLK"
+puts $report [format "%-8s %-6s %10s %10s  %s" corner check "WNS ns" gates "worst gate"]
+foreach corner $corner_names {
+  foreach {check delay} {setup max hold min} {
+    set wns 1e9
+    set worst_gate ""
+    set timed 0
+    foreach path_end [find_timing_paths -path_delay $delay -to $gate_pins -group_path_count 1000000 \
+        -endpoint_path_count 1 -scenes $corner] {
+      set slack [get_property $path_end slack]
+      set gate [get_full_name [[get_property $path_end endpoint] instance]]
+      dict set gate_slacks $gate $corner $check $slack
+      incr timed
+      if {$slack < $wns} {
+        set wns $slack
+        set worst_gate $gate
+      }
+    }
+    puts $report [format "%-8s %-6s %10.3f %10d  %s" $corner $check $wns $timed $worst_gate]
+    puts [format "%s %s %s: clock gate enables WNS %.3f ns over %d gates" $mode $corner $check $wns $timed]
+  }
+}
+puts $report ""
+puts $report [format "%-64s %10s %10s %10s %10s" "clock gate" "slow setup" "slow hold" "fast setup" "fast hold"]
+foreach pin $gate_pins {
+  set gate [get_full_name [$pin instance]]
+  set cells {}
+  foreach corner {slow fast} {
+    foreach check {setup hold} {
+      if {[dict exists $gate_slacks $gate $corner $check]} {
+        lappend cells [format "%.3f" [dict get $gate_slacks $gate $corner $check]]
+      } else {
+        lappend cells untimed
+      }
+    }
+  }
+  puts $report [format "%-64s %10s %10s %10s %10s" $gate {*}$cells]
+}
+puts $report ""
+
 # Clock latency at every register and memory clock pin, midway between its early and late arrival, from the
 # clock edge that launched it; a path's tag names its scene and clock
 proc sink_latencies {pin} {

@@ -142,59 +142,13 @@ foreach unit $spare_units {
     [expr {$row_x / $dbu}] [expr {$row_y / $dbu}] $clock $count $unit]
 }
 
-# Reset net of each clock: the root of the reset tree on most of its flops, found through its buffers.
-# A spare flop sits on it from the start, since a reset branch with a free load is seldom in reach of a
-# metal-only change, and the repair that follows buffers it.
-proc reset_root {net} {
-  global buffer_cells
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || [[$driver getMaster] getName] ni $buffer_cells} {
-      return $net
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  error "no root found for the reset net [$net getName]"
-}
-set roots [dict create]
-set reset_counts [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $scan_masters} continue
-  set iterm [$inst findITerm RESET_B]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-  set net [$iterm getNet]
-  if {![dict exists $roots [$net getName]]} {
-    dict set roots [$net getName] [reset_root $net]
-  }
-  dict incr reset_counts [list [lindex [clock_source $inst] 0] [[dict get $roots [$net getName]] getName]]
-}
-set reset_nets [dict create]
-foreach clock [lsort -unique [lmap {name point clock} $clusters {set clock}]] {
-  set best ""
-  set best_count 0
-  dict for {key count} $reset_counts {
-    if {[lindex $key 0] eq $clock && $count > $best_count} {
-      set best [lindex $key 1]
-      set best_count $count
-    }
-  }
-  if {$best eq ""} {
-    error "no reset net among the flops of $clock"
-  }
-  dict set reset_nets $clock [$block findNet $best]
-  note "spare flops on $clock reset from $best, the reset root of $best_count flops"
-}
-
-# Cells of a cluster. The flop's clock pin goes on the root net of its clock, and every other input on a
-# tie cell of the cluster.
+# Cells of a cluster. The flop's clock pin goes on the root net of its clock, its reset on a tie-high and
+# every other input on a tie-low of the cluster. On the datapath reset root, the spares' recovery checks
+# across the die were the block's worst setup paths, so an ECO that takes a spare flop connects its reset then.
 proc add_spare_cluster {name x y clock} {
-  global block spare_types spare_tie spare_tie_loads row_height reset_nets
+  global block spare_types spare_tie spare_reset_tie spare_tie_loads row_height
   set tie_master [[ord::get_db] findMaster $spare_tie]
+  set reset_tie_master [[ord::get_db] findMaster $spare_reset_tie]
   set gates {}
   foreach {type master_name} $spare_types {
     set master [[ord::get_db] findMaster $master_name]
@@ -205,30 +159,33 @@ proc add_spare_cluster {name x y clock} {
     lappend gates $inst
   }
   set inputs {}
+  set resets {}
   foreach inst $gates {
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
         $iterm connect [[$block findBTerm $clock] getNet]
       } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "RESET_B"} {
-        $iterm connect [dict get $reset_nets $clock]
+        lappend resets $iterm
       } elseif {[$iterm isInputSignal]} {
         lappend inputs $iterm
       }
     }
   }
   set ties {}
-  for {set first 0} {$first < [llength $inputs]} {incr first $spare_tie_loads} {
-    set tie [odb::dbInst_create $block $tie_master spare_${name}_tie[llength $ties]]
-    set net [odb::dbNet_create $block spare_${name}_low[llength $ties]]
-    foreach iterm [$tie getITerms] {
-      if {[$iterm isOutputSignal]} {
+  foreach {master level pins} [list $tie_master low $inputs $reset_tie_master high $resets] {
+    for {set first 0} {$first < [llength $pins]} {incr first $spare_tie_loads} {
+      set tie [odb::dbInst_create $block $master spare_${name}_tie[llength $ties]]
+      set net [odb::dbNet_create $block spare_${name}_$level[llength $ties]]
+      foreach iterm [$tie getITerms] {
+        if {[$iterm isOutputSignal]} {
+          $iterm connect $net
+        }
+      }
+      foreach iterm [lrange $pins $first [expr {$first + $spare_tie_loads - 1}]] {
         $iterm connect $net
       }
+      lappend ties $tie
     }
-    foreach iterm [lrange $inputs $first [expr {$first + $spare_tie_loads - 1}]] {
-      $iterm connect $net
-    }
-    lappend ties $tie
   }
 
   # Stack the cells in lines no wider than the flop, centred on the point, to keep the cluster tight

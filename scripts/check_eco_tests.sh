@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
-# ECO tests on a netlist (check_eco_tests.sh [--expect-fail] NETLIST OUTDIR)
+# Review finding tests on a netlist (check_eco_tests.sh [--expect-fail] [--tests "NAME ..."] NETLIST OUTDIR)
 
 set -u -o pipefail
 
 fail() {
   echo "FAIL $*"
-  echo "ECO TESTS FAIL"
+  echo "REVIEW TESTS FAIL"
   exit 1
 }
 
@@ -13,11 +13,28 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(dirname "$here")
 
 expect_fail=0
-if [ "${1:-}" = "--expect-fail" ]; then
-  expect_fail=1
-  shift
-fi
-[ $# -eq 2 ] || fail "usage: $0 [--expect-fail] NETLIST OUTDIR"
+tests=(abort_stall pilot_zero bist_empty drop_clear)
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --expect-fail)
+      expect_fail=1
+      shift
+      ;;
+    --tests)
+      [ $# -ge 2 ] || fail "--tests needs a list of test names"
+      read -r -a tests <<< "$2"
+      shift 2
+      ;;
+    --*)
+      fail "unknown option $1"
+      ;;
+    *)
+      break
+      ;;
+  esac
+done
+[ $# -eq 2 ] || fail "usage: $0 [--expect-fail] [--tests \"NAME ...\"] NETLIST OUTDIR"
+[ ${#tests[@]} -gt 0 ] || fail "no test named"
 netlist=$1
 outdir=$2
 
@@ -37,14 +54,16 @@ done
 grep -q '^module whimbrel_fcc\b' "$netlist" || fail "no module whimbrel_fcc in $netlist"
 mkdir -p "$outdir" || fail "cannot make $outdir"
 outdir=$(cd "$outdir" && pwd)
-tests=(abort_stall pilot_zero bist_empty)
+for test in "${tests[@]}"; do
+  grep -q "\"$test\"" "$bench" || fail "the bench $(basename "$bench") has no test $test"
+done
 for test in "${tests[@]}"; do
   rm -f "$outdir/$test.log"
 done
 
 # Write functional cell models from the kit's Liberty
 # The Liberty gives the clock gates no function, so sg13g2_slgcp_1 comes from the scan shift model.
-echo "eco tests: writing cell models from $(basename "$liberty")"
+echo "review tests: writing cell models from $(basename "$liberty")"
 timeout 600 yosys -q -l "$outdir/cells.log" \
   -p "read_liberty -ignore_miss_func $liberty; write_verilog -noattr $outdir/cells.v" \
   || fail "yosys could not write the cell models, see $outdir/cells.log"
@@ -52,7 +71,7 @@ timeout 600 yosys -q -l "$outdir/cells.log" \
 # Compile the netlist and testbench
 # Compile the C++ at -O0, not the default -Os: it cuts the C++ build from about 160 s to 13 s,
 # and the runs take seconds either way.
-echo "eco tests: compiling $netlist with Verilator, log in $outdir/build.log"
+echo "review tests: compiling $netlist with Verilator, log in $outdir/build.log"
 start=$SECONDS
 rm -rf "$outdir/obj"
 timeout 1800 verilator --binary --timing -j 4 --build-jobs 4 --top-module whimbrel_fcc_eco_tb \
@@ -69,9 +88,9 @@ if [ $result -ne 0 ]; then
   fail "Verilator build exited with $result, see $outdir/build.log"
 fi
 [ -x "$outdir/obj/Vwhimbrel_fcc_eco_tb" ] || fail "Verilator wrote no simulator, see $outdir/build.log"
-echo "eco tests: compiled in $((SECONDS - start)) s"
+echo "review tests: compiled in $((SECONDS - start)) s"
 
-# Run the three tests side by side, one core each
+# Run the tests side by side, one core each
 # Every flop, memory word and unset bench variable starts from a random value, as in gate-level sign-off.
 # RTL starts from zeros instead (ECO_TESTS_RESET=0), since its assertions hold only from a reachable state.
 # Line buffering keeps the log of a run that is stopped by the time-out.
@@ -81,7 +100,7 @@ limit=${ECO_TESTS_RUN_LIMIT:-600}
 declare -A pids
 start=$SECONDS
 for test in "${tests[@]}"; do
-  echo "eco tests: starting $test with seed $seed, log in $outdir/$test.log"
+  echo "review tests: starting $test with seed $seed, log in $outdir/$test.log"
   timeout -k 10 "$limit" stdbuf -oL "$outdir/obj/Vwhimbrel_fcc_eco_tb" +verilator+seed+"$seed" +verilator+rand+reset+"$reset_mode" \
     +test="$test" +period_ns=7.272 > "$outdir/$test.log" 2>&1 &
   pids[$test]=$!
@@ -121,21 +140,21 @@ for test in "${tests[@]}"; do
   grep '%Error\|%Fatal\|Assertion failed' "$log" | head -n 5 | sed 's/^/  /'
   echo "  ${last:-no output from the bench}"
 done
-echo "eco tests: ran in $((SECONDS - start)) s"
+echo "review tests: ran in $((SECONDS - start)) s"
 
 # Verdict
 if [ $expect_fail -eq 1 ]; then
   if [ $failed_as_expected -eq ${#tests[@]} ]; then
-    echo "ECO TESTS FAIL AS EXPECTED"
+    echo "REVIEW TESTS FAIL AS EXPECTED"
     exit 0
   fi
   echo "FAIL only $failed_as_expected of ${#tests[@]} runs ended with their own BENCH FAIL"
-  echo "ECO TESTS FAIL"
+  echo "REVIEW TESTS FAIL"
   exit 1
 fi
 if [ $passed -eq ${#tests[@]} ]; then
-  echo "ECO TESTS PASS"
+  echo "REVIEW TESTS PASS"
   exit 0
 fi
-echo "ECO TESTS FAIL"
+echo "REVIEW TESTS FAIL"
 exit 1

@@ -555,8 +555,8 @@ if {[info exists ::env(SPARES_USED)]} {
     $spare_count $logic_cells [expr {100 * $share}] $spare_area]
 }
 
-# Every free spare input but the flops' clock on a tie of its own cluster, every output open; gates and
-# ties dont_touch, flops not
+# Every free spare input but the flops' clock on a tie of its own cluster, the flops' reset on a tie-high and
+# the rest on a tie-low, every output open; gates and ties dont_touch, flops not
 set problems {}
 set tied 0
 set reset 0
@@ -578,11 +578,13 @@ foreach cluster [dict keys $spares] {
           lappend problems "[$inst getName]/CLK reaches no clock port"
         }
       } elseif {[$iterm isInputSignal] && $flop && $pin eq "RESET_B"} {
-        set drivers [expr {$net eq "NULL" ? {} : [lmap other [$net getITerms] {
-          expr {[$other isOutputSignal] ? [[$other getInst] getMaster] : [continue]}
+        set drivers [expr {$net eq "NULL" || [llength [$net getBTerms]] ? {} : [lmap other [$net getITerms] {
+          expr {[$other isOutputSignal] ? [$other getInst] : [continue]}
         }]}]
-        if {[llength $drivers] != 1 || [[lindex $drivers 0] getName] in $tie_cells} {
-          lappend problems "[$inst getName]/RESET_B is not on a reset net"
+        if {[llength $drivers] != 1 || [lindex $drivers 0] ni $ties
+            || [[[lindex $drivers 0] getMaster] getName] ne $spare_reset_tie} {
+          lappend problems "[$inst getName]/RESET_B is not on a $spare_reset_tie of its cluster"
+          set connected [expr {$connected || $net ne "NULL"}]
         } else {
           incr reset
         }
@@ -625,8 +627,8 @@ foreach cluster [dict keys $spares] {
     }
   }
 }
-result "spare cells: inputs tied, outputs open" [expr {$tied && ![llength $problems]}] \
-  "$tied inputs tied, $reset flops clocked and reset[expr {[llength $problems] ? ", [llength $problems] faults: [lrange $problems 0 3]" : ""}]"
+result "spare cells: inputs tied, outputs open" [expr {$tied && $reset && ![llength $problems]}] \
+  "$tied inputs tied low, $reset flops clocked with the reset tied high[expr {[llength $problems] ? ", [llength $problems] faults: [lrange $problems 0 3]" : ""}]"
 
 # A spare that is wired into the logic but not listed is a use that the ECO did not record
 if {[info exists ::env(SPARES_USED)]} {

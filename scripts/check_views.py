@@ -31,8 +31,8 @@ EPSILON_UM = 0.001
 SPARE_HEADER = "instance,master,x_um,y_um,orientation,state,finding"
 SPARE_TIE = re.compile(r"spare_(.+)_tie\d+")
 SPARE_GATE = re.compile(r"spare_(.+)_([a-z0-9]+)")
-# A free spare flop keeps its clock and reset, so only its other pins show a use
-SPARE_CLOCK_PINS = {"CLK", "RESET_B"}
+# A free spare flop keeps its clock, and its reset is tied high, so only its other pins show a use
+SPARE_CLOCK_PINS = {"CLK"}
 # Line of the ECO's list: finding, instance, cell, centre, then each connected pin with its distance
 USED_SPARE_LINE = re.compile(r"(\S+)\s+(\S+)\s+(\S+)\s+\(\s*(-?[0-9.]+),\s*(-?[0-9.]+)\)\s+"
                              r"(\S+ [0-9.]+(?:, \S+ [0-9.]+)*)\s*")
@@ -416,7 +416,7 @@ def read_def_spares(path):
     if not nets:
         raise ViewError(f"{path}: no net of a spare in the NETS section")
 
-    # A spare is wired in when a pin other than a flop's clock or reset shares a net with another pin, and
+    # A spare is wired in when a pin other than a flop's clock shares a net with another pin, and
     # that net is not held by a tie of its own cluster
     wired = set()
     for pins in nets:

@@ -4,42 +4,16 @@ include = "signoff/whimbrel_fcc.limits.toml"
 design = "design.json"
 patience = 4
 
-# Release 1.2: release 1.2's RTL synthesised, on release 1.1's layout changed in metal (flow/eco.mk)
+# The flow's own layout
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/eco/6_final.odb"
-gds = "build/eco/6_final.gds"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
 
-# Release 1.1's final database, rebuilt from its commit, is the start of the metal-only change.
-# Its cells, places, fill, ports, pins, outline and clock tree stay; the change draws on Metal1 to Metal3
-# and Via1 and Via2 alone, so Metal4, Metal5, TopMetal1 and the vias between them keep release 1.1's masks.
-[frozen]
-start = "build/base/build/flow/6_final.odb"
-keep = ["base_layers", "ports", "pins", "outline", "clock_tree"]
-layers = ["Metal4", "Metal5", "TopMetal1", "TopMetal2", "Via3", "Via4", "TopVia1", "TopVia2"]
-reason = "metal-only change of release 1.2: spare gates rewired, no cell added, moved or resized, no spare flip-flop used"
-
-# Targets of the metal-only change: no cell added, removed, resized or moved, and only the nets of the
-# patch rerouted (41 in flow/eco_patch.tcl's list)
+# Power at the virus load with release 1.3's clock gates, 15% below release 1.2's 140.81 mW
 [[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 41
+figure = "power_mw"
+max = 119.7
 
 # The flow's cell Liberty at every corner: the kit's release (0.1.4), not the flow scripts' older copy.
 # The memories come from the kit at the same corners, by [[macro]] name.
@@ -84,11 +58,22 @@ model = ["tb/models/wfcc_tb_faults.sv", "tb/models/RM_IHPSG13_1P_256x16_c2_bm_bi
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["tb/models/wfcc_tb_faults.sv", "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
-# Directed tests of release 1.2's functional fixes, beside the locked bench
+# Directed tests of the functional review's findings, beside the locked bench
 [[extra_bench]]
 top = "whimbrel_fcc_eco_tb"
 files = ["tb/wfcc_tb_pkg.sv", "tb/whimbrel_fcc_eco_tb.sv"]
 plusargs = ["+test=abort_stall", "+test=pilot_zero", "+test=bist_empty", "+test=drop_clear"]
+
+# Clock gates: duty of every gate at the typical load, and each reset alone with the gates closed
+[[extra_bench]]
+top = "whimbrel_fcc_gating_tb"
+files = ["tb/wfcc_tb_pkg.sv", "tb/whimbrel_fcc_gating_tb.sv"]
+plusargs = ["+test=gating_track", "+test=gating_resets"]
+
+# clock-gate wrapper
+[[mutants.keep]]
+module = "wfcc_clock_gate"
+reason = "the wrapper stands for the kit's clock-gate cell, and the enables are mutated in the units that compute them"
 
 # scan chains are stitched after placement
 [[inserted]]
