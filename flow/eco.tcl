@@ -97,6 +97,25 @@ if {[measure "extracted"]} {
     }
   }
   note "[llength $held] nets over the fanout limit only through antenna diodes are held"
+
+  # A held net whose driver is over its capacitance limit goes back to repair, which may buffer it. In run 33
+  # a BIST bus bit stayed at 0.62 pF against 0.60 on its flip-flop, already at the strongest drive.
+  utl::teeStringBegin
+  report_check_types -max_capacitance -violators
+  set over [lmap {- pin} [regexp -all -inline -line {^(\S+)/\S+\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} \
+    [utl::teeStringEnd]] {set pin}]
+  set released 0
+  foreach name $held {
+    set net [[ord::get_db_block] findNet $name]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string map {\\ {}} [[$iterm getInst] getName]] in $over} {
+        $net setDoNotTouch 0
+        set held [lsearch -all -inline -not -exact $held $name]
+        incr released
+      }
+    }
+  }
+  note "$released held nets over their capacitance limit released to repair"
   repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
   repair_timing -setup -setup_margin 0
   repair_hold $eco_hold_margin
