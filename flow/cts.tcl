@@ -126,10 +126,14 @@ while {[llength $pending]} {
 
 # Loads that chosen moves will add to a tree net, until the moves are made
 set tap_loads [dict create]
+set tap_points [dict create]
 
-# Tree nets near a point with room for one more load, with their drivers' arrival at slow
+# Tree nets near a point with room for one more load, with their drivers' arrival at slow. A net that would
+# spread over more than clock_tap_span (half-perimeter, driver included) with the point added is left out,
+# because its other sinks pay for the long wire: nets that took two memory taps and a collar gate spread over
+# 0.75 to 1.9 mm and put their flip-flops up to 0.9 ns behind the rest at slow.
 proc tree_candidates {x y {reach ""}} {
-  global tree_nets dbu clock_cluster_size memory_clock_reach tap_loads
+  global tree_nets dbu clock_cluster_size memory_clock_reach tap_loads tap_points clock_tap_span
   if {$reach eq ""} {
     set reach $memory_clock_reach
   }
@@ -156,9 +160,20 @@ proc tree_candidates {x y {reach ""}} {
     if {[dict exists $tap_loads [$net getName]]} {
       incr loads [dict get $tap_loads [$net getName]]
     }
+    if {[dict exists $tap_points [$net getName]]} {
+      foreach point [dict get $tap_points [$net getName]] {
+        lassign $point pin_x pin_y
+        set x0 [expr {min($x0, $pin_x)}]
+        set y0 [expr {min($y0, $pin_y)}]
+        set x1 [expr {max($x1, $pin_x)}]
+        set y1 [expr {max($y1, $pin_y)}]
+      }
+    }
     if {$driver eq "" || $loads >= $clock_cluster_size} continue
     set distance [expr {(max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1)) / double($dbu)}]
     if {$distance > $reach} continue
+    set span [expr {(max($x1, $x) - min($x0, $x) + max($y1, $y) - min($y0, $y)) / double($dbu)}]
+    if {$span > $clock_tap_span} continue
     lappend found $net [get_property [get_pins [[$driver getInst] getName]/X] arrival_max_rise]
   }
   return $found
@@ -219,6 +234,7 @@ proc memory_inputs {name bist} {
 step "hang memory clocks"
 set memory_clock_lead 0.05
 set memory_clock_reach 500.0
+set clock_tap_span 500.0
 set memory_clock_buffer sg13g2_buf_4
 set memory_clock_buffer_delay 0.12
 set buffer_master [[ord::get_db] findMaster $memory_clock_buffer]
@@ -304,12 +320,15 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Move each clock gate of the logic to the tap that brings the median of its bank to that of the ungated
-# registers. The tree builder balances the gated branches with delay buffers on placement estimates, and on
-# global routes the banks then came from 0.32 ns ahead of the ungated registers to 0.22 ns behind them at slow.
+# registers, and delay a bank that no nearby tap serves with buffers ahead of its gate. The tree builder
+# balances the gated branches on placement estimates, and on global routes the banks then came from
+# 0.44 ns ahead of the ungated registers to 0.39 ns behind them at slow.
 step "clock gates on global routes"
 set gate_tolerance 0.05
 # A tap's wire to the gate loads the tap's other sinks too, so the gate looks only among nearby tree nets
 set gate_clock_reach 150.0
+set gate_delay_buffer sg13g2_buf_2
+set gate_buffer_delay 0.10
 
 # The clock gate ahead of a register, through buffers, or none
 proc clock_gate_of {inst} {
@@ -388,28 +407,43 @@ proc register_range {} {
 note [format "registers of clk from %s at slow, ungated median %.3f ns over %d" [register_range] $reference \
   [llength $ungated]]
 set moves {}
+set delays {}
 dict for {gate arrivals} $banks {
   set shift [expr {$reference - [median $arrivals]}]
   set input [$gate findITerm CLK]
   set source [$input getNet]
   set chosen $source
+  set remaining $shift
   if {abs($shift) > $gate_tolerance} {
     set gate_arrival [get_property [dict get $gate_clock_pins $gate] arrival_max_rise]
     set delay [expr {$gate_arrival - [driver_arrival $source]}]
+    set target [expr {$gate_arrival + $shift}]
     lassign [$gate getLocation] x y
-    set chosen [choose_source [tree_candidates $x $y $gate_clock_reach] $delay [expr {$gate_arrival + $shift}] 0.0]
-    if {$chosen eq ""} {
-      set chosen $source
+    set candidate [choose_source [tree_candidates $x $y $gate_clock_reach] $delay $target \
+      [expr {$target - $gate_tolerance}]]
+
+    # Keep the old tap unless the new one brings the bank nearer the median
+    if {$candidate ne "" && abs([driver_arrival $candidate] + $delay - $target) < abs($shift)} {
+      set chosen $candidate
+      set remaining [expr {$target - [driver_arrival $candidate] - $delay}]
     }
   }
-  note [format "clock gate %s: %d flops at %.3f ns, %+.3f ns from the ungated median, tap %s -> %s" \
+
+  # Delay a bank that stays early with buffers ahead of its gate, since the nearby leaves are mostly full
+  set buffers [expr {$remaining > $gate_tolerance ? int(round($remaining / $gate_buffer_delay)) : 0}]
+  note [format "clock gate %s: %d flops at %.3f ns, %+.3f ns from the ungated median, tap %s -> %s, %d delay buffers" \
     [string map {\\ {}} [$gate getName]] [llength $arrivals] [median $arrivals] [expr {-$shift}] \
-    [$source getName] [$chosen getName]]
+    [$source getName] [$chosen getName] $buffers]
   if {$chosen ne $source} {
     lappend moves $input $chosen
     dict incr tap_loads [$chosen getName]
+    dict lappend tap_points [$chosen getName] [list $x $y]
+  }
+  if {$buffers} {
+    lappend delays $gate $buffers
   }
 }
+
 # Clear the old branches only once every gate is on its new tap, since a new tap can lie on one of them
 global_route -start_incremental
 set old_nets {}
@@ -424,11 +458,31 @@ foreach name $old_nets {
     remove_unloaded_buffers $net
   }
 }
+set gate_buffer_master [[ord::get_db] findMaster $gate_delay_buffer]
+set index 0
+foreach {gate count} $delays {
+  set input [$gate findITerm CLK]
+  lassign [$gate getLocation] x y
+  for {set step 0} {$step < $count} {incr step} {
+    set buffer [odb::dbInst_create $block $gate_buffer_master "clkbuf_gate_delay_$index"]
+    set net [odb::dbNet_create $block "clknet_gate_delay_$index"]
+    $net setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [$input getNet]
+    [$buffer findITerm X] connect $net
+    $input disconnect
+    $input connect $net
+    incr index
+  }
+}
 global_route -end_incremental
+global_connect
 estimate_parasitics -global_routing
 set tap_loads [dict create]
-note [format "%d of %d clock gates moved to another tap; registers of clk from %s at slow" \
-  [expr {[llength $moves] / 2}] [dict size $banks] [register_range]]
+set tap_points [dict create]
+note [format "%d of %d clock gates moved to another tap, %d delay buffers added; registers of clk from %s at slow" \
+  [expr {[llength $moves] / 2}] [dict size $banks] $index [register_range]]
 
 # Move each collar's clock gate to a later tap, so that its flip-flops arrive with the registers that
 # write the memory's functional port. The tree builder balances them on placement estimates, but on
