@@ -94,6 +94,58 @@ foreach net [$block getNets] {
   incr split_nets
 }
 note "$split_nets clock nets split"
+
+# Give the flip-flops that the builder hung on a branch net, beside its buffers, a leaf buffer of their own.
+# On the branch they came a buffer early, and the spare flip-flops on an 826 um branch saw 164 ps of clock
+# slew at typical (run 33), over the limit of 150.
+set rehung 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set buffers 0
+  set flops {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$master getName] in [concat $clock_root_buffer $clock_buffers]} {
+      incr buffers
+    } elseif {[regexp {^sg13g2_s?df} [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend flops $iterm
+    }
+  }
+  if {$driver eq "" || !$buffers || ![llength $flops]} continue
+  if {[[$driver getMaster] getName] ni [concat $clock_root_buffer $clock_buffers]} continue
+  set flops [lsort -integer -index 1 [lmap iterm $flops {
+    lassign [$iterm getAvgXY] - x y
+    list $iterm $x $y
+  }]]
+  for {set first 0} {$first < [llength $flops]} {incr first $clock_cluster_size} {
+    set members [lrange $flops $first [expr {$first + $clock_cluster_size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member - x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set name "[$net getName]_leaf$first"
+    set buffer [odb::dbInst_create $block $split_master "clkbuf_$name"]
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "clknet_$name"]
+    $output setSigType CLOCK
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    incr rehung [llength $members]
+  }
+}
+note "$rehung flip-flops moved from branch nets to leaf buffers of their own"
 global_connect
 
 step "legalize the tree"
