@@ -98,24 +98,55 @@ if {[measure "extracted"]} {
   }
   note "[llength $held] nets over the fanout limit only through antenna diodes are held"
 
-  # A held net whose driver is over its capacitance limit goes back to repair, which may buffer it. In run 33
-  # a BIST bus bit stayed at 0.62 pF against 0.60 on its flip-flop, already at the strongest drive.
+  # A held net with a pin over its capacitance or slew limit goes back to repair, which may buffer it. In
+  # run 33 a BIST bus bit stayed at 0.62 pF against 0.60 on its flip-flop, already at the strongest drive,
+  # and in run 36 a memory data input stayed at 0.62 ns of slew against 0.60.
   utl::teeStringBegin
-  report_check_types -max_capacitance -violators
-  set over [lmap {- pin} [regexp -all -inline -line {^(\S+)/\S+\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} \
+  report_check_types -max_capacitance -max_slew -violators
+  set over [lmap {- pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} \
     [utl::teeStringEnd]] {set pin}]
   set released 0
   foreach name $held {
     set net [[ord::get_db_block] findNet $name]
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string map {\\ {}} [[$iterm getInst] getName]] in $over} {
+      if {"[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]" in $over} {
         $net setDoNotTouch 0
         set held [lsearch -all -inline -not -exact $held $name]
         incr released
+        break
       }
     }
   }
-  note "$released held nets over their capacitance limit released to repair"
+  note "$released held nets over their capacitance or slew limit released to repair"
+
+  # Repair judges its own wire estimates, so a long net that the extracted wires put over a limit can pass
+  # there. Give a small buffer that drives such a pin a larger size: in run 36 a sg13g2_buf_1 drove a memory
+  # data input 580 um away at 0.62 ns of slew, against 0.60, through both rounds of repair.
+  set over_pins [dict create]
+  foreach pin $over {
+    dict set over_pins $pin 1
+  }
+  set weak {}
+  foreach net [[ord::get_db_block] getNets] {
+    set driver ""
+    set hit 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+      if {[dict exists $over_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]} {
+        set hit 1
+      }
+    }
+    if {$hit && $driver ne "" && [regexp {^sg13g2_buf_([124])$} [[$driver getMaster] getName] -> size]} {
+      lappend weak $driver
+    }
+  }
+  foreach driver [lsort -unique $weak] {
+    regexp {^sg13g2_buf_([124])$} [[$driver getMaster] getName] -> size
+    $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_[expr {$size < 4 ? 4 : 8}]]
+  }
+  note "[llength [lsort -unique $weak]] buffers driving pins over a limit upsized"
   repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
   repair_timing -setup -setup_margin 0
   repair_hold $eco_hold_margin
