@@ -224,6 +224,18 @@ corner on that corner's parasitics (``make check-clock-skew``). Leaves are
 clustered by eight, since the kit's fanout limit of 8 binds clock buffers
 too, and the trunk is buffered every 100 um along the strip.
 
+The tree is built through the clock gates. Each datapath gate is placed at
+the centroid of its bank's clock pins after global placement, and the tree
+builder gives its bank a tree of its own, balanced against the rest by
+delay buffers ahead of the gate. The builder gave the roots of some small
+trees 16 loads, so every clock net over the fanout limit is then split
+behind new ``sg13g2_buf_8`` buffers, one for each group of up to eight
+loads from west to east. After the first global route each gate is moved
+to the tap that brings the median of its bank to that of the ungated
+registers, before the collars and the memories are scheduled, since a
+gate's move delays the registers that the collars follow. Loads promised
+to a tap count before another move chooses it.
+
 The memories are scheduled, not balanced. Their hold time is 0.947 ns at
 slow, and their inputs have more than 2.5 ns of setup to spare, while the
 read paths, with 5.0 to 5.4 ns of clock-to-output, are the tightest in the
@@ -254,7 +266,10 @@ Two moves bring the lag down:
    the registers below it too, so the pass with the least total positive
    lag is kept, a memory under the floor counting ten times its shortfall.
    A memory that the kept taps leave under the floor is lifted to a later
-   tap, and the stage stops if one stays more than 20 ps under it.
+   tap, and the stage stops if one stays more than 20 ps under it. A tap is
+   looked for within 500 um of the memory's buffer, and within 1,000 um when
+   none nearby lands between the floor and the target (in run 31 every tap
+   near ``u_bin_mem1`` and ``u_wgt_mem`` arrived 0.5 ns late).
 
 The floor keeps the 0.6 ns skew target with 100 ps for the change from
 global routes to extracted wires. In the trials of run 26 the spread moved

@@ -299,15 +299,17 @@ The names are ``spare_<cluster>_<type>`` (``spare_g17_nand2``,
 cluster's ``sg13g2_tielo`` cells, whose nets are
 ``spare_<cluster>_low<n>``.
 
-A free spare has every input but a flip-flop's clock and reset held low by
-a tie cell of its own cluster, and every output open. Free gates and the
-tie cells are dont_touch. The flip-flops are not, because the clock tree
-builder stops on a dont_touch register (ODB-0370).
+A free spare has every input but a flip-flop's clock held by a tie cell of
+its own cluster, and every output open. A flip-flop's reset is on a
+``sg13g2_tiehi`` (net ``spare_<cluster>_high<n>``), its other inputs and
+every gate input on a ``sg13g2_tielo``. Free gates and the tie cells are
+dont_touch. The flip-flops are not, because the clock tree builder stops on
+a dont_touch register (ODB-0370).
 
 ``make views`` lists every spare and tie cell in
-build/views/whimbrel_fcc_spares.csv, one row each. flow/views.tcl marks
-the spares that a metal-only change has taken from the list named by
-SPARES_USED, which the change writes (build/eco/7_spares_used.txt).
+build/views/whimbrel_fcc_spares.csv, one row each. A metal-only change
+writes the list of the spares it takes, and flow/views.tcl and the layout
+check mark them when SPARES_USED names that list.
 
 .. list-table:: Columns of the spare table
    :header-rows: 1
@@ -328,105 +330,38 @@ SPARES_USED, which the change writes (build/eco/7_spares_used.txt).
    * - ``finding``
      - the finding that a used spare fixes (``F1``), empty in other rows
 
-Release 1.2
-~~~~~~~~~~~
+Making a metal-only change to release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 is release 1.1 (commit 13c8994) with three functional faults
-fixed in metal, found in the functional review of release 1.1
-(:doc:`design_review`). It takes 16 spare gates and no spare flip-flop.
-Every spare of a fix comes from a cluster near the logic that it joins.
-F3 takes its four gates from the lattice cluster ``g26`` beside the BIST
-sequencer rather than from the ``bist`` cluster, so that the two clusters
-together still hold a free spare of every type. F2 takes three gates of
-the ``clk_ctrl`` cluster because the ``scheduler`` cluster holds one of
-each type.
+Release 1.3 is frozen at its own commit: its RTL, constraints and flow
+scripts stay as they are there, so that ``make`` builds its final database
+again. A later change is made as the requirements' ECO rule asks:
 
-.. list-table:: Spares used by release 1.2
-   :header-rows: 1
-   :widths: 8 46 46
+1. The RTL change is a patch in eco/ (as eco/release_1_2.patch was for
+   release 1.2), which make applies to a copy of release 1.3's RTL. The
+   result is the new release's RTL, and the tests of the fix go into the
+   review-finding bench first, where they must fail on release 1.3.
+2. The change itself is a script on release 1.3's final database that
+   takes spares by name, rewires them and routes only the changed nets on
+   the lower metals.
+3. It has a sign-off configuration of its own, with the same locked limits,
+   a ``[frozen]`` table that starts from release 1.3's rebuilt database and
+   holds its base layers, ports, pins, outline and clock tree, and goals of
+   its own (no cell added, moved or resized, at most the patch's nets
+   rerouted).
 
-   * - Finding
-     - Fault in release 1.1
-     - Spares
-   * - F1
-     - A BIST abort during the datapath stop cut a packet.
-     - ``bist``: ``mux2``, ``nor2``, ``nand2``
-   * - F2
-     - PILOT.BIN = 0 with LOOP_EN = 1 left the phase loop without feedback.
-     - ``scheduler``: ``nor2``, ``aoi21``, ``nand2``, ``mux2``, ``oai21``,
-       ``inv``. ``clk_ctrl``: ``nor2``, ``aoi21``, ``nand2``
-   * - F3
-     - BIST with SELECT = 0 never set DONE.
-     - ``g26``: ``xor2``, ``inv``, ``oai21``, ``aoi21``
-
-:doc:`interface` states the behaviour of release 1.2. The masks that
-release 1.2 changes are Metal1, Via1, Metal2, Via2 and Metal3. Every other
-layer, the cells, the pins and the outline are those of release 1.1.
-These are the layers that the layer comparison below found changed in run
-30, the run of record (build/eco/layers.rpt), as on the development
-builds before it.
-
-Building a metal-only change
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The frozen release keeps its RTL and scripts at its own commit, so that
-its database can be built again. ``make metal-eco`` (part of ``make``) builds
-release 1.2 from it in these steps, and stops at the first that fails:
-
-1. It unpacks release 1.1 from its commit by ``git archive`` into
-   build/base and builds it there with release 1.1's own flow.
-2. scripts/base_fingerprint.tcl holds that final database to
-   eco/release_1_1.fingerprint: every instance with its cell, place,
-   orientation and placement status, fill included, and the die, the core
-   and the rows. The fingerprint is a generated file, written from the
-   released database with ``make base-fingerprint``.
-3. eco/release_1_2.patch is applied to a copy of release 1.1's RTL, and
-   the result must equal rtl/.
-4. flow/eco_patch.tcl rewires the spares on release 1.1's final database.
-   It holds a gate table (finding, cluster, type and the net of each pin),
-   the nets to split and the loads to move to a new net, and it finds every
-   net, pin and spare by name. It writes build/eco/7_patch.rpt, with each
-   spare taken, net cut, net made and load moved, and the list of used
-   spares, build/eco/7_spares_used.txt.
-5. flow/eco_route.tcl routes only the changed nets, on Metal1 to Metal3,
-   and flow/eco_check.tcl runs the router's rule checker and the antenna
-   check around them on the result.
-6. flow/final.tcl writes the final database, DEF, netlists, SDC and SPEF
-   into build/eco, as the flow does for a release, and scripts/write_gds.py
-   the GDS.
-7. scripts/gds_layer_diff.py compares the GDS with release 1.1's, layer
-   by layer, and fails on a change outside Metal1, Via1, Metal2, Via2 and
-   Metal3 or on a placed cell added or removed (build/eco/layers.rpt).
-
-The route runs in a scratch session read from DEF, because on the database
-itself the router stopped at the stored guides (DRT-0155). Every other
-signal net is held there as blockages of its exact shapes. A net that only
-gained pins keeps its wire, and its new pins get a branch from the nearest
-old segment. A net that lost a pin is routed whole, unless its old wire
-reaches above Metal3. It is then cut back to the pieces that its remaining
-pins need and branched like the others, so that its shapes above Metal3
-stay. In release 1.2 that is ``u_bist/start_held``, which keeps the
-synchronizer's old wire and its Metal4 jog. The route is written back into
-the patched database and read again, and the step fails on any router
-marker, on a held wire or an instance that differs from the patched
-database, and on an old shape of a changed net lost above Metal3.
-build/eco/eco_route.rpt lists each changed net with its new wire.
-
-Sign-off reads build/eco. Its ``[frozen]`` table in
-signoff/whimbrel_fcc.toml takes the rebuilt release 1.1 database as its
-start and holds to it the base layers, the ports, pins, outline and clock
-tree, and the layers Metal4, Metal5, TopMetal1, TopMetal2 and the vias
-between them. Its goals allow no cell added, removed, resized or moved,
-and at most the 41 nets of the patch rerouted.
+Release 1.2 was made that way on release 1.1. Its stage (flow/eco.mk, the
+gate table flow/eco_patch.tcl, the scratch route flow/eco_route.tcl, the
+rule check flow/eco_check.tcl and the fingerprint of the base) is kept at
+commit 6a5542f, with its record in runs/release_1_2.rst, and serves as the
+pattern for the next change. Release 1.3 does not build it.
 
 Taking a spare
 ~~~~~~~~~~~~~~
 
-For a later change, edit the gate table of flow/eco_patch.tcl, with its
-splits and moves, and renew the patch file from rtl/ with ``make
-eco-patch``. The script takes the first free spare of the type in the
-named cluster, clears its dont_touch (the database refuses to change the
-nets of a dont_touch cell, ODB-0370), cuts each listed pin from its tie and
+A change takes the first free spare of the type in the named cluster,
+clears its dont_touch (the database refuses to change the nets of a
+dont_touch cell, ODB-0370), cuts each pin it uses from its tie and
 connects it. A gate used as an inverter, or a three-input gate used with
 two inputs, has its inputs joined, because the layout check fails on a
 used spare with an input left on a tie. A tie net that loses all its loads
@@ -444,18 +379,19 @@ Clock
    the nearest leaf net of that clock that has fewer than 8 loads, because
    the fanout limit of 8 binds clock nets too.
 Reset
-   RESET_B is already on the reset net of most of the flip-flops of its
-   clock, so the spare is reset with them and holds 0 while D is tied low.
-   A fix that needs another reset moves it to the nearest branch of that
-   reset with fewer than 8 loads.
+   RESET_B is tied inactive. In releases 1.1 and 1.2 every spare flip-flop
+   sat on the datapath reset's root, which made that reset's tree reach
+   across the die, and its recovery checks at the spares were the block's
+   worst setup paths (+0.499 ns in release 1.2, against +2.567 ns on that
+   reset in release 1.0). A change that uses a spare flip-flop moves
+   RESET_B from its tie to the nearest branch of the reset it needs that
+   has fewer than 8 loads, and checks that reset's recovery paths.
 Scan
    Either connect SCE to the nearest ``scan_en`` branch and splice SCD and
    Q into the nearest chain of the same clock, between two flip-flops that
    follow each other in it, or leave SCE and SCD tied low and list the
    flip-flop as unscanned. The chain file and the scan checks must follow
    the change in either case, and a ``tck`` flip-flop is never scanned.
-   flow/eco.mk copies release 1.1's chain file unchanged, so a fix that
-   changes a chain must change that step too.
 
 The spare flip-flops are not in the scan chains of the released layout. The
 chains are stitched before the spares are added, and a spare in a chain

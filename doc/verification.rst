@@ -110,17 +110,18 @@ memory. The RTL adds assertions: one access a cycle in every memory
 wrapper, the 11-cycle slope deadline, the block length and the BIST enable
 order.
 
-Directed tests of release 1.2
------------------------------
+Directed tests of the review findings
+-------------------------------------
 
 tb/whimbrel_fcc_eco_tb.sv is a second testbench, written from
-:doc:`interface` for the three faults of release 1.1 that release 1.2
-fixes (:doc:`integration`, Spare cells and metal-only changes). It drives
-the ports alone, as the main bench does, and uses the memory models' fault
-hook. It has one run per finding, each stopped by a watchdog after
-400 us. signoff/whimbrel_fcc.toml lists it under ``[[extra_bench]]``, so
-sign-off's coverage and mutants checks run it beside the twelve runs of
-design.json. ``make check-eco-tests`` runs it on the final netlist.
+:doc:`interface` for the faults that the functional review of release 1.1
+found (:doc:`design_review`): F1 to F3, fixed in release 1.2, and F4, fixed
+in release 1.3. It drives the ports alone, as the main bench does, and uses
+the memory models' fault hook. It has one run per finding, each stopped by
+a watchdog after 400 us. signoff/whimbrel_fcc.toml lists it under
+``[[extra_bench]]``, so sign-off's coverage and mutants checks run it beside
+the twelve runs of design.json. ``make check-review-tests`` runs it on the
+final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -170,12 +171,74 @@ design.json. ``make check-eco-tests`` runs it on the final netlist.
        between packet ends. STATUS shows BIST_DONE with the weights still
        valid, BIST_RESULT reads 0, and BIST_STATUS and STATUS.BIST_DONE
        clear when START returns to 0.
+   * - ``+test=drop_clear``
+     - F4
+     - Carriers 1 and 2 run with TREADY = 0, so their queues fill and every
+       later block is dropped. DROPn must step by one a block. A write of
+       0xFFFFFFFE to DROP2 changes nothing; a write of 1 to DROP2 and of all
+       ones to DROP1 each end without PSLVERR and with PRDATA 0, read back
+       0, leave the other carrier's count alone, and the counts then start
+       again from 0. On the RTL, clears are then timed by a probe in the
+       output buffer until one falls in the ``clk`` cycle of a drop (at most
+       40 tries), and DROP2 must then read 1. Netlists have no such probe,
+       so there the run makes the port checks alone and says so.
 
-On release 1.1's RTL each run ends with its finding's symptom::
+On release 1.1's RTL each of the first three runs ends with its finding's
+symptom, and on release 1.2's RTL ``drop_clear`` does::
+
+   BENCH FAIL drop_clear: DROP2 reads 0x00000007 after a write of 0x00000001, expected 0
 
    BENCH FAIL abort_stall: m_axis_tvalid fell at 23577.2 ns while m_axis_tready = 0, after 1 of 8 words of the TDEST 2 packet (now TLAST 0, TDEST 0)
    BENCH FAIL pilot_zero: SLOPE reads 0x006d6000 at block 3 with PILOT.BIN = 0 and LOOP_EN = 1 (KP 12, KI 15), expected SLOPE_SET 0xfff00000
    BENCH FAIL bist_empty: BIST_STATUS.DONE still 0 84 tck cycles after START = 1 with SELECT = 0 (BIST_STATUS 0x0000)
+
+Clock gating tests
+------------------
+
+tb/whimbrel_fcc_gating_tb.sv is a third testbench, for the clock gates of
+release 1.3. A monitor is bound into every ``wfcc_clock_gate`` and keyed by
+its dotted path, so it finds the gates in the RTL and in sign-off's
+flattened mutants netlist, where ``[[mutants.keep]]`` keeps the wrapper
+whole. It is the third ``[[extra_bench]]`` run set, after the main bench
+and the review-finding bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Checks
+   * - ``+test=gating_track``
+     - The typical workload exactly as the main bench's ``track`` run drives
+       and checks it (the same case files, configuration and output
+       comparison), so the function is shown unchanged. Over 32 blocks,
+       from the eighth block after the first sample, each gate's duty (the
+       fraction of its clock's cycles in which the gated clock pulses) must
+       be at most its ceiling in :doc:`units`, Clock gates, and every gate
+       that the workload uses must pulse. A collar gate may not pulse at
+       all, and a gate that the table does not list, or a table entry
+       without a gate, fails. An enable held at 1 fails here.
+   * - ``+test=gating_resets``
+     - With the typical traffic running, at the cycle with the fewest gates
+       of the domain on, each reset is applied alone at its minimum length:
+       ``rst_n``, ``presetn``, then ``trst_n``. After each, the registers it
+       clears must read their reset values over APB, the stream must stay
+       empty or restart from sample 0, the other domains carry on, a
+       COMMAND still waiting is discarded, and ``trst_n`` aborts a running
+       BIST. Probes bound into the units check 45 register banks behind the
+       gates in the first cycle after each reset, and every gate's enable
+       over the 8 cycles after a reset in traffic must equal that after a
+       reset at rest. In the flattened mutants netlist the probes have no
+       unit to bind to: the run then says so and makes the port and gate
+       checks alone, and fails if the gate monitors are missing too.
+
+scripts/gating_table.sh builds the bench, runs ``gating_track`` with
+``+gating_report`` and prints each gate's measured duty with 0.03 added,
+which is how the ceilings were set. On release 1.2's RTL both runs fail,
+with a table entry that matches no gate for each of the 59 new gates, and
+the runs were seen to fail on an enable tied to 1, a collar gate enabled
+outside BIST, a synchronous clear behind a closed gate and every ceiling
+halved (runs/release_1_3.rst).
 
 Mutants
 -------
@@ -246,6 +309,45 @@ own proof leaves all three undecided, so they still count as survivors
 there. The same sign-off run also passes ``bench``, ``coverage`` (98.0% of
 lines, 94.6% of branches) and ``gatesim``, so both new checks hold on the
 synthesized and the final netlist, scan mode included.
+
+These three mutants belong to the draw of release 1.2's RTL. The proof
+script reads a fixed list of RTL files and maps each proof to an AIG, and
+release 1.3's rotator instances clock gates, which neither allows, so
+``make check-proofs`` runs the script on release 1.2's RTL, taken from its
+commit, among the own checks of ``make signoff``. CI no longer runs it,
+because it needs the repository's history.
+
+Release 1.3's RTL draws other mutants. Sign-off keeps ``wfcc_clock_gate``
+whole in its mutants netlist (``[[mutants.keep]]``), so that the gating
+bench can find the gates. With the three benches, 27 of 30 (90%) and 18 of
+20 in control logic (90%) are caught, and one of each is set aside as
+changing only a clock gate's test pin or a memory's idle pins. The
+survivors have no proof:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why no run catches it
+   * - 14: one bit of the saturation compare in ``wfcc_cmul``
+     - a data path; the benches do not drive the multiplier into that
+       saturation
+   * - 17: the clock of the rotator's operand gate inverted at the kept
+       gate's pin
+     - the operands are loaded half a cycle early from the same enable
+       values and held several cycles before use, so no output changes at
+       zero delay; static timing would show it
+   * - 18: ``u_fft.u_stage3.u_frame.out_valid`` inverted
+     - release 1.2's survivor 18 again, whose proof above covers the RTL of
+       the frame module, unchanged since
+   * - 95: ``u_ifft.input_first`` never reset
+     - the IFFT's input gate is open in reset, so the register takes 0 from
+       its input anyway
+   * - 110: ``u_out_buffer2.accept`` never reset
+     - the first word of every block loads ``accept`` before a write; the
+       reset probe of ``gating_resets`` checks it on the RTL, but the
+       flattened mutants netlist has no unit to probe
 
 Coverage
 --------
@@ -365,24 +467,30 @@ each prints a single PASS or FAIL line last.
        listed; a spare listed at a wrong place; a missing list; two unwired
        spares listed, which fail and raise the ``nand2`` reach to 225.6 um;
        for ``check-views``, table, list and DEF that disagree, each way
-   * - ``check-eco-tests``, ``check-eco-faults``, ``check-eco-faults-rtl``
+   * - ``check-review-tests``, ``check-review-faults-rtl``
      - scripts/check_eco_tests.sh writes cell models from the kit's
-       typical Liberty with yosys, compiles a netlist with the ECO bench in
-       Verilator, and runs the three runs side by side, each limited to
-       600 s. ``check-eco-tests`` runs the final netlist from random
-       flip-flops, memory words and bench variables, and passes when every
-       run ends BENCH PASS without an error line. ``check-eco-faults`` runs
-       release 1.1's final netlist with ``--expect-fail`` and passes only
-       when every run ends with a BENCH FAIL line of its own test, and
-       then prints ECO TESTS FAIL AS EXPECTED last. A
-       time-out, a crash, an error line or a failure outside the test's own
-       checks is never an expected failure. ``check-eco-faults-rtl`` runs
-       release 1.1's RTL, read as one file, in the same way. It starts from
-       zeros, because the RTL's assertions hold only from a reachable
-       state.
+       typical Liberty with yosys, compiles a netlist with the
+       review-finding bench in Verilator, and runs the named runs side by
+       side, each limited to 600 s. ``check-review-tests`` runs all four on
+       the final netlist from random flip-flops, memory words and bench
+       variables, and passes when every run ends BENCH PASS without an
+       error line. ``check-review-faults-rtl`` takes release 1.2's RTL from
+       its commit (6a5542f) by ``git archive``, reads it as one file, and
+       runs ``drop_clear`` with ``--expect-fail``: it passes only when the
+       run ends with a BENCH FAIL line of its own test, and then prints
+       REVIEW TESTS FAIL AS EXPECTED last. A time-out, a crash, an error
+       line or a failure outside the test's own checks is never an expected
+       failure. The RTL starts from zeros, because its assertions hold only
+       from a reachable state.
      - a missing netlist; a file that is not a netlist; yosys missing from
        PATH; release 1.1's netlist without ``--expect-fail``; a run limit
        of 1 s (time-outs); release 1.2's netlist with ``--expect-fail``
+   * - ``check-power-typical``
+     - Runs sign-off's power check on a copy of the configuration with the
+       typical workload (``make power-typical``) and reads the total from
+       its report. It fails above 115.9 mW, 15% below release 1.2's
+       136.3 mW, and on a report without the figure.
+     - a limit of 1 mW; a report with the figure removed
    * - ``check-topmetal2``
      - Applies the kit's TM2.bR (5 um between TopMetal2 lines where one
        is wider than 5 um over a run of more than 50 um) to the GDS. The

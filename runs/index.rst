@@ -334,6 +334,26 @@ stage was not reached.
      - 0
      - 0 router, 0 around the change; sign-off PASS, DRC and LVS clean
      - 3,386,768
+   * - 31
+     - cedb7fd, before G13-1
+     - trial of the gated RTL: whole flow, power at both loads, skew and electrical checks
+     - \-
+     - +0.491
+     - 0.000
+     - +0.058
+     - 0
+     - 0 router; skew 0.752 ns and six clock pins over the fanout limit
+     - 3,386,768
+   * - 32
+     - 7d8483e (tree stage)
+     - run 31's placement, tree stage and global route again
+     - \-
+     - \-
+     - \-
+     - +0.04
+     - 0
+     - \-
+     - 3,386,768
 
 Records: first_synthesis.rst (runs 1 to 3), placement_16.rst (runs 4 to 6),
 layout_16.rst (runs 7 to 11), route_signoff.rst (runs 13 to 20), closure.rst (runs 21 and 22),

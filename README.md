@@ -19,23 +19,14 @@ picture; the change is drawn below. Die 3,812.64 x 888.30 um.*
 
 ## Status
 
-**Release 1.2** is commit 6a5542f: release 1.1's layout changed in metal
-alone, with 16 spare gates rewired to fix three functional faults (F1 to
-F3 in doc/design_review.rst, Functional review of release 1.1). The block
-is **signed off**: the whole sign-off of run 30 ends SIGNOFF PASS, with
-30 checks passed and none open, `frozen` and `goals` among them, and every one of the
-project's own checks passes on the same layout. Run 30 is the run of
-record: a clean clone of main at 99179aa with an empty build folder built
-release 1.1 from its commit 13c8994 (`make base`, 47 min) and matched its
-fingerprint. The clone was then fast-forwarded to 6a5542f: `make
-metal-eco` found the release 1.1 build up to date, checked it against
-6a5542f's fingerprint, which also holds the layers from Via3 up, and
-built the change, and `make signoff SIGNOFF_FLAGS=--record RUN="run 30,
-commit 6a5542f"` signed it off. runs/release_1_2.rst is the record of runs
-29 and 30, runs/signoff_run30.txt the sign-off's output and
-runs/signoff.csv its recorded figures. The documents and records that
-carry these figures, scripts/draw_eco.py and its `eco-pictures` target
-were committed after the run; no build stage or check reads them.
+**Release 1.3** (clock gating and the DROPn clear, F4) is in progress and
+**not signed off**. Its layout at commit 2fa4f4d (run 37) meets both power
+targets, 109.3 mW at the virus load against 119.7 and about 106 mW at the
+typical load against 115.9, and its timing and electrical checks pass, but
+four clock pins of one gated bank reach 160.8 ps of slew at typical against
+the limit of 150 ps (signoff/pending). runs/release_1_3.rst records runs
+31 to 37. **Release 1.2** (commit 6a5542f, run 30) remains the signed-off
+release, as described below.
 
 What software sees:
 
@@ -223,40 +214,33 @@ on the placed database (`make early`) and the floorplan and scan check
 (`make check-floorplan`). The flow fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply.
 
-`make` builds release 1.2: `make metal-eco` unpacks release 1.1 from
-13c8994 into build/base, builds it with its own flow and holds it to
-eco/release_1_1.fingerprint, applies eco/release_1_2.patch to its RTL and
-compares the result with rtl/, rewires the spares (flow/eco_patch.tcl),
-routes the changed nets (flow/eco_route.tcl), checks the rules around them
-(flow/eco_check.tcl), writes the final database, GDS and timing report into
-build/eco and compares the GDS with release 1.1's layer by layer. `make`
-then writes the hand-off views. `make signoff` runs the whole sign-off on
-build/eco, with the release 1.2 synthesis (build/flow/1_synth.v) for
-equivalence, and then the project's own checks (`make own-checks`): the
-release 1.2 bench on the final netlist and on release 1.1's netlist and RTL,
-scan shift through every
-chain, the four-state simulation, clock skew at every corner and mode on
-that corner's RC, the drop at every clock-tree cell, the floorplan and scan
-targets on the final layout, the TopMetal2 spacing rule, the endpoints
-under every constraint exception, the equivalence proofs of the surviving
-mutants and the agreement of the hand-off views. It then writes the pin
-table, the drop maps, the clock insertion delays and the margins table
-from the run. A run of record is `make signoff SIGNOFF_FLAGS=--record
-RUN="run N, commit C"`: `--record` renews runs/signoff.csv, and `RUN`
-puts the tables and maps, labelled with the run, into doc/ and runs/.
-Without `RUN` they go to build/integration/, so the checkout stays clean.
-Without `--record`, sign-off holds the run's main figures to
-runs/signoff.csv within 2%. The whole
-sign-off takes about 65 minutes at 12 jobs, most of it in DRC, and the own
-checks about 20 more. Other
-targets: `make base`, `metal-eco`, `eco-patch` (write eco/release_1_2.patch),
-`base-fingerprint` (write the fingerprint from a release 1.1 build),
-`eco-pictures`, and the flow of the current RTL through its stages, `make
-synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `eco`, `final` and
-`gds` (build/flow), which CI runs through placement, and `cases`
-(regenerate the bench cases from the model) and `picture`. Set `THREADS` (default 8) to pin the thread count; each stage
-reruns when the content of its inputs changes, and the thread count is one
-of them, so a target given another `THREADS` rebuilds the flow. Make `build/` a link to a
+`make` builds release 1.3 through the flow's stages into build/flow
+(`make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `eco`,
+`final` and `gds`), then writes the hand-off views. `make signoff` runs the
+whole sign-off on build/flow and then the project's own checks (`make
+own-checks`): the review-finding bench on the final netlist, and its
+`drop_clear` run on release 1.2's RTL, where it must fail; the power at the
+typical load against 115.9 mW; scan shift through every chain; the
+four-state simulation; clock skew at every corner and mode on that corner's
+RC; the drop at every clock-tree cell; the floorplan and scan targets on
+the final layout; the TopMetal2 spacing rule; the endpoints under every
+constraint exception; the equivalence proofs of the surviving mutants; and
+the agreement of the hand-off views. It then writes the pin table, the drop
+maps, the clock insertion delays and the margins table from the run. A run
+of record is `make signoff SIGNOFF_FLAGS=--record RUN="run N, commit C"`:
+`--record` renews runs/signoff.csv, and `RUN` puts the tables and maps,
+labelled with the run, into doc/ and runs/. Without `RUN` they go to
+build/integration/, so the checkout stays clean. Without `--record`,
+sign-off holds the run's main figures to runs/signoff.csv within 2%. The
+whole sign-off takes about 70 minutes at 12 jobs, most of it in DRC, and
+the own checks about 20 more. Other targets: `power-typical`,
+`power-table` (power by group and unit at both loads, from the last
+sign-off), `bank-duty` (register-bank duty from RTL runs of `track` and
+`virus`), `eco-patch` (write eco/release_1_2.patch from the two commits),
+`cases` (regenerate the bench cases from the model) and `picture`. Set
+`THREADS` (default 8) to pin the thread count; each stage reruns when the
+content of its inputs changes, and the thread count is one of them, so a
+target given another `THREADS` rebuilds the flow. Make `build/` a link to a
 cache folder if it should survive a new checkout.
 
 Tools: the machine's `signoff` command (the project's sign-off, 1.6d), Yosys
@@ -267,7 +251,7 @@ pictures, and the IHP SG13G2 kit under `$PDK_ROOT`.
 ## Hand-off views
 
 `make views` writes the views for chip integration from the final database
-(build/eco/6_final.odb) into build/views/. `make` builds them too, and
+(build/flow/6_final.odb) into build/views/. `make` builds them too, and
 `make signoff` builds and checks them. None is committed.
 
 | View | Make target | Path in build/views/ |
