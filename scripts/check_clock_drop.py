@@ -32,7 +32,8 @@ def read_voltages(path):
             continue
         if len(row) != len(header):
             fail(f"{path} line {number}: cannot read {row}")
-        name = row[instance_column].strip()
+        # Escaped brackets stand in the map as the database writes them; the lookup drops the escapes
+        name = row[instance_column].strip().replace("\\", "")
         if not name:
             continue
         try:
