@@ -49,7 +49,7 @@ def read_pins(path):
                 rows.append((float(row[3]), float(row[4]), float(row[5])))
             except (IndexError, ValueError):
                 stop(f"{path} line {number}: cannot read {row}")
-            names.append(row[0].strip())
+            names.append(row[0].strip().replace("\\", ""))
     if not rows:
         stop(f"{path} holds no pin")
     return names, np.array(rows)
