@@ -3,11 +3,11 @@ Integration notes
 
 This chapter is for the chip team that places ``whimbrel_fcc`` in the
 remote unit's strip between the ADC front end and the fronthaul framer.
-Figures come from run 30 (release 1.2, commit 6a5542f), the run of
-record, whose whole sign-off ends SIGNOFF PASS. Release 1.2 changes
-release 1.1's layout (run 28) in Metal1 to Metal3, Via1 and Via2 alone
-(Spare cells and metal-only changes), so its pins, outline and taps are
-those of release 1.1. ``make signoff`` regenerates the pin table, the
+Figures come from run 37 (release 1.3, commit 2fa4f4d), whose whole
+sign-off ends SIGNOFF FAIL on one check: four clock pins reach 160.8 ps of
+slew at typical against 150 ps (What is not signed off, below). Release
+1.3 is a base-layer respin of release 1.2 with clock gates and the DROPn
+clear. Its outline, pins and taps are those of release 1.2. ``make signoff`` regenerates the pin table, the
 drop maps and the insertion delay table from the final layout and the
 sign-off output of the run it makes.
 
@@ -158,7 +158,7 @@ of the sign-off. Both leave out glitch power, because the activity comes
 from a simulation without cell delays. The block's current flows in on VDD
 and back on VSS, so both rails carry it.
 
-.. list-table:: Power at the typical corner, run 30
+.. list-table:: Power at the typical corner, run 37
    :header-rows: 1
    :widths: 28 12 12 12 12 12 12
 
@@ -170,29 +170,33 @@ and back on VSS, so both rails carry it.
      - Memories mW
      - VDD and VSS mA
    * - Virus
-     - 140.8
-     - 34.3
-     - 64.5
-     - 20.3
+     - 109.3
+     - 26.8
+     - 44.0
+     - 16.7
      - 21.7
-     - 117.3
+     - 91.0
    * - Virus, 1.25 times
-     - 176.0
+     - 136.6
      -
      -
      -
      -
-     - 146.7
+     - 113.8
    * - Typical (``track``)
-     - 136.3
-     - 34.3
-     - 62.6
-     - 17.6
-     - 21.8
-     - 113.6
+     - 106.3
+     - 26.2
+     - 42.9
+     - 15.4
+     - 21.7
+     - 88.6
 
-The typical load is only 3% below the virus, because the clock tree and the
-registers draw most of the power whatever the data.
+The clock tree column includes the 70 clock gates. The 59 datapath gates
+of release 1.3 took the block from 140.8 mW at the virus load and 136.3 mW
+at the typical load in release 1.2 to the figures above. The typical load
+is still only 3% below the virus, because the FFT and its memories, which
+work in every cycle, draw more than half of the rest.
+runs/power_1_3_groups.rst gives both loads by group and by unit.
 
 Static IR drop is judged at 1.25 times the virus power: at most 24 mV on
 each rail, and 18 mV at every clock-tree cell. The block's figures assume
@@ -200,7 +204,7 @@ ideal supplies at the five tap points. The drop in the chip's grid up to
 those points adds to them, so the chip's share and the block's together
 must stay within the chip's budget.
 
-.. list-table:: Static drop at 1.25 times the virus power, run 30
+.. list-table:: Static drop at 1.25 times the virus power, run 37
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -209,17 +213,17 @@ must stay within the chip's budget.
      - VSS
      - Limit
    * - Worst cell pin
-     - 8.81 mV
-     - 7.00 mV
+     - 6.11 mV
+     - 6.44 mV
      - 24 mV
-   * - Worst of 2,098 clock-tree cells
-     - 8.79 mV
-     - 6.99 mV
+   * - Worst of 2,894 clock-tree cells
+     - 5.87 mV
+     - 6.44 mV
      - 18 mV
 
-The worst points lie between the first two taps: ``input8265`` at
-(485.3, 49.3) um on VDD and ``u_capture/hold_q[7]`` at (493.4, 98.1) um on
-VSS, near the ADC pins. runs/ir_maps.rst lists the worst
+The worst points are ``hold22133`` at (486.9, 26.1) um on VDD, between the
+first two taps near the ADC pins, and the clock-tree cell ``clkload22`` at
+(1626.2, 219.5) um on VSS, between the second and third. runs/ir_maps.rst lists the worst
 cell between each pair of taps and the worst clock-tree cells, and holds the
 maps, which scripts/draw_ir_maps.py (``make ir-maps``) draws from sign-off's
 drop maps.
@@ -227,20 +231,20 @@ drop maps.
 .. figure:: ../runs/ir_vdd.png
    :alt: VDD drop map
 
-   VDD drop at 1.25 times the virus power, run 30. Red frames are the VDD
+   VDD drop at 1.25 times the virus power, run 37. Red frames are the VDD
    straps of the tap pairs, blue frames the VSS straps, and the small squares
    sign-off's feed points.
 
 .. figure:: ../runs/ir_vss.png
    :alt: VSS drop map
 
-   VSS drop at 1.25 times the virus power, run 30.
+   VSS drop at 1.25 times the virus power, run 37.
 
 .. figure:: ../runs/ir_clock_cells.png
    :alt: drop at the clock-tree cells
 
    Drop on each rail at every clock-tree cell at 1.25 times the virus power,
-   coloured against the 18 mV limit, run 30.
+   coloured against the 18 mV limit, run 37.
 
 Keep-outs
 ---------
@@ -410,11 +414,13 @@ lists each file and what the models leave out.
 What is not signed off
 ----------------------
 
-The block is signed off: run 30's whole sign-off of release 1.2 ends
-SIGNOFF PASS (runs/signoff_run30.txt, runs/release_1_2.rst), as run 28's
-did for release 1.1 (runs/signoff_run28.txt, runs/release_1_1.rst). Release 1.0
-(commit aab041d) was signed off by run 22 and rebuilt unchanged by run 23
-(runs/release_check.rst). Outside the sign-off:
+Release 1.3 is not signed off. Run 37's whole sign-off of it
+(runs/signoff_run37.txt, runs/release_1_3.rst) fails one check: four clock
+pins of ``u_out_buffer2``'s count bank reach 160.8 ps of slew at typical
+against the limit of 150 ps. Every other check of sign-off and every own
+check passes on that layout. Release 1.2 (commit 6a5542f) stays signed off
+by run 30 (runs/signoff_run30.txt, runs/release_1_2.rst), as release 1.1
+is by run 28 and release 1.0 by runs 22 and 23. Also outside the sign-off:
 
 * The insertion delays, the hand-off views and their agreement are the
   project's own figures and checks, not judged by sign-off.

@@ -354,18 +354,59 @@ stage was not reached.
      - 0
      - \-
      - 3,386,768
+   * - 33
+     - a98cac1
+     - clean clone, whole flow; sign-off without bench, coverage, mutants, DRC and LVS
+     - 58,115
+     - +0.355
+     - 0.000
+     - +0.036
+     - 0
+     - 0 router; skew 0.683 ns, one capacitance and 7 clock-slew pins over
+     - 3,386,768
+   * - 34, 35
+     - 0ae9e47, d246e9c
+     - ECO stage and tree stage again from run 33; stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 3,386,768
+   * - 36
+     - f087288, signed at fc1eebd
+     - tree stage onward from run 33's placement, whole sign-off
+     - 58,115
+     - +0.339
+     - 0.000
+     - +0.053
+     - 0
+     - 0 router, DRC and LVS clean; SIGNOFF FAIL: clocks (4 pins at 160.8 ps), electrical (1 pin)
+     - 3,386,768
+   * - 37
+     - 2fa4f4d
+     - ECO stage onward from run 36's routes, whole sign-off of record of release 1.3
+     - 58,115
+     - +0.337
+     - 0.000
+     - +0.053
+     - 0
+     - 0 router, DRC and LVS clean; SIGNOFF FAIL: clocks (4 pins at 160.8 ps)
+     - 3,386,768
 
 Records: first_synthesis.rst (runs 1 to 3), placement_16.rst (runs 4 to 6),
 layout_16.rst (runs 7 to 11), route_signoff.rst (runs 13 to 20), closure.rst (runs 21 and 22),
 release_check.rst (run 23, release 1.0 rebuilt from its commit),
 release_1_1.rst (runs 24 to 28, release 1.1),
 release_1_2.rst (runs 29 and 30, release 1.2, the metal-only change),
+release_1_3.rst (runs 31 to 37, release 1.3, clock gating),
 apb_placement.rst (a placement trial of the APB unit on run 19's grid
 database). Runs 13
 to 19 give the flow's own slack on extracted wires where they reached the
 ECO stage, and the worst hold over both corners; runs 15 and 16 give the
 figures after clock-tree repair. Run 12 and the runs before it give
 placement estimates.
-runs/signoff.csv holds the main figures of run 30, written by
+runs/signoff.csv holds the main figures of run 37, written by
 ``signoff run --record``; later whole runs are held to them within 2%.
 Bench and mutant results are in doc/verification.rst.

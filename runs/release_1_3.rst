@@ -223,3 +223,69 @@ Sign-off's electrical check then passed (28 of 28), and the clock slew of
 the four pins stayed at 160.77 ps, since the ECO stage does not touch the
 tree. It is open in signoff/pending: the tree stage needs to split a leaf
 net by its span as it splits one by its fanout.
+
+Run 37: the whole sign-off
+--------------------------
+
+``make signoff SIGNOFF_FLAGS=--record RUN="run 37, commit 2fa4f4d"`` on
+run 37's layout ended SIGNOFF FAIL with 28 checks passed and one failed,
+``clocks`` (the four pins above). DRC (862 rules) and LVS are clean, timing
+passes in every mode and corner, and the goals hold (power 109.25 mW
+against 119.7, die area, 256 cycles a block). Every own check passed but
+two scripts that stopped on the escaped name of a gate in a generate block
+(the clock-tree drop check and the drop maps). Both were fixed (efc2139,
+52a522c) and run again on the same layout, where they pass: 6.44 mV at the
+worst of 2,894 clock-tree cells at 1.25 times the virus power.
+
+.. list-table:: Release 1.2 (run 30) against release 1.3 (run 37)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Power at the virus load, typical corner
+     - 140.81 mW
+     - 109.26 mW
+   * - Power at the typical load (``track``)
+     - 136.3 mW
+     - 106.3 mW
+   * - Clock tree and gates, registers, logic, memories (virus)
+     - 34.3, 64.5, 20.3, 21.7 mW
+     - 26.8, 44.0, 16.7, 21.7 mW
+   * - Flip-flops behind the new gates
+     - \\-
+     - 4,142 of 8,944 (46%)
+   * - Worst setup at slow
+     - +0.499 ns
+     - +0.337 ns
+   * - Datapath reset, worst recovery at slow
+     - +0.499 ns
+     - +2.15 ns (run 36)
+   * - Worst hold at fast and slow
+     - +0.068, +0.181 ns
+     - +0.053, +0.134 ns
+   * - ``clk`` skew at slow, typical, fast
+     - 0.503, 0.310, 0.199 ns
+     - 0.468, 0.316, 0.227 ns
+   * - Clock-pin slew at typical
+     - 71.5 ps
+     - 160.8 ps (four pins over 150)
+   * - Static IR, worst rail at the virus power
+     - 7.05 mV
+     - 5.15 mV
+   * - Drop at clock-tree cells, 1.25 times the virus power
+     - 8.79 mV
+     - 6.44 mV
+   * - Coverage, lines and branches
+     - 98.5%, 95.3%
+     - 98.5%, 95.6%
+   * - Mutants, all and control
+     - 90%, 100%
+     - 90%, 90%
+
+Not run in this session: a whole ``make signoff`` from a clean checkout of
+one commit with an empty build folder. Runs 36 and 37 reused run 33's
+placement and run 36's routes, which make accepted by the content of
+their inputs, and the clock slew still fails, so release 1.3 is not
+signed off.

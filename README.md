@@ -7,127 +7,147 @@ rotates the bins of up to four carriers, rebuilds each carrier with one shared
 IFFT of up to `IFFT_POINTS` = 16 points, and sends them on a 32-bit
 AXI4-Stream. A pilot-driven phase loop removes the residual clock offset of
 the fiber link. Configuration is over APB3; memory BIST and an IEEE 1149.1 TAP
-are built in. It has eleven SRAM macros and about 58,800 logic cells.
+are built in. It has eleven SRAM macros and about 58,115 logic cells.
 
-![Routed layout, run 30](runs/layout_route.png)
+![Routed layout, run 37](runs/layout_route.png)
 
-*GDS of run 30 (release 1.2, commit 6a5542f), drawn with the kit's layer
+*GDS of run 37 (release 1.3, commit 2fa4f4d), drawn with the kit's layer
 colours by scripts/draw_gds.py: the eleven memories in their rows along the
 south and north edges, the TopMetal1 straps with the five wide tap pairs,
-and the routed standard cells between. At this scale it is release 1.1's
-picture; the change is drawn below. Die 3,812.64 x 888.30 um.*
+and the routed standard cells between. Die 3,812.64 x 888.30 um.*
 
 ## Status
 
-**Release 1.3** (clock gating and the DROPn clear, F4) is in progress and
-**not signed off**. Its layout at commit 2fa4f4d (run 37) meets both power
-targets, 109.3 mW at the virus load against 119.7 and about 106 mW at the
-typical load against 115.9, and its timing and electrical checks pass, but
-four clock pins of one gated bank reach 160.8 ps of slew at typical against
-the limit of 150 ps (signoff/pending). runs/release_1_3.rst records runs
-31 to 37. **Release 1.2** (commit 6a5542f, run 30) remains the signed-off
-release, as described below.
+**Release 1.3** (clock gating and the DROPn clear, F4) is at commit
+2fa4f4d (run 37) and is **not signed off**. Its whole sign-off ends SIGNOFF FAIL
+on one check, `clocks`: four clock pins of one gated bank reach
+160.8 ps of slew at typical against the limit of 150 ps
+(signoff/pending). Every other check passes, the power goal of 119.7 mW
+among them, and every own check passes, the power at the typical load
+against 115.9 mW among them. Two own scripts failed in the run on the
+escaped names of the gates in a generate block (the clock-tree drop check
+and the drop maps); both were fixed (efc2139, 52a522c) and run again on the
+same layout, where they pass. Both power targets are met: 109.3 mW at
+the virus load (release 1.2: 140.8) and 106.3 mW at the typical load
+(136.3), 22% lower each. runs/release_1_3.rst records runs 31 to 37,
+runs/signoff_run37.txt is the sign-off's output and runs/signoff.csv its
+recorded figures. Run 37 rebuilt the ECO stage and the final database from
+run 36's routed database; run 36 built the tree stage and the routes from
+the placement of run 33, a clean clone of a98cac1 with an empty build
+folder, since no input of the earlier stages changed after a98cac1.
+**Release 1.2** (commit 6a5542f, run 30) stays the signed-off release until
+the clock slew is closed.
 
-What software sees:
+## Release 1.3
 
-| Finding | Release 1.1 | Release 1.2 |
+Release 1.3 recovers power by clock gating and fixes F4. Nothing else in the
+function changes. The plan came from a measurement of release 1.2
+(runs/power_1_2.rst): registers and the clock tree were 71% of its power,
+and every register except the BIST collars' was clocked in every cycle,
+though the datapath after the FFT is idle for most of each block.
+
+- **Gates:** 59 `wfcc_clock_gate` cells (`sg13g2_slgcp_1`), 55 on `clk` and
+  4 on `pclk`, beside the 11 BIST collars' gates. 4,142 of the
+  8,944 flip-flops (46%) are behind the new gates. doc/units.rst
+  lists each gate with its bank, enable and duty; the IFFT's stages run at
+  about 0.2 of the cycles, the rotator's multiplier 0.27, the output buffers
+  under 0.07 and the configuration banks near 0.
+- **Test:** the new gates take `scan_en` as their test enable, so they are
+  open during shift and follow their enables in capture; the collars' gates
+  keep `scan_mode`.
+- **F4:** DROPn is now cleared by software. Write 1 to bit 0 of DROPn; other
+  bits are ignored, and a write with bit 0 = 0 does nothing. The write
+  returns PRDATA 0 without PSLVERR, and a read that follows returns the
+  drops since the clear. A clear in the `clk` cycle of a drop of the same
+  carrier clears the old count and counts the new drop, so DROPn reads 1
+  and no drop is lost. While the `clk` domain is in reset the write ends
+  with PSLVERR and clears nothing.
+- **Spare flip-flops:** their resets are tied inactive, so the datapath
+  reset's tree no longer reaches across the die. An ECO that takes a spare
+  flip-flop connects its reset (doc/integration.rst).
+
+Power at the typical corner, from sign-off's power check (virus, the
+sign-off's own workload) and `make power-typical` (`+test=track`):
+
+| Group | Release 1.2, typical | Release 1.3, typical | Release 1.2, virus | Release 1.3, virus |
+|---|---|---|---|---|
+| Clock tree | 34.3 | 26.0 | 34.3 | 26.6 |
+| Registers | 62.6 | 42.9 | 64.5 | 44.0 |
+| Clock gates | 0.0 | 0.2 | 0.0 | 0.2 |
+| Logic | 17.6 | 15.4 | 20.3 | 16.7 |
+| Memories | 21.7 | 21.7 | 21.7 | 21.7 |
+| Total | 136.3 | 106.3 | 140.8 | 109.3 |
+
+By unit at the virus load, the IFFT fell from 12.1 to 3.5 mW, the rotator from
+8.1 to 2.8 mW, the four output buffers from 3.1 to 0.3 mW, the weighting from
+2.1 to 0.9 mW, the scheduler and clk control from 3.1 to 0.8 mW and the phase
+loop from 1.2 to 0.1 mW. The FFT, which takes a point in every cycle, and the
+memories are unchanged. build/measure/power_table.rst (`make power-table`)
+lists every unit at both loads.
+
+What else changed from release 1.2 (run 30):
+
+| Figure | Release 1.2 | Release 1.3 |
 |---|---|---|
-| F1: BIST_CTRL.START cleared while the datapath is being stopped (BIST_CTRL update, `trst_n` or Test-Logic-Reset) | the datapath is reset at once; a packet held by `m_axis_tready` is cut, `m_axis_tvalid` falls and TLAST never comes | the abort waits until the datapath is at rest, so the packet ends through TLAST, then the datapath restarts; STATUS.BIST_ACTIVE stays 1 meanwhile |
-| F2: PILOT.BIN = 0 with CTRL.LOOP_EN = 1 | the loop runs without feedback, and SLOPE ramps to its limit within a few blocks | the block runs with the loop off (SLOPE = SLOPE_SET), and the loop starts from SLOPE_SET once a pilot bin is set; CTRL.LOOP_EN reads back as written |
-| F3: START = 1 with SELECT = 0 | DONE is never set, so a program polling it hangs | the test ends at once with DONE = 1, FAIL = 0 and no fail bit; the datapath is not stopped and the weights stay valid |
+| Worst setup at slow, sign-off | +0.499 ns (the datapath reset's recovery check at a spare flip-flop) | +0.337 ns |
+| Datapath reset, worst recovery at slow | +0.499 ns | +2.15 ns (run 36), the spares' resets tied |
+| Worst hold at fast and slow, sign-off | +0.068, +0.181 ns | +0.053, +0.134 ns |
+| `clk` skew, slow, typical, fast | 0.503, 0.310, 0.199 ns | 0.468, 0.316, 0.227 ns |
+| Clock-pin slew at typical | 71.5 ps | 160.8 ps at 4 pins (limit 150) |
+| Static IR, worst rail at virus power | 7.05 mV | 5.15 mV |
+| Drop at clock-tree cells, 1.25 x virus power | 8.79 mV on one rail | 6.44 mV on one rail, 2,894 cells |
+| Clock gates | 11 (BIST collars) | 70 (59 new) |
+| Logic cells | 58,814 | 58,115 |
+| Wire | 3,318,979 um, 474,164 vias | 3,436,013 um, 481,314 vias |
+| Coverage with the extra benches | 98.5% lines, 95.3% branches | 98.5%, 95.6% |
 
-The change in the layout:
-
-- **Spares used:** 16 gates and no flip-flop. F1 takes the `bist`
-  cluster's `mux2`, `nor2` and `nand2`; F3 takes `g26`'s `xor2`, `inv`,
-  `oai21` and `aoi21`, the lattice cluster beside the sequencer, for types
-  whose `bist` spare stays free; F2 takes the `scheduler` cluster's `nor2`,
-  `aoi21`, `nand2`, `mux2`, `oai21` and `inv` and `clk_ctrl`'s `nor2`,
-  `aoi21` and `nand2`. The farthest pin is 234 um from its spare
-  (`cfg_q[87]` to `spare_clk_ctrl_aoi21`). build/views/whimbrel_fcc_spares.csv
-  marks each used spare with its finding.
-- **Spares left:** 947 of 963 (1.61% of the logic), every type still
-  within 150 um of every point of the rows (worst 146.0 um, `inv`).
-- **Masks changed:** Metal1, Via1, Metal2, Via2 and Metal3. Metal4,
-  Metal5, TopMetal1 and Via3, Via4 and TopVia1 keep release 1.1's shapes,
-  as do all base layers, by sign-off's `frozen` check against the rebuilt
-  base, by the layer comparison with release 1.1's GDS
-  (build/eco/layers.rpt) and by the fingerprint of release 1.1, which
-  holds every box on Via3 and above.
-- **Nets:** 41 changed, 25 routed whole and 16 kept with a branch, 2.3 mm
-  of new wire on Metal2 and Metal3; `u_bist/start_held` keeps the
-  synchronizer's old wire with its Metal4 jog.
-
-![Changes around the BIST sequencer, run 30](runs/eco_bist.png)
-
-*New wires of release 1.2 around the BIST sequencer, drawn by
-scripts/draw_eco.py from run 30's GDS against release 1.1's: added Metal2
-red, added Metal3 blue, added vias and Metal1 black, removed wires in
-orange (Metal2, vias) and magenta (Metal3) outline, cells in beige.
-runs/eco_scheduler.png shows the bin scheduler's part.*
-
-What changed from release 1.1 (run 28):
-
-| Figure | Release 1.1 | Release 1.2 |
-|---|---|---|
-| Worst setup at slow, sign-off | +0.510 ns | +0.499 ns (the datapath reset's recovery check, beside new wires near `g26`) |
-| Worst hold at fast and slow, sign-off | +0.068, +0.181 ns | +0.068, +0.181 ns |
-| `clk` skew, slow, typical, fast | 0.503, 0.310, 0.199 ns | the same |
-| Spares free | 963 | 947 |
-| Masks | - | Metal1, Via1, Metal2, Via2, Metal3 changed |
-| Wire | 3,316,988 um, 474,066 vias | 3,318,979 um, 474,164 vias |
-| Power at the virus load, typical | 140.81 mW | 140.81 mW |
-| Static IR, worst rail at virus power | 7.05 mV | 7.05 mV |
-| Coverage with both benches | 98.0% lines, 94.6% branches | 98.5%, 95.3% |
-
-**Release 1.1** is commit 13c8994 (run 28). `make metal-eco` rebuilds it
-from that commit by itself (build/base), and you can build and sign it off
-alone: check it out in a folder of its own (`git worktree add
-../whimbrel-1.1 13c8994`), link its `build/` to an empty folder, and run
-`make` and `make signoff` there. **Release 1.0** is commit aab041d (runs
-22 and 23) and builds the same way from its commit. Its sign-off
-configuration reads the platform's Liberty 0.1.3, so it repeats run 22's
-figures (runs/release_check.rst).
+**Releases 1.2, 1.1 and 1.0** stay buildable from their commits. Check one
+out in a folder of its own (`git worktree add ../whimbrel-1.2 6a5542f`),
+link its `build/` to an empty folder, and run `make` and `make signoff`
+there. Release 1.2 (6a5542f, run 30) builds release 1.1 from 13c8994 inside
+its build folder and then makes its metal-only change; its log carries a
+harmless `fatal: not a git repository` from release 1.1's Makefile, which
+takes a table label from git inside the unpacked archive. Release 1.1 is
+13c8994 (run 28) and release 1.0 aab041d (runs 22 and 23).
 
 **RTL freeze** is at commit ce515c6 (rtl/ and design.json). Release 1.2
-lifts it for the three fixes alone (4157f48), and eco/release_1_2.patch is
-their difference from release 1.1. **Outline**, frozen with the RTL and held by the locked
-`die_area_um2` goal: die 3,812.64 x 888.30 um, 3,386,768 um2, core
-3,772.32 x 842.94 um (4.48:1) at 52% utilization.
+lifted it for its three fixes (4157f48), and release 1.3 for F4 (bdf5376)
+and the clock gates (cedb7fd). **Outline**, frozen with the RTL and held by
+the locked `die_area_um2` goal: die 3,812.64 x 888.30 um, 3,386,768 um2,
+core 3,772.32 x 842.94 um (4.48:1) at 52% utilization.
 
-Figures below are from run 30 unless the row says otherwise. "Sign-off" is
+Figures below are from run 37 unless the row says otherwise. "Sign-off" is
 `signoff run signoff/whimbrel_fcc.toml` (1.6d, report.json in its output
 folder), "flow" the flow's own reports.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Main clock | 137.5 MHz at slow, 1.08 V, 125 C | setup met in every mode and corner, worst +0.499 ns | sign-off slack |
-| Hold at slow and fast | at least 0 ns | met in every mode and corner, worst +0.068 ns (fast), +0.181 ns (slow) | sign-off slack |
-| Clock skew | at most 0.6 ns | 0.503 ns slow, 0.310 ns typical, 0.199 ns fast, the same in every mode (`clk`, each corner on its own RC) | `make check-clock-skew` |
-| Port timing and clock pins | port budgets, 150 ps clock-pin slew | met (33 of 33 items); clock-pin slew 71.5 ps | sign-off clocks |
-| Static IR per rail | at most 24 mV at 1.25 x virus power | 7.05 mV VDD, 5.60 mV VSS at virus power (0.59%), so 8.8 mV at 1.25 x | sign-off ir |
-| IR at clock-tree cells | at most 18 mV at 1.25 x virus power | 8.79 mV on one rail, 15.68 mV both rails together, over 2,098 cells | `make check-clock-drop` |
-| Electrical | Liberty's slew, capacitance, fanout | met at every corner; worst slew 0.525 ns against 0.595 at a memory input (slow) | sign-off electrical |
-| RTL against the final netlist | every register matched | release 1.2's RTL: 9,128 of 9,128 registers, 72 outputs and 1,938 memory inputs proved equal; equivalence with the release 1.2 synthesis: 8,934 of 8,934 registers | sign-off rtl, equiv |
-| Routing | no marker, Metal2 to Metal5 | 0 markers, 0 antenna violations, no wire above Metal5 | sign-off routing, antenna |
-| DRC, LVS | clean | clean: the kit's main and extra rules (862 rules, 52 min), and every pin of every instance | sign-off drc, lvs |
-| Power at the virus load | - | 140.8 mW at typical | sign-off power |
-| Hold cells | - | 1,162 (1,159 `sg13g2_dlygate4sd3_1`, 3 `sg13g2_buf_4`), against about 6,400 `sg13g2_buf_1` in run 19 | final database |
-| Scan | 8 chains, each shifting | 7 chains of 1,224 or 1,225 flops on `clk`, 266 on `pclk`, all shift | `make check-scan-shift` |
+| Main clock | 137.5 MHz at slow, 1.08 V, 125 C | setup met in every mode and corner, worst +0.337 ns | sign-off slack |
+| Hold at slow and fast | at least 0 ns | met in every mode and corner, worst +0.053 ns (fast), +0.134 ns (slow) | sign-off slack |
+| Clock gate enables | setup and hold at every gate | met at every corner; worst setup +1.548 ns at slow, hold +0.173 ns at fast, listed gate by gate in build/flow/6_final_modes.rpt | flow final report |
+| Clock skew | at most 0.6 ns | 0.468 ns slow, 0.316 ns typical, 0.227 ns fast, the same in every mode (`clk`, each corner on its own RC) | `make check-clock-skew` |
+| Port timing and clock pins | port budgets, 150 ps clock-pin slew | port budgets met; clock-pin slew **160.8 ps at 4 pins, open** | sign-off clocks |
+| Static IR per rail | at most 24 mV at 1.25 x virus power | 5.15 mV worst rail at virus power (0.43%), so 6.4 mV at 1.25 x | sign-off ir |
+| IR at clock-tree cells | at most 18 mV at 1.25 x virus power | 6.44 mV on one rail, 12.35 mV both rails together, over 2,894 cells | `make check-clock-drop` |
+| Electrical | Liberty's slew, capacitance, fanout | met at every corner | sign-off electrical |
+| RTL against the final netlist | every register matched | passed (sign-off rtl, equiv) | sign-off rtl, equiv |
+| Routing | no marker, Metal2 to Metal5 | 0 markers, 0 antenna violations | sign-off routing, antenna |
+| DRC, LVS | clean | clean: the kit's main and extra rules (862 rules), and every pin of every instance | sign-off drc, lvs |
+| Power at the virus load | at most 119.7 mW (15% below release 1.2) | 109.3 mW at typical | sign-off power, goals |
+| Power at the typical load | at most 115.9 mW | 106.3 mW | `make check-power-typical` |
+| Scan | 8 chains, each shifting | all chains shift | `make check-scan-shift` |
 | Four-state | no unknown control output after reset | none | `make check-four-state` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | the block draws no TopMetal2 | `make check-topmetal2` |
-| Constraint exceptions | none inside one clock on a functional path | 44 exceptions over 22,088 of 70,538 timed endpoints, none inside one clock on a functional or memory path | `make check-exceptions` |
-| Hand-off views | agree with one another and the layout | LEF, Liberty at 3 corners, netlists, SPEF, SDC and the spare table agree | `make check-views` |
-| Throughput | one block every 256 cycles | 256 cycles a block, no drop (`+test=virus`) | sign-off bench |
-| Cell count | about 33,000 planned | 58,800 logic cells at 16 points | synthesis |
-| `IFFT_POINTS` | 16 to 64, nearest 33,000 cells | 16 | run 3 |
+| Constraint exceptions | none inside one clock on a functional path | 44 exceptions over 22,092 of 70,551 timed endpoints, none inside one clock on a functional or memory path | `make check-exceptions` |
+| Hand-off views | agree with one another and the layout | agree | `make check-views` |
+| Throughput | one block every 256 cycles | 256 cycles a block (`+test=virus`) | sign-off bench |
 | Outline | about 4.5:1, die at most 3,387,000 um2 | die 3,812.64 x 888.30 um, 3,386,768 um2; core 4.48:1 | floorplan, sign-off goals |
-| Utilization | 52% at the start | 52.4% of logic, spares and memories, 57.8% with buffers, ties and delay cells | `make check-layout` |
-| Spare cells | about 1% of the logic, each type within about 150 um of every point of the rows | 963 in 107 clusters, 16 used by release 1.2 and 947 free (1.61%); worst reach of the free ones 146.0 um (`inv`) | `make check-layout` |
-| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20); the three survivors are proved equivalent | sign-off mutants |
-| Coverage | 90% of lines and branches | 98.5% of lines, 95.3% of branches, the locked bench and the release 1.2 bench together | sign-off coverage |
-| Release 1.2 fixes | each finding's test fails on release 1.1 and passes on release 1.2 | `abort_stall`, `pilot_zero` and `bist_empty` pass on the RTL and the final netlist, and fail on release 1.1's RTL and final netlist | sign-off coverage and mutants, `make check-eco-tests`, `check-eco-faults`, `check-eco-faults-rtl` |
-| Metal-only change | base layers, cells and masks from Via3 up as release 1.1 | no cell added, removed, resized or moved; 41 nets rerouted; Metal1, Via1, Metal2, Via2, Metal3 changed | sign-off frozen and goals, build/eco/layers.rpt |
+| Utilization | 52% at the start | 52.3% of logic, spares and memories, 59.1% with buffers, ties and delay cells | `make check-layout` |
+| Spare cells | about 1% of the logic, each type within about 150 um | 963 in 107 clusters (1.65%), all free; worst reach 143.6 um (`inv`) | `make check-layout` |
+| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | sign-off mutants |
+| Coverage | 90% of lines and branches | 98.5% of lines, 95.6% of branches with the three benches | sign-off coverage |
+| Review findings | each test fails before its fix and passes after | F1 to F4 pass on the RTL and the final netlist; `drop_clear` fails on release 1.2's RTL | sign-off coverage and mutants, `make check-review-tests`, `check-review-faults-rtl` |
+| Clock gating | each gate within its duty at the typical load; each reset alone with the gates closed | `gating_track` and `gating_resets` pass on the RTL and in the mutants netlist | sign-off coverage and mutants |
 
 The planned 33,000 cells assumed 900 cells per real multiplier; the kit has
 no full-adder cell, and each of the 20 multipliers takes about 1,450. The
@@ -136,54 +156,44 @@ the measured count (runs/first_synthesis.rst).
 
 ### Open and known weaknesses
 
+- **Clock-pin slew (open).** The count bank of `u_out_buffer2` (26
+  flip-flops behind `u_count_gate`) lies 600 um apart, the read pointers
+  near the arbiter and the counts near the buffer, and the tree builder
+  drives them from one leaf net. Four pins see 160.8 ps at typical against
+  150 ps. The tree stage splits nets by fanout but not by span; a split by
+  span, as for the branch nets, is the next change, and needs the tree
+  stage and everything after it built again.
 - The memory schedule falls short of its aim of no positive median lag at
-  slow. Net of the clock reconvergence pessimism that the hold check takes
-  back, nine of the eleven memories lead their writers, `u_out_mem3` is
-  level and `u_out_mem1` lags by 0.31 ns. By release 1.0's measure, which
-  counts that pessimism, only `u_fdl_mem0` leads: a lead there needs about
-  0.35 ns more than the 0.6 ns skew target leaves (doc/architecture.rst,
-  Clock tree; doc/design_review.rst, R11-2 and R11-3).
-- Hold repair in the clock-tree stage runs on placement estimates, since
-  the resizer stops with EST-0104 on global routes there (run 27), so the
-  hold cells did not fall: 1,162 against 1,149.
-- Every `clk` spare flip-flop sits on the datapath reset (`dp_rst_n`), so
-  that reset's tree now reaches across the die through slow fanout buffers.
-  Its worst recovery check is the block's worst setup path, +0.499 ns in
-  release 1.2 (+0.510 ns in 1.1), where release 1.0 had +2.567 ns on that
-  reset. A reset branch of its own for the spares of each region would
-  keep the tree short; that needs a base-layer respin.
-- The spares number 1.61% of the logic after release 1.2 (947 free), not
-  1%, because the 150 um reach over 2.23 mm2 of rows sets the count.
-- F4 of the functional review is open: DROPn saturates at 0xFFFF and only
-  `rst_n` or a BIST run clears it, so a carrier stalled for about 0.12 s
-  shows no further drops. A clear on read or by a write of 1 needs a clear
-  on 64 counter bits, beyond any spare set within reach; it is left for
-  the next base-layer respin (doc/design_review.rst, F4).
-- The F1 fix holds the start through the datapath stop. A variant without
-  the idle condition (every abort leaves through HOLD and the settle
-  states) gives the same ports, a few cycles later, and passes the ECO
-  bench; the specification sets no abort latency, and only equivalence
-  tells them apart (doc/design_review.rst, E12-7).
-- rtl/ holds release 1.2's RTL, as the release asks, rather than release
-  1.1's with the change applied to a copy. eco/release_1_2.patch is the
-  difference, and `make metal-eco` applies it to release 1.1's RTL, unpacked
-  from 13c8994, and requires the result to equal rtl/ (E12-9).
-- Sign-off runs the release 1.2 bench only in its coverage and mutant
-  checks (extra benches), and not at a `--release` run; its gate-level
-  runs on the final netlist are the project's own `make check-eco-tests`.
-- The ECO's route reads a scratch copy from DEF and holds every other net
-  as blockages of its exact shapes. A blockage carries only the minimum
-  spacing, widened for clock nets and by the wide-metal table, so the
-  route's own markers are checked again by flow/eco_check.tcl and by
-  sign-off's routing and DRC checks, not trusted alone.
-- The APB and clk-control units sit at the east end, by measurement
-  (runs/apb_placement.rst).
-- Three surviving mutants (12, 18, 19) are equivalent, shown by proofs in
-  tb/proofs that sign-off does not run; `make check-proofs` runs them in CI
-  and after sign-off.
-- The typical-workload power in the integration notes comes from
-  sign-off's power check on a copy of the configuration with another
-  workload (`make power-typical`), outside the sign-off.
+  slow, more than in release 1.2: in run 37 the memories' clocks trail the
+  writers of their inputs by a median of 0.00 to 0.62 ns at slow
+  (`u_wgt_mem` 0.62, `u_bin_mem1` 0.61; `make memory-paths`), and hold
+  repair covers them (worst memory-input hold +0.13 ns at slow). The
+  schedule keeps the skew within 0.6 ns first.
+- Hold repair in the tree stage runs on placement estimates, since the
+  resizer stops with EST-0104 on global routes there (run 27).
+- The spares are 1.65% of the logic, not 1%, because the 150 um reach sets
+  the count. They are movable until routing; in a development run hold
+  buffers pushed two of them out of reach (nand2 at 156 um), which the run
+  of record did not show.
+- The scheduler's copy of the configuration bank is gated on `!busy`, so
+  its gate is open in 0.70 of the cycles; a strobe from `u_clk_ctrl` when a
+  bank is applied would close it almost always (about 0.4 mW).
+- `drop_clear`'s check of a clear in the cycle of a drop, and
+  `gating_resets`' register probes, need the RTL's hierarchy. On netlists
+  and in the flattened mutants netlist those runs make their port checks
+  alone and say so. A mutant in which the clear wins over the drop would
+  survive the mutants check.
+- Release 1.3's surviving mutants have no proofs (doc/verification.rst).
+  The locked proof script reads a fixed list of RTL files and maps to an
+  AIG, which the gated rotator does not allow, so `make check-proofs` runs
+  it on release 1.2's RTL, outside CI.
+- The benches share much of their set-up code with the locked bench, which
+  cannot be changed to share it.
+- E12-7 (the F1 gates' latency is not specified) and the other notes of
+  release 1.2's review stand.
+- Typical-workload power comes from sign-off's power check run on a copy of
+  the configuration with the `track` workload (`make power-typical`),
+  outside the sign-off, and both figures leave out glitch power.
 - The four-state check uses memory models of its own, since Icarus cannot
   read the bench's.
 
