@@ -254,7 +254,7 @@ worst of 2,894 clock-tree cells at 1.25 times the virus power.
      - 34.3, 64.5, 20.3, 21.7 mW
      - 26.8, 44.0, 16.7, 21.7 mW
    * - Flip-flops behind the new gates
-     - \\-
+     - \-
      - 4,142 of 8,944 (46%)
    * - Worst setup at slow
      - +0.499 ns
