@@ -178,7 +178,7 @@ The duty is the highest fraction of the clock's cycles in which the gate
 may pass the clock at the typical workload (``+test=track``), measured over
 32 blocks and rounded up with 0.03 to spare. ``+test=gating_track`` of
 tb/whimbrel_fcc_gating_tb.sv fails above it. Flip-flop counts are those of
-the run of record's layout, spare and hold cells aside.
+run 37's layout.
 
 .. list-table::
    :header-rows: 1

@@ -234,7 +234,8 @@ typical load against 115.9 mW; scan shift through every chain; the
 four-state simulation; clock skew at every corner and mode on that corner's
 RC; the drop at every clock-tree cell; the floorplan and scan targets on
 the final layout; the TopMetal2 spacing rule; the endpoints under every
-constraint exception; the equivalence proofs of the surviving mutants; and
+constraint exception; the equivalence proofs of release 1.2's surviving
+mutants, on release 1.2's RTL; and
 the agreement of the hand-off views. It then writes the pin table, the drop
 maps, the clock insertion delays and the margins table from the run. A run
 of record is `make signoff SIGNOFF_FLAGS=--record RUN="run N, commit C"`:
