@@ -46,6 +46,31 @@ set clock_split_buffer sg13g2_buf_8
 set block [ord::get_db_block]
 set split_master [[ord::get_db] findMaster $clock_split_buffer]
 set split_nets 0
+
+# Hang members ({iterm x y}) of a clock net on a new buffer of the net at their centre
+proc buffer_group {net members name} {
+  global block split_master
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    lassign $member - x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer [odb::dbInst_create $block $split_master "clkbuf_$name"]
+  $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block "clknet_$name"]
+  $output setSigType CLOCK
+  foreach member $members {
+    set iterm [lindex $member 0]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+}
+
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver ""
@@ -69,31 +94,36 @@ foreach net [$block getNets] {
   set size [expr {([llength $loads] + $groups - 1) / $groups}]
   for {set group 0} {$group < $groups} {incr group} {
     set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-    set sum_x 0
-    set sum_y 0
-    foreach member $members {
-      lassign $member - x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set name "[$net getName]_split$group"
-    set buffer [odb::dbInst_create $block $split_master "clkbuf_$name"]
-    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block "clknet_$name"]
-    $output setSigType CLOCK
-    foreach member $members {
-      set iterm [lindex $member 0]
-      $iterm disconnect
-      $iterm connect $output
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
+    buffer_group $net $members "[$net getName]_split$group"
   }
   note "[$net getName]: [llength $loads] loads split over $groups buffers"
   incr split_nets
 }
 note "$split_nets clock nets split"
+
+# A leaf net whose flip-flops spread over more than clock_leaf_span is split into groups within
+# clock_group_span.
+set clock_leaf_span 300.0
+set clock_group_span 150.0
+set dbu [$block getDbUnitsPerMicron]
+
+# Groups of at most clock_cluster_size items, each within span um (half-perimeter), by halving the longer
+# side of the bounding box at the median. Items are {object x y}.
+proc spatial_groups {items span} {
+  global clock_cluster_size dbu
+  set xs [lsort -integer [lmap item $items {lindex $item 1}]]
+  set ys [lsort -integer [lmap item $items {lindex $item 2}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $items] <= 1 || ([llength $items] <= $clock_cluster_size
+      && ($width + $height) <= $span * $dbu)} {
+    return [list $items]
+  }
+  set items [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {[llength $items] / 2}]
+  return [concat [spatial_groups [lrange $items 0 [expr {$half - 1}]] $span] \
+    [spatial_groups [lrange $items $half end] $span]]
+}
 
 # Give the flip-flops that the builder hung on a branch net, beside its buffers, a leaf buffer of their own.
 # On the branch they came a buffer early, and the spare flip-flops on an 826 um branch saw 164 ps of clock
@@ -122,30 +152,118 @@ foreach net [$block getNets] {
   }]]
   for {set first 0} {$first < [llength $flops]} {incr first $clock_cluster_size} {
     set members [lrange $flops $first [expr {$first + $clock_cluster_size - 1}]]
-    set sum_x 0
-    set sum_y 0
-    foreach member $members {
-      lassign $member - x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set name "[$net getName]_leaf$first"
-    set buffer [odb::dbInst_create $block $split_master "clkbuf_$name"]
-    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block "clknet_$name"]
-    $output setSigType CLOCK
-    foreach member $members {
-      set iterm [lindex $member 0]
-      $iterm disconnect
-      $iterm connect $output
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
+    buffer_group $net $members "[$net getName]_leaf$first"
     incr rehung [llength $members]
   }
 }
 note "$rehung flip-flops moved from branch nets to leaf buffers of their own"
+
+# Split a leaf net whose flip-flops lie far apart into nearby groups, each behind a buffer at its centre.
+# The builder clusters by count, not by distance, under a clock gate whose bank is spread: in run 37 one
+# leaf of u_out_buffer2's count bank reached flip-flops 600 um apart, and the four at its far end saw
+# 160.8 ps of clock slew at typical, over the limit of 150. The split adds a stage, so every other leaf of
+# the same tree (a clock gate's, or pclk's) gets one buffer too, and the gated banks are brought back to
+# the ungated median on global routes below.
+#
+# The leaves of clk's own tree are left as they are: a stage on each would cost about 1,100 buffers. In
+# trials on run 37's placement stopped after the tree stage, a stage on clk's long leaves alone (run 38a),
+# or its branch flip-flops grouped within 300 um (run 38b), spread the registers of clk over 0.75 and
+# 0.63 ns at slow on placement estimates, against 0.59 ns with them left as they are (run 38) and 0.61 in
+# run 37. In run 37 every clock pin over 68 ps of slew at typical was on a gated tree or pclk's; clk's own
+# leaves, up to 660 um long, stayed under that.
+
+# Flip-flop clock pins of a leaf net as {iterm x y}, or "" if the net drives anything else or has no
+# buffer or gate of the tree as its driver
+proc leaf_flops {net} {
+  global clock_root_buffer clock_buffers clock_gate_cell
+  set driver ""
+  set flops {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[regexp {^sg13g2_s?df} [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lassign [$iterm getAvgXY] - x y
+      lappend flops [list $iterm $x $y]
+    } elseif {![string match clkload* [[$iterm getInst] getName]]} {
+      return ""
+    }
+  }
+  set tree_cells [concat $clock_root_buffer $clock_buffers $clock_gate_cell]
+  if {$driver eq "" || [[$driver getMaster] getName] ni $tree_cells} {
+    return ""
+  }
+  return $flops
+}
+
+# The tree a clock net belongs to: the clock gate above it through buffers, else the port
+proc tree_root {net} {
+  global clock_gate_cell
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] getName] eq $clock_gate_cell} {
+      return [expr {$driver eq "" ? "" : [$driver getName]}]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return [$driver getName]
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set leaves [dict create]
+set long_roots [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set flops [leaf_flops $net]
+  if {![llength $flops]} continue
+  set root [tree_root $net]
+  set xs [lsort -integer [lmap flop $flops {lindex $flop 1}]]
+  set ys [lsort -integer [lmap flop $flops {lindex $flop 2}]]
+  set span [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+  dict set leaves $net [list $root $flops $span]
+  if {$span > $clock_leaf_span && [llength $flops] > 1 && $root ne "clk"} {
+    dict set long_roots $root 1
+  }
+}
+set long_nets 0
+set stage_nets 0
+set long_buffers 0
+dict for {net leaf} $leaves {
+  lassign $leaf root flops span
+  set long [expr {$span > $clock_leaf_span && [llength $flops] > 1}]
+  if {$root eq "clk" || (!$long && ![dict exists $long_roots $root])} continue
+  if {$long} {
+    set groups [spatial_groups $flops $clock_group_span]
+  } else {
+    set groups [list $flops]
+  }
+  set index 0
+  foreach members $groups {
+    buffer_group $net $members "[$net getName]_near$index"
+    incr index
+    incr long_buffers
+  }
+  if {$long} {
+    incr long_nets
+    note [format "%s (tree %s): %d flip-flops over %.0f um split into %d groups" [$net getName] $root \
+      [llength $flops] $span $index]
+  } else {
+    incr stage_nets
+  }
+}
+note [format "%d leaf nets over %.0f um split, %d other leaves of %d trees given a stage, %d buffers" \
+  $long_nets $clock_leaf_span $stage_nets [dict size $long_roots] $long_buffers]
 global_connect
 
 step "legalize the tree"
