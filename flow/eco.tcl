@@ -120,8 +120,9 @@ if {[measure "extracted"]} {
   note "$released held nets over their capacitance or slew limit released to repair"
 
   # Repair judges its own wire estimates, so a long net that the extracted wires put over a limit can pass
-  # there. Give a small buffer that drives such a pin a larger size: in run 36 a sg13g2_buf_1 drove a memory
-  # data input 580 um away at 0.62 ns of slew, against 0.60, through both rounds of repair.
+  # there. Give a small buffer or inverter that drives such a pin a larger size: in run 36 a sg13g2_buf_1
+  # drove a memory data input 580 um away at 0.62 ns of slew, against 0.60, through both rounds of repair,
+  # and in run 38 a sg13g2_inv_1 drove u_bin_mem1's A_REN at 0.65 ns.
   set over_pins [dict create]
   foreach pin $over {
     dict set over_pins $pin 1
@@ -138,15 +139,15 @@ if {[measure "extracted"]} {
         set hit 1
       }
     }
-    if {$hit && $driver ne "" && [regexp {^sg13g2_buf_([124])$} [[$driver getMaster] getName] -> size]} {
+    if {$hit && $driver ne "" && [regexp {^sg13g2_(buf|inv)_([124])$} [[$driver getMaster] getName]]} {
       lappend weak $driver
     }
   }
   foreach driver [lsort -unique $weak] {
-    regexp {^sg13g2_buf_([124])$} [[$driver getMaster] getName] -> size
-    $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_[expr {$size < 4 ? 4 : 8}]]
+    regexp {^sg13g2_(buf|inv)_([124])$} [[$driver getMaster] getName] -> kind size
+    $driver swapMaster [[ord::get_db] findMaster sg13g2_${kind}_[expr {$size < 4 ? 4 : 8}]]
   }
-  note "[llength [lsort -unique $weak]] buffers driving pins over a limit upsized"
+  note "[llength [lsort -unique $weak]] buffers and inverters driving pins over a limit upsized"
   repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
   repair_timing -setup -setup_margin 0
   repair_hold $eco_hold_margin
