@@ -3,9 +3,8 @@ Integration notes
 
 This chapter is for the chip team that places ``whimbrel_fcc`` in the
 remote unit's strip between the ADC front end and the fronthaul framer.
-Figures come from run 37 (release 1.3, commit 2fa4f4d), whose whole
-sign-off ends SIGNOFF FAIL on one check: four clock pins reach 160.8 ps of
-slew at typical against 150 ps (What is not signed off, below). Release
+Figures come from run 40 (release 1.3, commit 37936a1), whose whole
+sign-off ends SIGNOFF PASS from a clean checkout. Release
 1.3 is a base-layer respin of release 1.2 with clock gates and the DROPn
 clear. Its outline, pins and taps are those of release 1.2. ``make signoff`` regenerates the pin table, the
 drop maps and the insertion delay table from the final layout and the
@@ -158,7 +157,7 @@ of the sign-off. Both leave out glitch power, because the activity comes
 from a simulation without cell delays. The block's current flows in on VDD
 and back on VSS, so both rails carry it.
 
-.. list-table:: Power at the typical corner, run 37
+.. list-table:: Power at the typical corner, run 40
    :header-rows: 1
    :widths: 28 12 12 12 12 12 12
 
@@ -170,10 +169,10 @@ and back on VSS, so both rails carry it.
      - Memories mW
      - VDD and VSS mA
    * - Virus
-     - 109.3
-     - 26.8
+     - 109.2
+     - 26.9
      - 44.0
-     - 16.7
+     - 16.6
      - 21.7
      - 91.0
    * - Virus, 1.25 times
@@ -185,7 +184,7 @@ and back on VSS, so both rails carry it.
      - 113.8
    * - Typical (``track``)
      - 106.3
-     - 26.2
+     - 26.3
      - 42.9
      - 15.4
      - 21.7
@@ -204,7 +203,7 @@ ideal supplies at the five tap points. The drop in the chip's grid up to
 those points adds to them, so the chip's share and the block's together
 must stay within the chip's budget.
 
-.. list-table:: Static drop at 1.25 times the virus power, run 37
+.. list-table:: Static drop at 1.25 times the virus power, run 40
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -213,17 +212,18 @@ must stay within the chip's budget.
      - VSS
      - Limit
    * - Worst cell pin
-     - 6.11 mV
-     - 6.44 mV
+     - 6.12 mV
+     - 6.41 mV
      - 24 mV
-   * - Worst of 2,894 clock-tree cells
-     - 5.87 mV
-     - 6.44 mV
+   * - Worst of 3,023 clock-tree cells
+     - 6.00 mV
+     - 6.41 mV
      - 18 mV
 
-The worst points are ``hold22133`` at (486.9, 26.1) um on VDD, between the
-first two taps near the ADC pins, and the clock-tree cell ``clkload22`` at
-(1626.2, 219.5) um on VSS, between the second and third. runs/ir_maps.rst lists the worst
+The worst points are ``hold22013`` at (486.9, 26.1) um on VDD, between the
+first two taps near the ADC pins, and ``u_fft/u_twiddle4/u_cmul/u_k2/_1348_``
+at (638.9, 264.9) um on VSS, between the same taps; the worst clock-tree
+cell, ``clkbuf_5_7_0_clk_regs``, sees as much on VSS. runs/ir_maps.rst lists the worst
 cell between each pair of taps and the worst clock-tree cells, and holds the
 maps, which scripts/draw_ir_maps.py (``make ir-maps``) draws from sign-off's
 drop maps.
@@ -231,20 +231,20 @@ drop maps.
 .. figure:: ../runs/ir_vdd.png
    :alt: VDD drop map
 
-   VDD drop at 1.25 times the virus power, run 37. Red frames are the VDD
+   VDD drop at 1.25 times the virus power, run 40. Red frames are the VDD
    straps of the tap pairs, blue frames the VSS straps, and the small squares
    sign-off's feed points.
 
 .. figure:: ../runs/ir_vss.png
    :alt: VSS drop map
 
-   VSS drop at 1.25 times the virus power, run 37.
+   VSS drop at 1.25 times the virus power, run 40.
 
 .. figure:: ../runs/ir_clock_cells.png
    :alt: drop at the clock-tree cells
 
    Drop on each rail at every clock-tree cell at 1.25 times the virus power,
-   coloured against the 18 mV limit, run 37.
+   coloured against the 18 mV limit, run 40.
 
 Keep-outs
 ---------
@@ -414,13 +414,11 @@ lists each file and what the models leave out.
 What is not signed off
 ----------------------
 
-Release 1.3 is not signed off. Run 37's whole sign-off of it
-(runs/signoff_run37.txt, runs/release_1_3.rst) fails one check: four clock
-pins of ``u_out_buffer2``'s count bank reach 160.8 ps of slew at typical
-against the limit of 150 ps. Every other check of sign-off and every own
-check passes on that layout. Release 1.2 (commit 6a5542f) stays signed off
-by run 30 (runs/signoff_run30.txt, runs/release_1_2.rst), as release 1.1
-is by run 28 and release 1.0 by runs 22 and 23. Also outside the sign-off:
+Release 1.3 is signed off by run 40 (runs/signoff_run40.txt,
+runs/release_1_3.rst), a clean checkout of commit 37936a1 with an empty
+build folder. Release 1.2 (commit 6a5542f) was signed off by run 30
+(runs/signoff_run30.txt, runs/release_1_2.rst), release 1.1 by run 28 and
+release 1.0 by runs 22 and 23. Outside the sign-off:
 
 * The insertion delays, the hand-off views and their agreement are the
   project's own figures and checks, not judged by sign-off.

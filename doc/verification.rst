@@ -319,7 +319,7 @@ because it needs the repository's history.
 
 Release 1.3's RTL draws other mutants. Sign-off keeps ``wfcc_clock_gate``
 whole in its mutants netlist (``[[mutants.keep]]``), so that the gating
-bench can find the gates. In run 37, with the three benches, 27 of 30
+bench can find the gates. In runs 37 and 40, with the three benches, 27 of 30
 (90%) and 18 of 20 in control logic (90%) are caught. Sign-off sets aside
 one of each as changing only a memory's pins while it is idle (19, 90) and
 proves one more in control logic equivalent (108). The survivors have no

@@ -394,19 +394,59 @@ stage was not reached.
      - 0
      - 0 router, DRC and LVS clean; SIGNOFF FAIL: clocks (4 pins at 160.8 ps)
      - 3,386,768
+   * - 38a, 38b
+     - uncommitted forms of 1490cbf
+     - run 37's placement, tree stage trials, stopped after it
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 3,386,768
+   * - 38
+     - 1490cbf (tree stage), then 37936a1 (ECO stage, 38c)
+     - run 37's placement, tree stage to the final database; clocks, electrical and slack checks
+     - 58,115
+     - +0.264
+     - 0.000
+     - +0.062
+     - 0
+     - 0 router; 38: electrical failed (one memory pin at 0.646 ns), clocks passed; 38c: all three passed
+     - 3,386,768
+   * - 39
+     - 1490cbf
+     - clean clone, whole flow, stopped in the ECO stage
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 3,386,768
+   * - 40
+     - 37936a1
+     - clean clone, whole flow and whole sign-off of record of release 1.3
+     - 58,115
+     - +0.264
+     - 0.000
+     - +0.062
+     - 0
+     - 0 router, DRC and LVS clean; SIGNOFF PASS, every own check passed
+     - 3,386,768
 
 Records: first_synthesis.rst (runs 1 to 3), placement_16.rst (runs 4 to 6),
 layout_16.rst (runs 7 to 11), route_signoff.rst (runs 13 to 20), closure.rst (runs 21 and 22),
 release_check.rst (run 23, release 1.0 rebuilt from its commit),
 release_1_1.rst (runs 24 to 28, release 1.1),
 release_1_2.rst (runs 29 and 30, release 1.2, the metal-only change),
-release_1_3.rst (runs 31 to 37, release 1.3, clock gating),
+release_1_3.rst (runs 31 to 40, release 1.3, clock gating),
 apb_placement.rst (a placement trial of the APB unit on run 19's grid
 database). Runs 13
 to 19 give the flow's own slack on extracted wires where they reached the
 ECO stage, and the worst hold over both corners; runs 15 and 16 give the
 figures after clock-tree repair. Run 12 and the runs before it give
 placement estimates.
-runs/signoff.csv holds the main figures of run 37, written by
+runs/signoff.csv holds the main figures of run 40, written by
 ``signoff run --record``; later whole runs are held to them within 2%.
 Bench and mutant results are in doc/verification.rst.

@@ -4,8 +4,10 @@ Release 1.3: clock gating and the DROPn clear
 Release 1.3 is a base-layer respin of release 1.2. It recovers power by
 clock gating, following the measurement and plan in runs/power_1_2.rst, and
 fixes F4 (DROPn could not be cleared). Nothing else in the function
-changes. Runs 31 and 32 were trials of the gated RTL, and run 33 is the run
-of record.
+changes. Runs 31 and 32 were trials of the gated RTL, runs 33 to 37 built
+the first candidates, runs 38 and 39 closed the last failing check, and
+run 40, a clean clone of commit 37936a1 with an empty build folder, is the
+run of record: SIGNOFF PASS, with every own check passed.
 
 Tests first
 -----------
@@ -284,8 +286,145 @@ worst of 2,894 clock-tree cells at 1.25 times the virus power.
      - 90%, 100%
      - 90%, 90%
 
-Not run in this session: a whole ``make signoff`` from a clean checkout of
-one commit with an empty build folder. Runs 36 and 37 reused run 33's
-placement and run 36's routes, which make accepted by the content of
-their inputs, and the clock slew still fails, so release 1.3 is not
-signed off.
+Runs 36 and 37 reused run 33's placement and run 36's routes, which make
+accepted by the content of their inputs, and the clock slew failed, so
+release 1.3 was not signed off by them.
+
+Runs 38a, 38b and 38: leaf nets split by their span
+---------------------------------------------------
+
+Run 37's four pins hung on one leaf net of ``u_out_buffer2``'s count bank,
+whose flip-flops lie 600 um apart. The sign-off's clock slews of run 37 at
+typical, read pin by pin, put every clock pin over 68 ps on a gated tree or
+on ``pclk``'s; ``clk``'s own leaves, some up to 660 um long, stayed under
+that. Three trials rebuilt the tree stage from run 37's placement at
+8 threads; each split the leaves of the gated trees and ``pclk``'s whose
+flip-flops spread over 300 um into groups within 150 um, each behind a
+``sg13g2_buf_8`` at its centre. They differed in what else they did, and
+were judged by the spread of the registers of ``clk`` at slow on placement
+estimates after the tree stage (run 37: 0.607 ns):
+
+.. list-table:: Tree-stage trials on run 37's placement
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Run
+     - Change
+     - ``clk`` spread at slow, placement estimates
+   * - 38a
+     - split ``clk``'s long leaves too, and only the long leaves of a gated
+       tree
+     - 0.750 ns: the count bank's unsplit leaves came a stage early
+       (``used[4..8]`` at 2.886 ns)
+   * - 38b
+     - one extra buffer on every other leaf of a tree with a split leaf, and
+       ``clk``'s branch flip-flops grouped within 300 um
+     - 0.630 ns: the far end of a 1,000 um branch of ``clk`` came 0.15 ns
+       later with its new leaf buffers
+   * - 38
+     - as 38b, with ``clk``'s leaves left as they were (commit 1490cbf)
+     - 0.594 ns
+
+In run 38 the tree stage split 18 leaf nets and gave 78 other leaves of
+12 trees one buffer each (131 buffers). Run 38 went on through routing and
+the ECO stage to the final database (setup +0.264 ns, hold +0.062 ns at
+fast). Sign-off's ``clocks``, ``electrical`` and ``slack`` checks on it:
+
+.. code-block:: none
+
+   PASS  slack        63 of 63 items passed
+   FAIL  clocks       33 of 34 items passed
+         fail pending/slew/*: nothing fails under the pending row whimbrel_fcc:clocks:slew/*: remove the row
+   FAIL  electrical   25 of 28 items passed
+         fail slew/func/slow_1p08V_125C: 1 pins over; worst u_bin_buffer/u_bin_mem1/g_w32.u_sram/A_REN 0.646 ns (at most 0.5952)
+
+The worst clock pin was now at 60.0 ps of slew at typical, against
+160.8 ps in run 37. The memory's read enable was driven by a
+``sg13g2_inv_1``; both ECO rounds saw it over the limit on the extracted
+wires, and the upsizing of weak drivers that run 37 added took buffers
+only. Commit 37936a1 upsizes inverters of size 1, 2 and 4 as well, and
+empties signoff/pending.
+
+Run 39 was a clean clone of 1490cbf with an empty build folder, started
+while run 38 routed so that the release run would not wait for it. It
+reproduced run 38's ECO stage exactly (the same slew on ``A_REN`` in both
+rounds) and was stopped there. Run 38c rebuilt the ECO stage and the final
+database at 37936a1 on run 39's routed database: the inverter became a
+``sg13g2_inv_4``, the three checks passed (28 of 28, 63 of 63, 33 of 33),
+and ``make check-clock-skew`` gave 0.501, 0.331 and 0.225 ns at slow,
+typical and fast. Its final DEF is byte for byte run 40's.
+
+Run 40: the release run
+-----------------------
+
+Run 40 was a clean clone of 37936a1 with ``build/`` linked to an empty
+folder and nothing changed in the checkout: ``make`` at 8 threads
+(61 minutes), then ``make signoff SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record
+RUN="run 40, commit 37936a1"`` (64 minutes, DRC 2,950 s of it, and the own
+checks). Its final DEF is byte for byte run 38c's, and its placement
+picture run 33's.
+
+Sign-off ended **SIGNOFF PASS** with 29 checks passed and none failed;
+``frozen``, ``rebuilt``, ``levels`` and ``faults`` do not apply, and
+``record`` wrote the 14 recorded figures to runs/signoff.csv
+(runs/signoff_run40.txt). Every own check passed: scan shift, four-state,
+clock skew, clock-tree drop, layout, TopMetal2, exceptions, proofs (on
+release 1.2's RTL), views, the review tests on the final netlist,
+``drop_clear`` failing on release 1.2's RTL as it must, and the power at
+the typical load (106.31 mW against 115.9). The datapath reset's worst
+recovery check, read on sign-off's slow parasitics, is +2.27 ns. The
+checkout was left with only the generated tables, maps and
+runs/signoff.csv changed, which are committed with this record.
+
+.. list-table:: Release 1.2 (run 30) against release 1.3 (run 40)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Power at the virus load, typical corner
+     - 140.81 mW
+     - 109.25 mW
+   * - Power at the typical load (``track``)
+     - 136.3 mW
+     - 106.3 mW
+   * - Clock tree, registers, clock gates, logic, memories (virus)
+     - 34.3, 64.5, 0.0, 20.3, 21.7 mW
+     - 26.7, 44.0, 0.2, 16.6, 21.7 mW
+   * - Flip-flops behind the new gates
+     - \-
+     - 4,142 of 8,944 (46%)
+   * - Worst setup at slow
+     - +0.499 ns
+     - +0.264 ns
+   * - Datapath reset, worst recovery at slow
+     - +0.499 ns
+     - +2.27 ns
+   * - Worst hold at fast and slow
+     - +0.068, +0.181 ns
+     - +0.062, +0.163 ns
+   * - ``clk`` skew at slow, typical, fast
+     - 0.503, 0.310, 0.199 ns
+     - 0.501, 0.331, 0.225 ns
+   * - Clock-pin slew at typical
+     - 71.5 ps
+     - 60.0 ps
+   * - Static IR, worst rail at the virus power
+     - 7.05 mV
+     - 5.13 mV
+   * - Drop at clock-tree cells, 1.25 times the virus power
+     - 8.79 mV
+     - 6.41 mV (3,023 cells)
+   * - Coverage, lines and branches
+     - 98.5%, 95.3%
+     - 98.5%, 95.6%
+   * - Mutants, all and control
+     - 90%, 100%
+     - 90%, 90%
+
+Not run in run 40: ``make bist-record`` and ``make power-table``, which
+``make signoff`` does not call. ``make power-table`` was run afterwards in
+the same clone on run 40's sign-off output and gives
+runs/power_1_3_groups.rst; ``make picture`` drew runs/layout_route.png and
+runs/layout_place.png there too.

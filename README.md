@@ -9,34 +9,27 @@ AXI4-Stream. A pilot-driven phase loop removes the residual clock offset of
 the fiber link. Configuration is over APB3; memory BIST and an IEEE 1149.1 TAP
 are built in. It has eleven SRAM macros and about 58,115 logic cells.
 
-![Routed layout, run 37](runs/layout_route.png)
+![Routed layout, run 40](runs/layout_route.png)
 
-*GDS of run 37 (release 1.3, commit 2fa4f4d), drawn with the kit's layer
+*GDS of run 40 (release 1.3, commit 37936a1), drawn with the kit's layer
 colours by scripts/draw_gds.py: the eleven memories in their rows along the
 south and north edges, the TopMetal1 straps with the five wide tap pairs,
 and the routed standard cells between. Die 3,812.64 x 888.30 um.*
 
 ## Status
 
-**Release 1.3** (clock gating and the DROPn clear, F4) is at commit
-2fa4f4d (run 37) and is **not signed off**. Its whole sign-off ends SIGNOFF FAIL
-on one check, `clocks`: four clock pins of one gated bank reach
-160.8 ps of slew at typical against the limit of 150 ps
-(signoff/pending). Every other check passes, the power goal of 119.7 mW
-among them, and every own check passes, the power at the typical load
-against 115.9 mW among them. Two own scripts failed in the run on the
-escaped names of the gates in a generate block (the clock-tree drop check
-and the drop maps); both were fixed (efc2139, 52a522c) and run again on the
-same layout, where they pass. Both power targets are met: 109.3 mW at
-the virus load (release 1.2: 140.8) and 106.3 mW at the typical load
-(136.3), 22% lower each. runs/release_1_3.rst records runs 31 to 37,
-runs/signoff_run37.txt is the sign-off's output and runs/signoff.csv its
-recorded figures. Run 37 rebuilt the ECO stage and the final database from
-run 36's routed database; run 36 built the tree stage and the routes from
-the placement of run 33, a clean clone of a98cac1 with an empty build
-folder, since no input of the earlier stages changed after a98cac1.
-**Release 1.2** (commit 6a5542f, run 30) stays the signed-off release until
-the clock slew is closed.
+**Release 1.3** (clock gating and the DROPn clear, F4) is commit
+37936a1, **signed off by run 40**: a clean clone of that commit with an
+empty build folder, where `make` (61 minutes at 8 threads) and then `make
+signoff SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record RUN="run 40, commit 37936a1"`
+(64 minutes) ended **SIGNOFF PASS** with 29 checks passed and none failed
+or pending, the power goal of 119.7 mW among them, and every own check
+passed, the power at the typical load against 115.9 mW among them. Both
+power targets are met: 109.2 mW at the virus load (release 1.2: 140.8) and
+106.3 mW at the typical load (136.3), 22% lower each.
+runs/signoff_run40.txt is the sign-off's output, runs/signoff.csv its
+recorded figures and runs/release_1_3.rst the record of runs 31 to 40.
+Release 1.2 (commit 6a5542f, run 30) is the release before it.
 
 ## Release 1.3
 
@@ -71,12 +64,12 @@ sign-off's own workload) and `make power-typical` (`+test=track`):
 
 | Group | Release 1.2, typical | Release 1.3, typical | Release 1.2, virus | Release 1.3, virus |
 |---|---|---|---|---|
-| Clock tree | 34.3 | 26.0 | 34.3 | 26.6 |
+| Clock tree | 34.3 | 26.1 | 34.3 | 26.7 |
 | Registers | 62.6 | 42.9 | 64.5 | 44.0 |
 | Clock gates | 0.0 | 0.2 | 0.0 | 0.2 |
-| Logic | 17.6 | 15.4 | 20.3 | 16.7 |
+| Logic | 17.6 | 15.4 | 20.3 | 16.6 |
 | Memories | 21.7 | 21.7 | 21.7 | 21.7 |
-| Total | 136.3 | 106.3 | 140.8 | 109.3 |
+| Total | 136.3 | 106.3 | 140.8 | 109.2 |
 
 By unit at the virus load, the IFFT fell from 12.1 to 3.5 mW, the rotator from
 8.1 to 2.8 mW, the four output buffers from 3.1 to 0.3 mW, the weighting from
@@ -89,16 +82,16 @@ What else changed from release 1.2 (run 30):
 
 | Figure | Release 1.2 | Release 1.3 |
 |---|---|---|
-| Worst setup at slow, sign-off | +0.499 ns (the datapath reset's recovery check at a spare flip-flop) | +0.337 ns |
-| Datapath reset, worst recovery at slow | +0.499 ns | +2.15 ns (run 36), the spares' resets tied |
-| Worst hold at fast and slow, sign-off | +0.068, +0.181 ns | +0.053, +0.134 ns |
-| `clk` skew, slow, typical, fast | 0.503, 0.310, 0.199 ns | 0.468, 0.316, 0.227 ns |
-| Clock-pin slew at typical | 71.5 ps | 160.8 ps at 4 pins (limit 150) |
-| Static IR, worst rail at virus power | 7.05 mV | 5.15 mV |
-| Drop at clock-tree cells, 1.25 x virus power | 8.79 mV on one rail | 6.44 mV on one rail, 2,894 cells |
+| Worst setup at slow, sign-off | +0.499 ns (the datapath reset's recovery check at a spare flip-flop) | +0.264 ns |
+| Datapath reset, worst recovery at slow | +0.499 ns | +2.27 ns, the spares' resets tied |
+| Worst hold at fast and slow, sign-off | +0.068, +0.181 ns | +0.062, +0.163 ns |
+| `clk` skew, slow, typical, fast | 0.503, 0.310, 0.199 ns | 0.501, 0.331, 0.225 ns |
+| Clock-pin slew at typical | 71.5 ps | 60.0 ps |
+| Static IR, worst rail at virus power | 7.05 mV | 5.13 mV |
+| Drop at clock-tree cells, 1.25 x virus power | 8.79 mV on one rail | 6.41 mV on one rail, 3,023 cells |
 | Clock gates | 11 (BIST collars) | 70 (59 new) |
 | Logic cells | 58,814 | 58,115 |
-| Wire | 3,318,979 um, 474,164 vias | 3,436,013 um, 481,314 vias |
+| Wire | 3,318,979 um, 474,164 vias | 3,435,778 um, 481,801 vias |
 | Coverage with the extra benches | 98.5% lines, 95.3% branches | 98.5%, 95.6% |
 
 **Releases 1.2, 1.1 and 1.0** stay buildable from their commits. Check one
@@ -116,24 +109,24 @@ and the clock gates (cedb7fd). **Outline**, frozen with the RTL and held by
 the locked `die_area_um2` goal: die 3,812.64 x 888.30 um, 3,386,768 um2,
 core 3,772.32 x 842.94 um (4.48:1) at 52% utilization.
 
-Figures below are from run 37 unless the row says otherwise. "Sign-off" is
+Figures below are from run 40 unless the row says otherwise. "Sign-off" is
 `signoff run signoff/whimbrel_fcc.toml` (1.6d, report.json in its output
 folder), "flow" the flow's own reports.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Main clock | 137.5 MHz at slow, 1.08 V, 125 C | setup met in every mode and corner, worst +0.337 ns | sign-off slack |
-| Hold at slow and fast | at least 0 ns | met in every mode and corner, worst +0.053 ns (fast), +0.134 ns (slow) | sign-off slack |
-| Clock gate enables | setup and hold at every gate | met at every corner; worst setup +1.548 ns at slow, hold +0.173 ns at fast, listed gate by gate in build/flow/6_final_modes.rpt | flow final report |
-| Clock skew | at most 0.6 ns | 0.468 ns slow, 0.316 ns typical, 0.227 ns fast, the same in every mode (`clk`, each corner on its own RC) | `make check-clock-skew` |
-| Port timing and clock pins | port budgets, 150 ps clock-pin slew | port budgets met; clock-pin slew **160.8 ps at 4 pins, open** | sign-off clocks |
-| Static IR per rail | at most 24 mV at 1.25 x virus power | 5.15 mV worst rail at virus power (0.43%), so 6.4 mV at 1.25 x | sign-off ir |
-| IR at clock-tree cells | at most 18 mV at 1.25 x virus power | 6.44 mV on one rail, 12.35 mV both rails together, over 2,894 cells | `make check-clock-drop` |
+| Main clock | 137.5 MHz at slow, 1.08 V, 125 C | setup met in every mode and corner, worst +0.264 ns | sign-off slack |
+| Hold at slow and fast | at least 0 ns | met in every mode and corner, worst +0.062 ns (fast), +0.163 ns (slow) | sign-off slack |
+| Clock gate enables | setup and hold at every gate | met at every corner; worst setup +1.411 ns at slow, hold +0.164 ns at fast, listed gate by gate in build/flow/6_final_modes.rpt | flow final report |
+| Clock skew | at most 0.6 ns | 0.501 ns slow, 0.331 ns typical, 0.225 ns fast, the same in every mode (`clk`, each corner on its own RC) | `make check-clock-skew` |
+| Port timing and clock pins | port budgets, 150 ps clock-pin slew | port budgets met; clock-pin slew at most 60.0 ps | sign-off clocks |
+| Static IR per rail | at most 24 mV at 1.25 x virus power | 5.13 mV worst rail at virus power (0.43%), so 6.4 mV at 1.25 x | sign-off ir |
+| IR at clock-tree cells | at most 18 mV at 1.25 x virus power | 6.41 mV on one rail, 12.34 mV both rails together, over 3,023 cells | `make check-clock-drop` |
 | Electrical | Liberty's slew, capacitance, fanout | met at every corner | sign-off electrical |
 | RTL against the final netlist | every register matched | passed (sign-off rtl, equiv) | sign-off rtl, equiv |
 | Routing | no marker, Metal2 to Metal5 | 0 markers, 0 antenna violations | sign-off routing, antenna |
 | DRC, LVS | clean | clean: the kit's main and extra rules (862 rules), and every pin of every instance | sign-off drc, lvs |
-| Power at the virus load | at most 119.7 mW (15% below release 1.2) | 109.3 mW at typical | sign-off power, goals |
+| Power at the virus load | at most 119.7 mW (15% below release 1.2) | 109.2 mW at typical | sign-off power, goals |
 | Power at the typical load | at most 115.9 mW | 106.3 mW | `make check-power-typical` |
 | Scan | 8 chains, each shifting | all chains shift | `make check-scan-shift` |
 | Four-state | no unknown control output after reset | none | `make check-four-state` |
@@ -142,8 +135,8 @@ folder), "flow" the flow's own reports.
 | Hand-off views | agree with one another and the layout | agree | `make check-views` |
 | Throughput | one block every 256 cycles | 256 cycles a block (`+test=virus`) | sign-off bench |
 | Outline | about 4.5:1, die at most 3,387,000 um2 | die 3,812.64 x 888.30 um, 3,386,768 um2; core 4.48:1 | floorplan, sign-off goals |
-| Utilization | 52% at the start | 52.3% of logic, spares and memories, 59.1% with buffers, ties and delay cells | `make check-layout` |
-| Spare cells | about 1% of the logic, each type within about 150 um | 963 in 107 clusters (1.65%), all free; worst reach 143.6 um (`inv`) | `make check-layout` |
+| Utilization | 52% at the start | 52.3% of logic, spares and memories, 59.2% with buffers, ties and delay cells | `make check-layout` |
+| Spare cells | about 1% of the logic, each type within about 150 um | 963 in 107 clusters (1.65%), all free; worst reach 146.5 um (`nand2`) | `make check-layout` |
 | Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | sign-off mutants |
 | Coverage | 90% of lines and branches | 98.5% of lines, 95.6% of branches with the three benches | sign-off coverage |
 | Review findings | each test fails before its fix and passes after | F1 to F4 pass on the RTL and the final netlist; `drop_clear` fails on release 1.2's RTL | sign-off coverage and mutants, `make check-review-tests`, `check-review-faults-rtl` |
@@ -156,18 +149,20 @@ the measured count (runs/first_synthesis.rst).
 
 ### Open and known weaknesses
 
-- **Clock-pin slew (open).** The count bank of `u_out_buffer2` (26
-  flip-flops behind `u_count_gate`) lies 600 um apart, the read pointers
-  near the arbiter and the counts near the buffer, and the tree builder
-  drives them from one leaf net. Four pins see 160.8 ps at typical against
-  150 ps. The tree stage splits nets by fanout but not by span; a split by
-  span, as for the branch nets, is the next change, and needs the tree
-  stage and everything after it built again.
+- The tree builder clusters sinks by count, not by distance. A gated bank
+  whose flip-flops lie far apart (the count bank of `u_out_buffer2` spans
+  1,000 um) got a leaf net that reached 160.8 ps of clock slew in run 37.
+  The tree stage now splits each leaf of a gated tree or of `pclk`'s whose
+  flip-flops spread over 300 um, and gives the other leaves of that tree a
+  buffer each (131 buffers in run 40, worst clock pin 60.0 ps). `clk`'s
+  own leaves are left as built: its longest reach 660 um, with clock pins
+  under 68 ps in run 37, and a stage on them raised the spread of `clk`
+  (runs/release_1_3.rst, runs 38a and 38b).
 - The memory schedule falls short of its aim of no positive median lag at
-  slow, more than in release 1.2: in run 37 the memories' clocks trail the
-  writers of their inputs by a median of 0.00 to 0.62 ns at slow
-  (`u_wgt_mem` 0.62, `u_bin_mem1` 0.61; `make memory-paths`), and hold
-  repair covers them (worst memory-input hold +0.13 ns at slow). The
+  slow, more than in release 1.2: in run 40 the memories' clocks trail the
+  writers of their inputs by a median of -0.06 to 0.66 ns at slow
+  (`u_bin_mem1` 0.66, `u_wgt_mem` 0.36; `make memory-paths`), and hold
+  repair covers them (worst memory-input hold +0.16 ns at slow). The
   schedule keeps the skew within 0.6 ns first.
 - Hold repair in the tree stage runs on placement estimates, since the
   resizer stops with EST-0104 on global routes there (run 27).
