@@ -102,6 +102,7 @@ module wfcc_apb_regs (
   logic           waiting;
   logic           raised;
   logic           raised_next;
+  logic           unraised;
   logic           stuck;
   logic [6:0]     timer;
   logic           timeout;
@@ -330,7 +331,7 @@ module wfcc_apb_regs (
   // Follow the clk-domain access
   assign timeout = waiting & (timer == TIMEOUT_COUNT);
   assign answered = waiting & raised & acc_ack_seen;
-  assign raise = waiting & ~raised & ~acc_ack_seen & ~clk_down & ~timeout;
+  assign raise = unraised & ~acc_ack_seen & ~clk_down & ~timeout;
 
   always_comb begin
     raised_next = raised;
@@ -403,10 +404,18 @@ module wfcc_apb_regs (
     if (!p_rst_n) begin
       waiting <= 1'b0;
       raised <= 1'b0;
+      unraised <= 1'b0;
       stuck <= 1'b0;
       timer <= '0;
     end else begin
       raised <= raised_next;
+
+      // An access taken for the clk side owes its request until it is raised, also after a time-out
+      if (clk_down || raise) begin
+        unraised <= 1'b0;
+      end else if (remote_start) begin
+        unraised <= 1'b1;
+      end
 
       // Wait for the clk side or the time-out
       if (remote_start) begin
@@ -424,15 +433,16 @@ module wfcc_apb_regs (
       if (bank_state == BANK_LOADED && bank_next == BANK_REQUEST) begin
         assert (!bank_ack_seen);
       end
-      assert (!(remote_start && (raised || acc_req)));
+      assert (!(remote_start && (raised || acc_req || unraised)));
+      assert (!(unraised && !waiting && !stuck));
       assert (!(bank_start && bank_req));
 
-      // Hold a timed-out request
+      // Hold a timed-out request until it has been raised and its own acknowledge has risen and fallen
       if (clk_down) begin
         stuck <= 1'b0;
-      end else if (timeout && raised && !acc_ack_seen) begin
+      end else if (timeout) begin
         stuck <= 1'b1;
-      end else if (stuck && !raised && !acc_ack_seen) begin
+      end else if (stuck && !unraised && !raised && !acc_ack_seen) begin
         stuck <= 1'b0;
       end
     end
