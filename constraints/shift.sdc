@@ -77,23 +77,9 @@ set_input_delay {*}$outside -min 0.0 [get_ports {tms tdi}]
 set_output_delay {*}$outside -max 10.0 [get_ports {tdo tdo_en}]
 set_output_delay {*}$outside -min 0.0 [get_ports {tdo tdo_en}]
 
-# Crossings are bounded by one shift period, which also covers the resets and scan_en timed against the other clock
-set shift_period 40.0
-
-# pclk to clk: configuration and weight-table handshakes, data held until acknowledged
-set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] $shift_period
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-
-# clk to pclk: status and read-data handshakes, data held until acknowledged
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $shift_period
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-
-# tck to clk: BIST start and select, synchronized levels
-set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk] $shift_period
-set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
-
-# clk to tck: BIST done and results, synchronized levels stable once done is set
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck] $shift_period
-set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
-
-# pclk and tck share no path, so that pair needs no bound
+# The three clocks are one 40 ns waveform from the tester, so the paths between clk, pclk and tck are
+# timed as synchronous paths, setup and hold, with their propagated latencies: a capture cycle that pulses
+# them on one edge must leave each register with its old value.
+# scan_en and the resets also have budgets against pclk's mean arrival for pclk's registers. Against clk's
+# registers, whose tree is later, their hold is timed from clk's mean arrival alone.
+set_false_path -hold -from [get_clocks pclk] -through [get_ports {scan_en rst_n presetn}] -to [get_clocks clk]
