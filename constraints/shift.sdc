@@ -80,6 +80,3 @@ set_output_delay {*}$outside -min 0.0 [get_ports {tdo tdo_en}]
 # The three clocks are one 40 ns waveform from the tester, so the paths between clk, pclk and tck are
 # timed as synchronous paths, setup and hold, with their propagated latencies: a capture cycle that pulses
 # them on one edge must leave each register with its old value.
-# scan_en and the resets also have budgets against pclk's mean arrival for pclk's registers. Against clk's
-# registers, whose tree is later, their hold is timed from clk's mean arrival alone.
-set_false_path -hold -from [get_clocks pclk] -through [get_ports {scan_en rst_n presetn}] -to [get_clocks clk]
