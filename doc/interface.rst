@@ -176,13 +176,17 @@ the release.
      - Returns every APB register to its reset value and ends the APB side
        of every handshake. ``pready`` is 0 while the domain is in reset, so
        an access that starts then waits and completes normally after it.
-       The ``clk`` side holds every carrier off from the assertion until a
-       fresh configuration bank has arrived.
+       The ``clk`` side holds every carrier off in the blocks that start
+       more than one ``clk`` cycle after the assertion, until a fresh
+       configuration bank has arrived. Blocks that are queued or have
+       started by then are still sent. A WEIGHTS_VALID command that has
+       not reached the ``clk`` side may be lost, so write COMMAND again
+       after ``presetn``.
    * - ``trst_n``
      - 2 ``tck`` cycles
-     - Puts the TAP in Test-Logic-Reset with IDCODE selected, clears the
-       BIST start, which aborts a running memory BIST, and sets ``tdo_en``
-       to 0.
+     - Puts the TAP in Test-Logic-Reset with IDCODE selected, clears START
+       and SELECT of BIST_CTRL, which aborts a running memory BIST, and sets
+       ``tdo_en`` to 0.
 
 The minimum lengths are set by the clock that the reset must clock through
 its synchronizer. Every handshake partner sees a reset at once, because the
@@ -255,8 +259,11 @@ Each carrier has an output buffer of 256 words and a queue of at most 16
 complete blocks. A block is queued only when all of its words are written,
 and it keeps the length it was written with. A word is free again once the
 stream has read it from the buffer, and a block leaves the queue when its
-last word has been read. Whether a block finds room is decided when the IFFT
-delivers its first value.
+last word has been read. The stream reads at most four words ahead of the
+handshake. Whether a block finds room is decided when the IFFT delivers the
+carrier's first value, at most 907 ``clk`` cycles after the rising edge
+that accepted the last sample of its FFT block (979 with ``IFFT_POINTS`` =
+32).
 
 .. list-table::
    :header-rows: 1
@@ -266,7 +273,8 @@ delivers its first value.
      - Outcome
    * - Several carriers have queued blocks
      - Whole blocks are sent in round-robin order of carriers, starting after
-       the carrier sent last.
+       the carrier sent last, or at carrier 0 after ``rst_n`` and after the
+       datapath restart of memory BIST.
    * - ``m_axis_tready`` is low
      - Blocks wait in the buffers. When a new block finds fewer than ``M/2``
        free words or 16 queued blocks, the whole new block is dropped and
@@ -289,8 +297,9 @@ APB
 The APB3 slave has one wait state or more on every access: ``pready`` is 0 in
 the first cycle with ``penable`` = 1. ``prdata`` is 0 for writes and for
 accesses that end with ``pslverr``. Byte address bits ``paddr[1:0]`` are
-ignored. An access to an address outside the map ends with ``pslverr`` and
-has no effect. Writes to read-only registers are ignored without an error.
+ignored. An access to an address outside the map ends with ``pslverr`` after
+one wait state and has no effect. Writes to read-only registers are ignored
+without an error.
 
 Registers in the ``pclk`` domain answer after one wait state. Reads of the
 registers in the ``clk`` domain, writes to DROPn and every weight-table
@@ -298,11 +307,12 @@ access are carried to the ``clk`` domain through a four-phase handshake with
 held data. Such an access ends:
 
 * normally, once the ``clk`` side has acknowledged it;
-* with ``pslverr``, at once, while the ``clk`` domain is in reset;
-* with ``pslverr``, after 128 ``pclk`` cycles without an acknowledge, for
+* with ``pslverr``, after one wait state, while the ``clk`` domain is in
+  reset;
+* with ``pslverr``, after 128 wait states without an acknowledge, for
   example when ``clk`` is stopped;
-* with ``pslverr``, at once, while an earlier access that ended by time-out
-  still holds the handshake (see below);
+* with ``pslverr``, after one wait state, while an earlier access that ended
+  by time-out still holds the handshake (see below);
 * with ``pslverr`` for a weight-table access while a memory BIST run is in
   progress (STATUS.BIST_ACTIVE).
 
@@ -314,14 +324,16 @@ set, clk-domain accesses end with ``pslverr`` as above, and a write of 1 to
 COMMAND.WEIGHTS_VALID ends with ``pslverr`` and has no effect.
 
 A request is never raised before the acknowledge of the previous one has
-been seen low. After a time-out, the request and its held address and data
-stay raised until that request's acknowledge has risen and fallen, or the
-``clk`` domain has been reset. The late result is discarded, and
-BANK_STATUS.ACCESS_STUCK is 1 meanwhile. This keeps a late acknowledge from
-being taken as that of a new access. A write that ended by time-out still
-takes effect if the ``clk`` side takes it later, so a timed-out write to
-DROPn or to the weight table may or may not have been applied: read the
-register back once ACCESS_STUCK is 0.
+been seen low. An access that times out keeps its request and its held
+address and data. If the request has not been raised yet, it is raised once
+that rule allows. The access holds the handshake until that request's
+acknowledge has risen and fallen, or until the ``clk`` domain has been
+reset, and BANK_STATUS.ACCESS_STUCK is 1 from the time-out until then. The
+late result is discarded. This keeps a late acknowledge from being taken as
+that of a new access. A write that ended by time-out still takes effect if
+the ``clk`` side takes it later, so a timed-out write to DROPn or to the
+weight table may or may not have been applied: read the register back once
+ACCESS_STUCK is 0.
 
 If the ``clk`` domain is reset between its acknowledge and the end of the
 APB access, the access ends with ``pslverr`` and ``prdata`` = 0.
@@ -441,14 +453,15 @@ Fields not listed read 0 and ignore writes.
    * - CARRIERn
      - 10:8
      - SIZE: log2 of the carrier's bins ``M``. A write is limited to 2 ...
-       log2 ``IFFT_POINTS``, and reads return the value in use.
+       log2 ``IFFT_POINTS``, and reads return the limited value.
    * - CARRIERn
      - 23:16
      - START: first bin ``S``
    * - COMMAND
      - 0
      - WEIGHTS_VALID: write 1 to set the weights-valid flag with the next
-       bank transfer
+       bank transfer. A write with bit 0 = 0 leaves a command that has not
+       been carried in place.
    * - BANK_STATUS
      - 0
      - PENDING: a bank transfer is waiting or in progress
@@ -505,9 +518,13 @@ FFT block, so every block is processed with one consistent setting. Until the fi
 bank arrives, blocks are processed with the registers' reset values: the
 loop is off, the slope is 0 and every carrier is off. The phase loop is
 updated in every block, whether or not a carrier is active. A write
-during a transfer is carried by the next transfer. A carrier is active in a
-block when the ``clk`` side has a bank, its EN is 1 and the weights-valid
-flag is 1.
+during a transfer is carried by the next transfer. With both clocks at their
+rated frequencies, a write reaches the ``clk`` side within 12 ``pclk``
+cycles after its access ends, and every block that starts after that uses
+it. A read of BANK_STATUS that ends 18 or more ``pclk`` cycles after the
+last write's access returns PENDING = 0. Both figures include the wait for a
+transfer already in progress. A carrier is active in a block when the
+``clk`` side has a bank, its EN is 1 and the weights-valid flag is 1.
 
 The weights-valid flag is cleared by ``rst_n`` and by every memory BIST, and
 set by a bank transfer that carries the WEIGHTS_VALID command. Load the
@@ -571,9 +588,12 @@ The TAP is an IEEE 1149.1 controller with a 4-bit instruction register
      - 1
      - captures 0
 
-BIST_CTRL captures its current value and takes the shifted value at
-Update-DR. ``tdo`` and ``tdo_en`` change on the falling edge of ``tck``;
-``tdo_en`` is 1 in Shift-IR and Shift-DR.
+BIST_CTRL captures its current value and takes the shifted value at the
+rising edge of ``tck`` that leaves Update-DR. An update made while START is
+1 takes START alone, and SELECT keeps its value. An update made while START
+is 0 and BIST_STATUS.DONE is still 1 takes SELECT alone, so START stays 0.
+``tdo`` and ``tdo_en`` change on the falling edge of ``tck``; ``tdo_en`` is
+1 in Shift-IR and Shift-DR.
 
 Of the IEEE 1149.1 instructions, the TAP implements BYPASS and IDCODE.
 BIST_CTRL and BIST_STATUS are private instructions. Every code other than
@@ -646,8 +666,9 @@ Memory BIST and the TAP on the final netlist).
 
 Setting START to 1 begins a test of the selected memories. The datapath is
 brought to rest first: the overlap buffer and the bin scheduler stop at the
-end of a block, the stream finishes its packet and stops, and the
-pipelines drain. The functional enables of every memory are then held low,
+end of a block, the stream finishes its packet and stops, and the pipelines
+drain. No packet begins later than 11 ``clk`` cycles after the Update-DR
+that sets START. The functional enables of every memory are then held low,
 and ``BIST_EN`` rises one cycle later. Each selected memory gets March C-
 (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) with all-zero and
 all-one words, through port A and then port B of a two-port memory. At the
@@ -663,16 +684,19 @@ test.
 
 Clearing START before DONE aborts the test without a result. START is
 cleared by a BIST_CTRL update with START = 0, by ``trst_n`` and by a pass of
-the TAP through Test-Logic-Reset. An abort after the datapath has come to
-rest takes the same exit sequence as the end of a test. An abort while the
-datapath is still being brought to rest waits until it is at rest, so a
-packet that has begun is sent through its last word, and the datapath then
-restarts as after any abort. This wait lasts as long as ``m_axis_tready``
-holds the stream, and STATUS.BIST_ACTIVE stays 1 meanwhile. If START is set
-again before the datapath is at rest, the abort is withdrawn and the test
-runs on the memories that it began with, whatever SELECT the later update
-carried. After an abort at rest, a START that is set again before the
-restart begins a new test after it, with the SELECT then in force.
+the TAP through Test-Logic-Reset, which keeps SELECT. An abort after the
+datapath has come to rest takes the same exit sequence as the end of a test.
+An abort while the datapath is still being brought to rest waits until it is
+at rest, so a packet that has begun is sent through its last word, and the
+datapath then restarts as after any abort. This wait lasts as long as
+``m_axis_tready`` holds the stream, and STATUS.BIST_ACTIVE stays 1
+meanwhile. If START is set again before the datapath is at rest, the abort
+is withdrawn and the test runs on the memories that it began with, whatever
+SELECT the later update carried. After an abort at rest, a START that is set
+again before the restart begins a new test after it, with the SELECT then in
+force. ``rst_n`` also ends a test without a result. A START that is 1 when
+the ``clk`` domain leaves reset begins no test, so clear START and set it
+again.
 
 Every test of one or more memories, aborted or not, leaves the memories'
 contents undefined and clears the weights-valid flag, so load the weights
