@@ -175,12 +175,14 @@ Second review
        abandoned one when ``clk`` resumes, so a write is lost without an
        error.
      - medium
-     - The timed-out request and its data stay raised until its acknowledge
-       has risen and fallen or the ``clk`` domain is reset; other clk
-       accesses end with ``pslverr`` meanwhile.
+     - The timed-out request and its data are held, and raised first if
+       they were not yet, until its acknowledge has risen and fallen or
+       the ``clk`` domain is reset; other clk accesses end with ``pslverr``
+       meanwhile.
      - ``+test=timeout``: ``clk`` stopped during a weight access, a second
        access while the first is stuck, and the write read back after
-       ``clk`` resumes.
+       ``clk`` resumes. ``+test=timeout_unraised`` of the ECO bench: ``clk``
+       stopped before the previous acknowledge has fallen (F5).
 
 Clock plan review
 -----------------
