@@ -69,25 +69,36 @@ check-four-state: $(FINAL)/6_final.odb
 	scripts/check_four_state.sh $(FINAL)/6_final.v $(CHECKS)/four_state
 
 # Directed tests of the review findings on the final netlist
-REVIEW_TESTS := abort_stall pilot_zero bist_empty drop_clear
+REVIEW_TESTS := abort_stall pilot_zero bist_empty drop_clear timeout_unraised
 check-review-tests: $(FINAL)/6_final.odb
 	scripts/check_eco_tests.sh --tests "$(REVIEW_TESTS)" $(FINAL)/6_final.v $(CHECKS)/review_tests
 
-# Release 1.2's RTL, read as one file, where the tests of later findings must fail
+# Earlier releases' RTL, each read as one file, where the tests of later faults must fail: drop_clear on
+# release 1.2 and timeout_unraised on release 1.3
 REVIEW_BASE_COMMIT := 6a5542f
 REVIEW_FAULT_TESTS := drop_clear
+REVIEW_1_3_COMMIT := 37936a1
+REVIEW_1_3_TESTS := timeout_unraised
 REVIEW_FAULTS := $(CHECKS)/review_faults_rtl
+
+# Extract one release's RTL into a folder and join it into one file (folder, commit)
+define review_release_rtl
+	mkdir -p $(1)
+	git rev-parse --verify $(2)^{commit}
+	git archive -o $(1)/release.tar $(2) rtl
+	tar -x -f $(1)/release.tar -C $(1)
+	test -s $(1)/rtl/wfcc_pkg.sv
+	cat $(1)/rtl/wfcc_pkg.sv $$(ls $(1)/rtl/*.sv | grep -v '/wfcc_pkg\.sv$$' | LC_ALL=C sort) > $(1)/release.sv
+endef
+
 check-review-faults-rtl:
 	rm -rf $(REVIEW_FAULTS)
-	mkdir -p $(REVIEW_FAULTS)
-	git rev-parse --verify $(REVIEW_BASE_COMMIT)^{commit}
-	git archive -o $(REVIEW_FAULTS)/release_1_2.tar $(REVIEW_BASE_COMMIT) rtl
-	tar -x -f $(REVIEW_FAULTS)/release_1_2.tar -C $(REVIEW_FAULTS)
-	test -s $(REVIEW_FAULTS)/rtl/wfcc_pkg.sv
-	cat $(REVIEW_FAULTS)/rtl/wfcc_pkg.sv $$(ls $(REVIEW_FAULTS)/rtl/*.sv | grep -v '/wfcc_pkg\.sv$$' | LC_ALL=C sort) \
-	  > $(REVIEW_FAULTS)/release_1_2.sv
+	$(call review_release_rtl,$(REVIEW_FAULTS)/release_1_2,$(REVIEW_BASE_COMMIT))
 	ECO_TESTS_RESET=0 scripts/check_eco_tests.sh --expect-fail --tests "$(REVIEW_FAULT_TESTS)" \
-	  $(REVIEW_FAULTS)/release_1_2.sv $(REVIEW_FAULTS)
+	  $(REVIEW_FAULTS)/release_1_2/release.sv $(REVIEW_FAULTS)/release_1_2
+	$(call review_release_rtl,$(REVIEW_FAULTS)/release_1_3,$(REVIEW_1_3_COMMIT))
+	ECO_TESTS_RESET=0 scripts/check_eco_tests.sh --expect-fail --tests "$(REVIEW_1_3_TESTS)" \
+	  $(REVIEW_FAULTS)/release_1_3/release.sv $(REVIEW_FAULTS)/release_1_3
 
 # Release 1.2's RTL change on release 1.1 (13c8994), the record of that metal-only release
 .PHONY: eco-patch

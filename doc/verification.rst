@@ -114,12 +114,12 @@ Directed tests of the review findings
 -------------------------------------
 
 tb/whimbrel_fcc_eco_tb.sv is a second testbench, written from
-:doc:`interface` for the faults that the functional review of release 1.1
-found (:doc:`design_review`): F1 to F3, fixed in release 1.2, and F4, fixed
-in release 1.3. It drives the ports alone, as the main bench does, and uses
-the memory models' fault hook. It has one run per finding, each stopped by
-a watchdog after 400 us. signoff/whimbrel_fcc.toml lists it under
-``[[extra_bench]]``, so sign-off's coverage and mutants checks run it beside
+:doc:`interface` for the faults listed in :doc:`design_review`: F1 to F3,
+which the functional review of release 1.1 found and release 1.2 fixes, F4,
+fixed in release 1.3, and F5, found in release 1.3 and fixed in release
+1.4. The bench drives the ports alone, as the main bench does, and uses the
+memory models' fault hook. Each run is stopped by a watchdog after 400 us.
+signoff/whimbrel_fcc.toml lists it under ``[[extra_bench]]``, so sign-off's coverage and mutants checks run it beside
 the twelve runs of design.json. ``make check-review-tests`` runs it on the
 final netlist.
 
@@ -182,11 +182,32 @@ final netlist.
        output buffer until one falls in the ``clk`` cycle of a drop (at most
        40 tries), and DROP2 must then read 1. Netlists have no such probe,
        so there the run makes the port checks alone and says so.
+   * - ``+test=timeout_unraised``
+     - F5
+     - With every carrier off, ``rst_n`` is pulsed once with the clocks
+       running, because a simulation that starts in reset leaves the BIST
+       collars behind their closed clock gates unreset, and WEIGHT[31] to
+       WEIGHT[59] are loaded. Each of 28 iterations reads a weight and stops
+       ``clk`` after k of its rising edges that follow the rise of PREADY,
+       for k = 0 to 6. The previous acknowledge is still high for k = 0 to
+       2, so the next request waits unraised, and for k = 3 to 6 it is
+       raised before the stop. A write of a fresh value to the next weight
+       must then end with PSLVERR after 128 wait states, BANK_STATUS must
+       show ACCESS_STUCK, and a read of SLOPE, STATUS or a weight must end
+       with PSLVERR and PRDATA 0 after one wait state. ``clk`` restarts d
+       after that read, where d takes four of twelve values from 0 to 40 ns
+       for each k, most of them off both clock grids. ACCESS_STUCK must
+       read 0 within 15 ``clk`` and 15 ``pclk`` periods of the restart
+       (409 ns), and the weight must read back the written value. On the
+       RTL a probe bound into the APB slave notes whether each request was
+       raised at its time-out, and the run fails unless both cases occur.
 
 On release 1.1's RTL each of the first three runs ends with its finding's
-symptom, and on release 1.2's RTL ``drop_clear`` does::
+symptom, on release 1.2's RTL ``drop_clear`` does, and on release 1.3's RTL
+``timeout_unraised`` does in its first iteration::
 
    BENCH FAIL drop_clear: DROP2 reads 0x00000007 after a write of 0x00000001, expected 0
+   BENCH FAIL timeout_unraised: iteration 0 (k = 0, d = 0.0 ns): BANK_STATUS reads 0x00000000 after the write to WEIGHT[32] timed out with clk stopped, ACCESS_STUCK should be 1
 
    BENCH FAIL abort_stall: m_axis_tvalid fell at 23577.2 ns while m_axis_tready = 0, after 1 of 8 words of the TDEST 2 packet (now TLAST 0, TDEST 0)
    BENCH FAIL pilot_zero: SLOPE reads 0x006d6000 at block 3 with PILOT.BIN = 0 and LOOP_EN = 1 (KP 12, KI 15), expected SLOPE_SET 0xfff00000
@@ -472,13 +493,15 @@ each prints a single PASS or FAIL line last.
      - scripts/check_eco_tests.sh writes cell models from the kit's
        typical Liberty with yosys, compiles a netlist with the
        review-finding bench in Verilator, and runs the named runs side by
-       side, each limited to 600 s. ``check-review-tests`` runs all four on
+       side, each limited to 600 s. ``check-review-tests`` runs all five on
        the final netlist from random flip-flops, memory words and bench
        variables, and passes when every run ends BENCH PASS without an
-       error line. ``check-review-faults-rtl`` takes release 1.2's RTL from
-       its commit (6a5542f) by ``git archive``, reads it as one file, and
-       runs ``drop_clear`` with ``--expect-fail``: it passes only when the
-       run ends with a BENCH FAIL line of its own test, and then prints
+       error line. ``check-review-faults-rtl`` takes release 1.2's RTL
+       (6a5542f) and release 1.3's RTL (37936a1) from their commits by
+       ``git archive``, reads each as one file, and runs ``drop_clear`` on
+       the first and ``timeout_unraised`` on the second with
+       ``--expect-fail``: each passes only when the run ends with a BENCH
+       FAIL line of its own test, and then prints
        REVIEW TESTS FAIL AS EXPECTED last. A time-out, a crash, an error
        line or a failure outside the test's own checks is never an expected
        failure. The RTL starts from zeros, because its assertions hold only

@@ -13,7 +13,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(dirname "$here")
 
 expect_fail=0
-tests=(abort_stall pilot_zero bist_empty drop_clear)
+tests=(abort_stall pilot_zero bist_empty drop_clear timeout_unraised)
 while [ $# -gt 0 ]; do
   case "$1" in
     --expect-fail)

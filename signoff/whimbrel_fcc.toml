@@ -62,7 +62,7 @@ model = ["tb/models/wfcc_tb_faults.sv", "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bi
 [[extra_bench]]
 top = "whimbrel_fcc_eco_tb"
 files = ["tb/wfcc_tb_pkg.sv", "tb/whimbrel_fcc_eco_tb.sv"]
-plusargs = ["+test=abort_stall", "+test=pilot_zero", "+test=bist_empty", "+test=drop_clear"]
+plusargs = ["+test=abort_stall", "+test=pilot_zero", "+test=bist_empty", "+test=drop_clear", "+test=timeout_unraised"]
 
 # Clock gates: duty of every gate at the typical load, and each reset alone with the gates closed
 [[extra_bench]]

@@ -16,6 +16,11 @@ package wfcc_eco_probe;
   logic [15:0] clear_before [4] = '{default: '0};
   logic [15:0] clear_after [4] = '{default: '0};
 
+  int          access_probes = 0;
+  int          timeouts_unraised = 0;
+  int          timeouts_raised = 0;
+  bit          last_timeout_raised = 1'b0;
+
 endpackage
 
 // Watch one output buffer's first values and drop count
@@ -81,6 +86,39 @@ bind wfcc_out_buffer wfcc_eco_drop_probe u_drop_probe (
   .drop_count (drop_count)
 );
 
+// Note at each access time-out whether its request had been raised
+// timeout_unraised sweeps the clk stop over the cycles around the previous acknowledge's fall, and this
+// probe shows that both sides of it were reached. Like the drop probe it binds by module name, so a
+// netlist gets none.
+module wfcc_eco_access_probe (
+  input logic pclk,
+  input logic timeout,
+  input logic raised
+);
+
+  import wfcc_eco_probe::*;
+
+  initial
+    access_probes++;
+
+  always @(negedge pclk) begin
+    if (timeout) begin
+      last_timeout_raised = raised;
+      if (raised)
+        timeouts_raised++;
+      else
+        timeouts_unraised++;
+    end
+  end
+
+endmodule
+
+bind wfcc_apb_regs wfcc_eco_access_probe u_access_probe (
+  .pclk    (pclk),
+  .timeout (timeout),
+  .raised  (raised)
+);
+
 module whimbrel_fcc_eco_tb;
 
   import wfcc_tb_pkg::*;
@@ -115,6 +153,7 @@ module whimbrel_fcc_eco_tb;
   real  clk_period = 7.272;
   real  pclk_period = 20.0;
   real  tck_period = 40.0;
+  bit   clk_hold = 1'b0;
   logic clk = 1'b0;
   logic pclk = 1'b0;
   logic tck = 1'b0;
@@ -184,10 +223,19 @@ module whimbrel_fcc_eco_tb;
   // ---------------------------------------------------------------------
   // Clock generators
 
+  // Hold clk low while clk_hold is set, and restart it with a rising edge at the release
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
     #1.37;
-    forever #(clk_period / 2.0) clk = ~clk;
+    forever begin
+      #(clk_period / 2.0);
+      if (clk || !clk_hold) begin
+        clk = ~clk;
+      end else begin
+        wait (!clk_hold);
+        clk = 1'b1;
+      end
+    end
   end
 
   initial begin
@@ -399,6 +447,7 @@ module whimbrel_fcc_eco_tb;
   logic [31:0] apb_request_data;
   logic [31:0] apb_response_data;
   bit          apb_response_error;
+  int          apb_waits = 0;
   realtime     apb_setup_time = 0.0;
 
   initial begin
@@ -427,6 +476,7 @@ module whimbrel_fcc_eco_tb;
         fail($sformatf("APB access to 0x%03h hangs", apb_request_addr));
       apb_response_data = prdata;
       apb_response_error = pslverr;
+      apb_waits = waits;
       @(negedge pclk);
       psel = 1'b0;
       penable = 1'b0;
@@ -1323,6 +1373,192 @@ module whimbrel_fcc_eco_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Time-out of a request that still waits for the previous acknowledge to fall
+
+  // The previous acknowledge falls at the third clk edge after its request falls, in the pclk edge
+  // that raises PREADY, so k = 0 to 2 leave the write's request unraised and k = 3 to 6 raised.
+  localparam int  STOP_EDGES = 7;
+  localparam int  DELAYS_PER_STOP = 4;
+  localparam int  RESTART_DELAYS = 12;
+  localparam real RESTART_DELAY_NS [RESTART_DELAYS] = '{0.0, 1.3, 4.1, 7.9, 10.0, 13.7, 18.5, 21.1, 26.3, 29.9, 34.6, 40.0};
+  localparam int  FIRST_ENTRY = 32;
+  localparam int  TIMEOUT_WAITS = 128;
+
+  logic [15:0] weight_known [256];
+
+  function automatic logic [11:0] weight_address(int entry);
+    return REG_WEIGHT0 + 12'(4 * entry);
+  endfunction
+
+  // Bound from the restart to the end of a BANK_STATUS read that shows ACCESS_STUCK = 0
+  // The old acknowledge falls by the third clk edge and is seen and the request raised in 3 pclk
+  // edges; the write is acknowledged by the tenth clk edge and seen in 3 pclk edges; that acknowledge
+  // falls by the third clk edge and ACCESS_STUCK clears in 3 pclk edges; a poll samples every 4 pclk
+  // cycles and ends 1.5 cycles after its sample. With no carrier on, no scheduler read delays the write.
+  function automatic real stuck_bound();
+    return 15.0 * clk_period + 15.0 * pclk_period;
+  endfunction
+
+  // Hold clk after the given number of its rising edges that follow the rise of PREADY
+  task automatic stop_after_ready(int edges);
+    @(posedge pready);
+    repeat (edges) @(posedge clk);
+    clk_hold = 1'b1;
+  endtask
+
+  // Run one stop and restart, and clear clean if the handshake stays held
+  task automatic unraised_trial(input int trial, input int edges, input real delay, inout real slowest, output bit clean);
+    string       name;
+    string       request;
+    int          read_entry;
+    int          write_entry;
+    int          failures_before;
+    int          polls;
+    logic [11:0] further_address;
+    logic [15:0] fresh;
+    logic [31:0] rdata;
+    logic [31:0] status;
+    realtime     restart;
+    real         cleared;
+    bit          error;
+
+    name = $sformatf("iteration %0d (k = %0d, d = %0.1f ns)", trial, edges, delay);
+    failures_before = failures;
+    read_entry = FIRST_ENTRY + trial - 1;
+    write_entry = FIRST_ENTRY + trial;
+    fresh = weight_known[write_entry] ^ (16'($urandom) | 16'h0001);
+    clean = 1'b1;
+
+    // Read a weight, and stop clk k edges after its PREADY
+    fork
+      stop_after_ready(edges);
+      apb_access(1'b0, weight_address(read_entry), '0, rdata, error);
+    join
+    if (error || rdata != 32'(signed'(weight_known[read_entry])))
+      fail($sformatf("%s: read of WEIGHT[%0d] ends with PSLVERR %0d and 0x%08h, expected 0x%08h without PSLVERR", name, read_entry,
+                     error, rdata, 32'(signed'(weight_known[read_entry]))));
+
+    // Write a fresh weight, which times out
+    apb_access(1'b1, weight_address(write_entry), 32'(fresh), rdata, error);
+    if (!error || apb_waits != TIMEOUT_WAITS)
+      fail($sformatf("%s: write of 0x%04h to WEIGHT[%0d] with clk stopped ends after %0d wait states with PSLVERR %0d, expected PSLVERR after %0d",
+                     name, fresh, write_entry, apb_waits, error, TIMEOUT_WAITS));
+    request = "";
+    if (wfcc_eco_probe::access_probes == 1)
+      request = wfcc_eco_probe::last_timeout_raised ? "raised, " : "unraised, ";
+
+    // The request is held while clk is stopped
+    apb_read(REG_BANK_STATUS, status);
+    if (!status[2])
+      fail($sformatf("%s: BANK_STATUS reads 0x%08h after the write to WEIGHT[%0d] timed out with clk stopped, ACCESS_STUCK should be 1",
+                     name, status, write_entry));
+
+    // Another clk-domain access ends at once
+    case (trial % 3)
+      0:       further_address = REG_SLOPE;
+      1:       further_address = weight_address(read_entry);
+      default: further_address = REG_STATUS;
+    endcase
+    apb_access(1'b0, further_address, '0, rdata, error);
+    if (!error || apb_waits != 1 || rdata != '0)
+      fail($sformatf("%s: read of 0x%03h while the timed-out write holds the handshake ends after %0d wait states with PSLVERR %0d and 0x%08h, expected PSLVERR and 0 after 1",
+                     name, further_address, apb_waits, error, rdata));
+
+    // Restart clk and wait for the held request to finish
+    #(delay);
+    clk_hold = 1'b0;
+    restart = $realtime;
+    polls = 0;
+    do begin
+      apb_read(REG_BANK_STATUS, status);
+      polls++;
+    end while (status[2] && $realtime - restart < 2.0 * stuck_bound());
+    cleared = $realtime - restart;
+    if (status[2]) begin
+      fail($sformatf("%s: ACCESS_STUCK still 1 after %0d reads of BANK_STATUS in %0.1f ns of clk, bound %0.1f ns",
+                     name, polls, cleared, stuck_bound()));
+      clean = 1'b0;
+      return;
+    end
+    if (cleared > stuck_bound())
+      fail($sformatf("%s: ACCESS_STUCK falls only %0.1f ns after clk restarted, bound %0.1f ns", name, cleared, stuck_bound()));
+    if (cleared > slowest)
+      slowest = cleared;
+
+    // The timed-out write has taken effect
+    apb_read(weight_address(write_entry), rdata);
+    if (rdata != 32'(signed'(fresh)))
+      fail($sformatf("%s: WEIGHT[%0d] reads 0x%08h after the timed-out write of 0x%04h and the restart, expected 0x%08h",
+                     name, write_entry, rdata, fresh, 32'(signed'(fresh))));
+    weight_known[write_entry] = rdata[15:0];
+    if (failures == failures_before)
+      pass($sformatf("%s: %swrite of 0x%04h to WEIGHT[%0d] timed out, ACCESS_STUCK 1, 0x%03h failed at once, ACCESS_STUCK 0 %0.1f ns after the restart, weight written",
+                     name, request, fresh, write_entry, further_address, cleared));
+  endtask
+
+  task automatic test_timeout_unraised();
+    logic [31:0] status;
+    real slowest;
+    bit  clean;
+    int  trial;
+
+    // Pulse rst_n with the clocks running
+    // A simulation that starts in reset gives a flip-flop behind a closed clock gate no reset edge, so
+    // a random start can leave the weight memory's BIST collar enabled. This pulse resets it as silicon
+    // would, and the memory models' checks are off meanwhile because the collar drops BIST_EN at random.
+    checks_armed = 1'b0;
+    @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    repeat (2) @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+    checks_armed = 1'b1;
+    for (int i = 0; i < 50; i++) begin
+      apb_read(REG_BANK_STATUS, status);
+      if (!status[1])
+        break;
+    end
+    if (status[1])
+      fail("BANK_STATUS.CLK_RESET stays set after the rst_n pulse");
+    wait_bank_idle();
+
+    // Known values in every weight that the sweep reads or writes
+    for (int entry = FIRST_ENTRY - 1; entry < FIRST_ENTRY + STOP_EDGES * DELAYS_PER_STOP; entry++) begin
+      weight_known[entry] = 16'($urandom);
+      apb_write(weight_address(entry), 32'(weight_known[entry]));
+    end
+    note($sformatf("WEIGHT[%0d] to WEIGHT[%0d] loaded, ACCESS_STUCK bound %0.1f ns after a restart", FIRST_ENTRY - 1,
+                   FIRST_ENTRY + STOP_EDGES * DELAYS_PER_STOP - 1, stuck_bound()));
+
+    // Sweep the stop over k and the restart over d
+    slowest = 0.0;
+    clean = 1'b1;
+    trial = 0;
+    for (int edges = 0; edges < STOP_EDGES && clean; edges++) begin
+      for (int i = 0; i < DELAYS_PER_STOP && clean; i++) begin
+        unraised_trial(trial, edges, RESTART_DELAY_NS[(DELAYS_PER_STOP * edges + i) % RESTART_DELAYS], slowest, clean);
+        trial++;
+      end
+    end
+    if (!clean)
+      note($sformatf("sweep stopped after iteration %0d, which left the handshake held", trial - 1));
+    note($sformatf("%0d iterations, ACCESS_STUCK cleared at most %0.1f ns after a restart", trial, slowest));
+
+    // Both sides of the acknowledge's fall, as the probe saw them
+    if (wfcc_eco_probe::access_probes != 1)
+      note($sformatf("%0d access probes in this design (flattened or a netlist), so the request's state at the time-out is not seen",
+                     wfcc_eco_probe::access_probes));
+    else if (wfcc_eco_probe::timeouts_unraised == 0 || wfcc_eco_probe::timeouts_raised == 0)
+      fail($sformatf("the sweep timed out %0d unraised and %0d raised requests, expected both", wfcc_eco_probe::timeouts_unraised,
+                     wfcc_eco_probe::timeouts_raised));
+    else
+      pass($sformatf("the sweep timed out %0d unraised and %0d raised requests", wfcc_eco_probe::timeouts_unraised,
+                     wfcc_eco_probe::timeouts_raised));
+  endtask
+
+  // ---------------------------------------------------------------------
   // Run control
 
   longint watchdog_ns = 400_000;
@@ -1344,7 +1580,8 @@ module whimbrel_fcc_eco_tb;
       $display("BENCH FAIL no +test= given");
       $finish;
     end
-    if (test_name != "abort_stall" && test_name != "pilot_zero" && test_name != "bist_empty" && test_name != "drop_clear") begin
+    if (test_name != "abort_stall" && test_name != "pilot_zero" && test_name != "bist_empty" && test_name != "drop_clear" &&
+        test_name != "timeout_unraised") begin
       $display("BENCH FAIL unknown test %s", test_name);
       $finish;
     end
@@ -1358,6 +1595,7 @@ module whimbrel_fcc_eco_tb;
   initial begin wait (powered); if (test_name == "pilot_zero")  begin test_pilot_zero();  finish_run(); end end
   initial begin wait (powered); if (test_name == "bist_empty")  begin test_bist_empty();  finish_run(); end end
   initial begin wait (powered); if (test_name == "drop_clear")  begin test_drop_clear();  finish_run(); end end
+  initial begin wait (powered); if (test_name == "timeout_unraised") begin test_timeout_unraised(); finish_run(); end end
 
   // Stop a run that hangs
   initial begin
