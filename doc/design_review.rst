@@ -826,3 +826,52 @@ Also noted, and not faults:
 * ``gating_resets`` probes registers by their RTL names, so its probes run
   in the coverage runs on the RTL. On the flattened mutants netlist it runs
   its port and gate checks and says so.
+
+Faults found in release 1.3
+---------------------------
+
+Two faults were found in release 1.3 after its sign-off and are fixed in
+release 1.4. Each has a test or a sign-off check that fails without the
+fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 22 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F5
+     - A clk-domain access ends normally and ``clk`` stops before the
+       ``clk`` side has dropped its acknowledge. The next clk-domain
+       access, a weight write, cannot raise its request and times out.
+       Its request was never raised, so ``stuck`` was not set:
+       ACCESS_STUCK read 0, the next access waited out a time-out of its
+       own, and the write never reached the ``clk`` side once ``clk`` ran
+       again.
+     - high
+     - Every time-out that a ``clk`` reset does not end sets ``stuck``.
+       ``unraised`` marks an access whose request has not been raised; the
+       request is raised from it once the previous acknowledge is seen
+       low, and ``stuck`` clears only after that request's own acknowledge
+       has risen and fallen.
+     - ``+test=timeout_unraised`` of the ECO bench. Release 1.3:
+       ``BENCH FAIL timeout_unraised: iteration 0 (k = 0, d = 0.0 ns):
+       BANK_STATUS reads 0x00000000 after the write to WEIGHT[32] timed
+       out with clk stopped, ACCESS_STUCK should be 1``.
+   * - F6
+     - Shift mode kept the functional mode's hold removals between
+       ``clk``, ``pclk`` and ``tck``. There the three clocks are one tester
+       waveform, and ``pclk``'s registers are clocked about 1 ns before
+       ``clk``'s at slow, so a capture cycle could let ``clk``'s scan cells
+       after the handshake registers take the new value.
+     - high
+     - constraints/shift.sdc times every path between the three clocks for
+       setup and hold and has no path exception; the shift-mode hold stage
+       repairs them.
+     - Sign-off's hold items in ``shift`` mode at slow and fast. Before
+       the shift-mode hold repair of run 42, 117 ``pclk``-to-``clk``
+       endpoints missed hold by up to 0.800 ns at slow and 12
+       ``tck``-to-``clk`` endpoints by up to 1.899 ns.

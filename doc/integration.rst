@@ -267,8 +267,13 @@ from its pin and turns the BIST collars' clock gates on. The tester drives
 ``clk`` and ``pclk`` at 25 MHz and shifts with ``scan_en`` high, which also
 opens every datapath clock gate. With ``scan_en`` low the next edge
 captures, and each datapath gate passes it only where its enable is 1, so
-an ATPG model must keep the gates' enables in the capture cycle. Both are timed at 40 ns in shift mode. The ``tck``
-domain and the memories are not scanned; the memories are tested by BIST.
+an ATPG model must keep the gates' enables in the capture cycle. Both are
+timed at 40 ns in shift mode, where ``clk``, ``pclk`` and ``tck`` are one
+tester waveform and every path between them is timed for setup and hold,
+so a capture cycle may pulse all three clocks on one edge. Each scan cell
+then takes the value computed from the registers' contents before that
+edge. The ``tck`` domain and the
+memories are not scanned; the memories are tested by BIST.
 
 .. list-table:: Scan chains, run 30
    :header-rows: 1
