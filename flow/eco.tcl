@@ -2,19 +2,25 @@
 
 source $::env(FLOW_DIR)/common.tcl
 
-# One round from ECO_FROM to ECO_TO; the flow runs two, each on freshly extracted wires
+# One round from ECO_FROM to ECO_TO in ECO_MODE; the flow runs two in func and then one in shift, each
+# on freshly extracted wires
 set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
+set mode $::env(ECO_MODE)
 open_stage $from
 file delete -force $build/${to}_drc.rpt
 set ::clock_tree_built 1
-read_constraints func
+read_constraints $mode
 set_dont_use $dont_use_cells
 
-# Measure on the extracted wires of the routed stage, with the test inputs free as in shift mode
+# Measure on the extracted wires of the routed stage. In func the test inputs are freed as in shift mode.
+# Shift mode gets a round of its own because its hold between clk, pclk and tck depends on the routed
+# clock trees: in run 42 the pclk-to-clk crossings repaired on placement estimates missed by 0.38 ns.
 step "read parasitics"
 read_corner_spefs $build/$from.spef
-free_test_inputs
+if {$mode eq "func"} {
+  free_test_inputs
+}
 
 proc worst_slack {delay corner} {
   set path [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack -scenes $corner]
@@ -188,7 +194,9 @@ if {[measure "extracted"]} {
 }
 
 step "checks"
-hold_test_inputs
+if {$mode eq "func"} {
+  hold_test_inputs
+}
 check_macros
 check_supplies
 check_constrained

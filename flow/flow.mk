@@ -112,15 +112,18 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.stamp
 
 # Repair on extracted wires where needed
 $(FLOW_BUILD)/6_eco.stamp: $(FLOW_BUILD)/5_route.odb FORCE
-	@$(STAMP) $@ $(FLOW_BUILD)/5_route.odb flow/extract.tcl flow/eco.tcl constraints/func.sdc $(FLOW_COMMON) \
-	  -- THREADS=$(THREADS) $(TOOL_VERSIONS)
+	@$(STAMP) $@ $(FLOW_BUILD)/5_route.odb flow/extract.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc \
+	  $(FLOW_COMMON) -- THREADS=$(THREADS) $(TOOL_VERSIONS)
 
-# Two rounds, since a round sizes its new buffers on estimates of their nets (run 19)
+# Two rounds in func, since a round sizes its new buffers on estimates of their nets (run 19), then one
+# in shift for the hold between clocks on the routed trees (run 42)
 $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco.stamp
 	$(FLOW_ENV) STAGE=5_route $(OPENROAD) -log $(FLOW_BUILD)/5_route_extract.log flow/extract.tcl
-	$(FLOW_ENV) ECO_FROM=5_route ECO_TO=6_eco_1 $(OPENROAD) -log $(FLOW_BUILD)/6_eco_1.log flow/eco.tcl
+	$(FLOW_ENV) ECO_MODE=func ECO_FROM=5_route ECO_TO=6_eco_1 $(OPENROAD) -log $(FLOW_BUILD)/6_eco_1.log flow/eco.tcl
 	$(FLOW_ENV) STAGE=6_eco_1 $(OPENROAD) -log $(FLOW_BUILD)/6_eco_1_extract.log flow/extract.tcl
-	$(FLOW_ENV) ECO_FROM=6_eco_1 ECO_TO=6_eco $(OPENROAD) -log $(FLOW_BUILD)/6_eco.log flow/eco.tcl
+	$(FLOW_ENV) ECO_MODE=func ECO_FROM=6_eco_1 ECO_TO=6_eco_2 $(OPENROAD) -log $(FLOW_BUILD)/6_eco_2.log flow/eco.tcl
+	$(FLOW_ENV) STAGE=6_eco_2 $(OPENROAD) -log $(FLOW_BUILD)/6_eco_2_extract.log flow/extract.tcl
+	$(FLOW_ENV) ECO_MODE=shift ECO_FROM=6_eco_2 ECO_TO=6_eco $(OPENROAD) -log $(FLOW_BUILD)/6_eco.log flow/eco.tcl
 
 # Final database, DEF, netlist, SPEF
 $(FLOW_BUILD)/6_final.stamp: $(FLOW_BUILD)/6_eco.odb FORCE
