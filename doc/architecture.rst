@@ -282,9 +282,13 @@ stage repairs again on its own routes.
 Hold is repaired with the kit's delay cells (``sg13g2_dlygate4sd3_1``),
 first in the ``func`` mode and then in the ``shift`` mode, where ``rst_n``'s
 removal at its synchronizer and the paths between clocks on the tester's
-common clock are timed. Every repair stage judges each corner on wire
-capacitance scaled as sign-off scales it: 1.12 times the extraction rules at
-slow and 0.88 at fast.
+common clock are timed. The ECO stage repairs on extracted wires in two
+``func`` rounds and then one ``shift`` round, because the hold between
+clocks follows the routed trees: ``pclk``'s registers behind the transfer
+gate are clocked at about 1.6 ns at slow and ``clk``'s copy registers at
+about 3.2 ns. Every repair stage judges each corner on wire capacitance
+scaled as sign-off scales it: 1.12 times the extraction rules at slow and
+0.88 at fast.
 
 The table compares release 1.0 (run 23) with release 1.1 (run 28), each on
 its final layout with the kit's library. The lag, the read paths and the
@@ -433,9 +437,11 @@ Crossings
 
 Clock gates, synchronizers and memories are used only through wrappers in
 rtl/ (``wfcc_clock_gate``, ``wfcc_sync``, ``wfcc_reset_sync``,
-``wfcc_sram_1p``, ``wfcc_sram_2p``). Each crossing path is bounded in the
-constraints by a ``set_max_delay -ignore_clock_latency`` of one ``clk``
-period or less, with its hold check removed.
+``wfcc_sram_1p``, ``wfcc_sram_2p``). In the ``func`` and ``mbist`` modes each
+crossing path is bounded by a ``set_max_delay -ignore_clock_latency`` of one
+``clk`` period or less, with its hold check removed. In the ``shift`` mode
+the three clocks are one tester waveform, so the same paths are timed as
+synchronous paths, setup and hold.
 
 Constraints
 -----------
@@ -443,9 +449,9 @@ Constraints
 Each mode has its own SDC in constraints/, arranged by clock and then by
 interface. The three files share the clocks, derates, drivers and port
 budgets. They differ in the case analyses that set the mode and in the
-bound on each crossing, which is one ``clk`` period in ``func`` and
-``mbist`` and one 40 ns shift period in ``shift``. No file holds a
-multicycle path or a clock group.
+crossings, which ``func`` and ``mbist`` bound by one ``clk`` period and
+``shift`` times as synchronous paths. ``shift`` holds no path exception, and
+no file holds a multicycle path or a clock group.
 
 Sign-off counts 44 exceptions over the three files: 6 case analyses and 38
 path exceptions. In run 19 (commit f81f822) and again in run 22, the path
@@ -479,28 +485,24 @@ endpoints, so every endpoint except the eight scan inputs is counted twice.
 
 The table gives each path exception with the endpoints that it covered in
 run 19, by mode, and the reason for it. The ``func`` and ``mbist`` files
-hold the same path exceptions, four lines apart, and ``shift`` holds only the
-eight crossing lines. A dash means that the mode has no such line.
+hold the same path exceptions, four lines apart, and ``shift`` holds none.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 8 8 8 46
+   :widths: 30 10 10 50
 
    * - Exception
      - ``func``
-     - ``shift``
      - ``mbist``
      - Reason
    * - ``set_false_path -setup -from scan_in[*]``
      - 8
-     - \-
      - 8
      - Scan data is captured only in shift mode. The case analysis holds
        ``SCE`` of the first flip-flop of each chain at 0, so its ``SCD``
        input is never captured. Hold stays checked.
    * - ``set_max_delay 7.272 -from rst_n``
      - 4
-     - \-
      - 4
      - The reset asserts asynchronously. The bound covers the two
        ``RESET_B`` pins of the ``clk`` reset synchronizer and the inputs of
@@ -508,7 +510,6 @@ eight crossing lines. A dash means that the mode has no such line.
        ``scan_mode`` is 0.
    * - ``set_false_path -hold -from rst_n``
      - 4
-     - \-
      - 4
      - The reset is released through the synchronizer. The pin has no
        input delay in these modes, so there is no hold check to remove. The
@@ -516,55 +517,39 @@ eight crossing lines. A dash means that the mode has no such line.
        inputs requires.
    * - ``set_max_delay 7.272 -from presetn``
      - 3
-     - \-
      - 3
      - As for ``rst_n``, at the ``pclk`` reset synchronizer.
    * - ``set_false_path -hold -from presetn``
      - 3
-     - \-
      - 3
      - As for ``rst_n``.
    * - ``set_max_delay 7.272 -from trst_n``
      - 4
-     - \-
      - 4
      - As for ``rst_n``, at the ``tck`` reset synchronizer. One endpoint is
        an antenna diode on the reset net.
    * - ``set_false_path -hold -from trst_n``
      - 4
-     - \-
      - 4
      - As for ``rst_n``.
-   * - ``set_max_delay`` ``pclk`` to ``clk``, 7.272 ns (40 ns in
-       ``shift``)
+   * - ``set_max_delay`` ``pclk`` to ``clk``, 7.272 ns
      - 120
-     - 10,066
      - 120
      - Configuration bank and weight-table access: the data is held until
-       it is acknowledged. In ``shift``, ``rst_n``, ``presetn`` and
-       ``scan_en`` are also timed against ``pclk`` (9,948 endpoints in the
-       ``clk`` domain), besides the 118 handshake registers.
+       it is acknowledged.
    * - ``set_false_path -hold`` ``pclk`` to ``clk``
      - 120
-     - 10,066
      - 120
      - Hold removal of the bound above.
-   * - ``set_max_delay`` ``clk`` to ``pclk``, 7.272 ns (40 ns in
-       ``shift``)
+   * - ``set_max_delay`` ``clk`` to ``pclk``, 7.272 ns
      - 38
-     - 454
      - 38
-     - Status and read-data handshakes, data held until acknowledged. In
-       ``shift`` the ports timed against ``clk`` reach 418 endpoints in the
-       ``pclk`` domain, besides 36 handshake registers.
+     - Status and read-data handshakes, data held until acknowledged.
    * - ``set_false_path -hold`` ``clk`` to ``pclk``
      - 38
-     - 454
      - 38
      - Hold removal of the bound above.
-   * - ``set_max_delay`` ``tck`` to ``clk``, 7.272 ns (40 ns in
-       ``shift``)
-     - 12
+   * - ``set_max_delay`` ``tck`` to ``clk``, 7.272 ns
      - 12
      - 12
      - BIST start and select, a synchronized start level with the select
@@ -572,11 +557,8 @@ eight crossing lines. A dash means that the mode has no such line.
    * - ``set_false_path -hold`` ``tck`` to ``clk``
      - 12
      - 12
-     - 12
      - Hold removal of the bound above.
-   * - ``set_max_delay`` ``clk`` to ``tck``, 7.272 ns (40 ns in
-       ``shift``)
-     - 12
+   * - ``set_max_delay`` ``clk`` to ``tck``, 7.272 ns
      - 12
      - 12
      - BIST done and results, synchronized levels that are stable once
@@ -584,11 +566,9 @@ eight crossing lines. A dash means that the mode has no such line.
    * - ``set_false_path -hold`` ``clk`` to ``tck``
      - 12
      - 12
-     - 12
      - Hold removal of the bound above.
    * - Endpoints covered, of those timed
      - 394 of 20,456
-     - 21,088 of 29,305
      - 394 of 20,456
      -
 
