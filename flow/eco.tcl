@@ -134,19 +134,24 @@ if {[measure "extracted"]} {
     dict set over_pins $pin 1
   }
   set weak {}
+  set delayed {}
   foreach net [[ord::get_db_block] getNets] {
     set driver ""
-    set hit 0
+    set hits {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
       }
-      if {[dict exists $over_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]} {
-        set hit 1
+      set name "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+      if {[dict exists $over_pins $name]} {
+        lappend hits $name
       }
     }
-    if {$hit && $driver ne "" && [regexp {^sg13g2_(buf|inv)_([124])$} [[$driver getMaster] getName]]} {
+    if {![llength $hits] || $driver eq ""} continue
+    if {[regexp {^sg13g2_(buf|inv)_([124])$} [[$driver getMaster] getName]]} {
       lappend weak $driver
+    } elseif {[string match sg13g2_dlygate* [[$driver getMaster] getName]]} {
+      lappend delayed [list $driver $net $hits]
     }
   }
   foreach driver [lsort -unique $weak] {
@@ -154,6 +159,20 @@ if {[measure "extracted"]} {
     $driver swapMaster [[ord::get_db] findMaster sg13g2_${kind}_[expr {$size < 4 ? 4 : 8}]]
   }
   note "[llength [lsort -unique $weak]] buffers and inverters driving pins over a limit upsized"
+
+  # A delay cell comes in one drive strength, so a pin over its limit behind one gets a buffer beside it:
+  # in run 42 a hold cell drove u_out_mem3's A_ADDR[7] 230 um away at 0.62 ns of slew at slow.
+  set count 0
+  foreach entry $delayed {
+    lassign $entry driver net hits
+    if {[$net isDoNotTouch]} continue
+    lassign [$driver getLocation] x y
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $hits] -buffer_name ${to}_slew_$count \
+      -net_name ${to}_slew_net_$count -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    incr count
+  }
+  note "[llength $delayed] nets behind a delay cell with a pin over a limit buffered"
   repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
   repair_timing -setup -setup_margin 0
   repair_hold $eco_hold_margin
