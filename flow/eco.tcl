@@ -75,12 +75,100 @@ proc net_signatures {} {
   return $signatures
 }
 
+# BIST collars whose flip-flops fall outside the other registers' clock arrivals at slow. The tree stage
+# moves each collar's gate on global routes, and in run 42 the routed tree put u_bin_mem1's collar 0.13 ns
+# after the latest register and u_out_mem2's 0.10 ns before the earliest, 0.765 ns of skew against 0.6.
+proc collar_outliers {} {
+  global memory_masters
+  set collars [dict create]
+  set others {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $memory_masters} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} continue
+    if {[regexp {^(.*)/u_collar/} [get_full_name $pin] -> prefix]} {
+      dict lappend collars $prefix $arrival
+    } else {
+      lappend others $arrival
+    }
+  }
+  set earliest [tcl::mathfunc::min {*}$others]
+  set latest [tcl::mathfunc::max {*}$others]
+  set outliers {}
+  dict for {prefix arrivals} $collars {
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    if {$high > $latest} {
+      lappend outliers $prefix late [expr {$high - $latest}]
+    } elseif {$low < $earliest} {
+      lappend outliers $prefix early [expr {$earliest - $low}]
+    }
+    note [format "collar %s flops %.3f to %.3f ns, other registers %.3f to %.3f ns" $prefix $low $high $earliest \
+      $latest]
+  }
+  return $outliers
+}
+
+set collar_moves {}
+if {$mode eq "func"} {
+  set collar_moves [collar_outliers]
+}
+
 # Repair only what the extracted wires break; a clean design passes through unchanged
-if {[measure "extracted"]} {
+if {[measure "extracted"] || [llength $collar_moves]} {
   step "repair on extracted wires"
   set before [net_signatures]
   remove_fillers
   global_route -start_incremental
+
+  # Hang a late collar's gate one buffer higher in the tree, and delay an early one with buffers
+  set block [ord::get_db_block]
+  set collar_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+  set index 0
+  foreach {prefix side amount} $collar_moves {
+    set gate [$block findInst $prefix/u_collar/u_clock_gate]
+    if {$gate eq "NULL"} {
+      error "no collar clock gate $prefix/u_collar/u_clock_gate"
+    }
+    set input [$gate findITerm CLK]
+    set net [$input getNet]
+    if {$side eq "late"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        note [format "collar %s %.3f ns late, left: its tap is not driven by a buffer" $prefix $amount]
+        continue
+      }
+      $input disconnect
+      $input connect [[$driver findITerm A] getNet]
+      note [format "collar %s %.3f ns late, gate moved from %s to %s" $prefix $amount [$net getName] \
+        [[$input getNet] getName]]
+      if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+      }
+    } else {
+      lassign [$gate getLocation] x y
+      set count [expr {int(ceil($amount / 0.10))}]
+      for {set step 0} {$step < $count} {incr step} {
+        set buffer [odb::dbInst_create $block $collar_buffer "${to}_collar_delay_$index"]
+        set delayed [odb::dbNet_create $block "${to}_collar_net_$index"]
+        $delayed setSigType CLOCK
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect [$input getNet]
+        [$buffer findITerm X] connect $delayed
+        $input disconnect
+        $input connect $delayed
+        incr index
+      }
+      note [format "collar %s %.3f ns early, %d delay buffers ahead of its gate" $prefix $amount $count]
+    }
+  }
 
   # The timer counts antenna diodes as loads, and the kit's fanout rule does not. Nets over the limit
   # only through their diodes are held, since in runs 17 and 18 the weak fanout buffers that repair put
