@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 
-open_stage 6_eco
+open_stage 6_spare
 set ::clock_tree_built 1
 read_constraints func
 

@@ -21,7 +21,7 @@ place: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/3_place_timing.rpt
 cts: $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/4_cts_modes.rpt
 groute: $(FLOW_BUILD)/5_groute.odb
 route: $(FLOW_BUILD)/5_route.odb
-eco: $(FLOW_BUILD)/6_eco.odb
+eco: $(FLOW_BUILD)/6_eco.odb $(FLOW_BUILD)/6_spare.odb
 final: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final_modes.rpt
 gds: $(FLOW_BUILD)/6_final.gds
 
@@ -125,9 +125,17 @@ $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco.stamp
 	$(FLOW_ENV) STAGE=6_eco_2 $(OPENROAD) -log $(FLOW_BUILD)/6_eco_2_extract.log flow/extract.tcl
 	$(FLOW_ENV) ECO_MODE=shift ECO_FROM=6_eco_2 ECO_TO=6_eco $(OPENROAD) -log $(FLOW_BUILD)/6_eco.log flow/eco.tcl
 
+# Spares moved back within reach where repairs pushed them aside
+$(FLOW_BUILD)/6_spare.stamp: $(FLOW_BUILD)/6_eco.odb FORCE
+	@$(STAMP) $@ $(FLOW_BUILD)/6_eco.odb flow/spare_reach.tcl constraints/func.sdc $(FLOW_COMMON) \
+	  -- THREADS=$(THREADS) $(TOOL_VERSIONS)
+
+$(FLOW_BUILD)/6_spare.odb: $(FLOW_BUILD)/6_spare.stamp
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_BUILD)/6_spare.log flow/spare_reach.tcl
+
 # Final database, DEF, netlist, SPEF
-$(FLOW_BUILD)/6_final.stamp: $(FLOW_BUILD)/6_eco.odb FORCE
-	@$(STAMP) $@ $(FLOW_BUILD)/6_eco.odb flow/final.tcl constraints/func.sdc $(FLOW_COMMON) \
+$(FLOW_BUILD)/6_final.stamp: $(FLOW_BUILD)/6_spare.odb FORCE
+	@$(STAMP) $@ $(FLOW_BUILD)/6_spare.odb flow/final.tcl constraints/func.sdc $(FLOW_COMMON) \
 	  -- THREADS=$(THREADS) $(TOOL_VERSIONS)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.stamp
