@@ -732,7 +732,10 @@ cells are dont_touch, so that repair leaves them alone. The flip-flops
 are not, because the clock tree builder stops on a dont_touch register
 (ODB-0370). flow/spares.tcl adds the spares after global placement and
 scan stitching, before repair and detailed placement, and the settings
-are in the spare-cell group of flow/config.tcl.
+are in the spare-cell group of flow/config.tcl. Later repairs push spares
+aside, so flow/spare_reach.tcl measures the reach again after the ECO
+stage, as the layout check does, and moves the nearest spare of a type
+whose reach is over 149 um back toward the farthest point.
 
 .. list-table:: Spare cells on the placed design
    :header-rows: 1
