@@ -434,13 +434,63 @@ stage was not reached.
      - 0
      - 0 router, DRC and LVS clean; SIGNOFF PASS, every own check passed
      - 3,386,768
-
+   * - 41
+     - 7c77803
+     - clean clone, release 1.4 RTL, stopped in detailed routing; its shift constraints failed the early exceptions check
+     - 58,105
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 3,386,768
+   * - 42
+     - 9a67c15, e87f02d
+     - clean clone, whole flow; ECO stage rebuilt with its shift round at 04ebac4; sign-off at e87f02d failed electrical, own checks failed skew and spare reach
+     - 58,105
+     - +0.365
+     - 0.000
+     - +0.028
+     - 0
+     - 0 router, DRC and LVS clean; SIGNOFF FAIL (one slew pin at 0.6153 ns)
+     - 3,386,768
+   * - 43
+     - ba683ed
+     - run 42's routed database, ECO stage rebuilt, stopped in the ECO stage
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 3,386,768
+   * - 44
+     - 54050ed, dd9fcc8, 5d0bea1
+     - run 42's stages through routing; ECO, spare and final stages rebuilt; sign-off failed eight checks on a netlist name that begins with a digit
+     - 58,105
+     - +0.365
+     - 0.000
+     - +0.027
+     - 0
+     - 0 router, DRC and LVS clean; SIGNOFF FAIL
+     - 3,386,768
+   * - 45
+     - 476a3a2
+     - run 44's layout, final stage onward rebuilt with the names fixed; whole sign-off
+     - 58,105
+     - \-
+     - \-
+     - \-
+     - 0
+     - not ended when recorded
+     - 3,386,768
 Records: first_synthesis.rst (runs 1 to 3), placement_16.rst (runs 4 to 6),
 layout_16.rst (runs 7 to 11), route_signoff.rst (runs 13 to 20), closure.rst (runs 21 and 22),
 release_check.rst (run 23, release 1.0 rebuilt from its commit),
 release_1_1.rst (runs 24 to 28, release 1.1),
 release_1_2.rst (runs 29 and 30, release 1.2, the metal-only change),
 release_1_3.rst (runs 31 to 40, release 1.3, clock gating),
+release_1_4.rst (runs 41 to 45, release 1.4),
 apb_placement.rst (a placement trial of the APB unit on run 19's grid
 database). Runs 13
 to 19 give the flow's own slack on extracted wires where they reached the

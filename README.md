@@ -9,27 +9,53 @@ AXI4-Stream. A pilot-driven phase loop removes the residual clock offset of
 the fiber link. Configuration is over APB3; memory BIST and an IEEE 1149.1 TAP
 are built in. It has eleven SRAM macros and about 58,115 logic cells.
 
-![Routed layout, run 40](runs/layout_route.png)
+![Routed layout, run 44](runs/layout_route.png)
 
-*GDS of run 40 (release 1.3, commit 37936a1), drawn with the kit's layer
+*GDS of run 44 (release 1.4 candidate, commit 5d0bea1), drawn with the kit's layer
 colours by scripts/draw_gds.py: the eleven memories in their rows along the
 south and north edges, the TopMetal1 straps with the five wide tap pairs,
 and the routed standard cells between. Die 3,812.64 x 888.30 um.*
 
 ## Status
 
-**Release 1.3** (clock gating and the DROPn clear, F4) is commit
-37936a1, **signed off by run 40**: a clean clone of that commit with an
-empty build folder, where `make` (61 minutes at 8 threads) and then `make
-signoff SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record RUN="run 40, commit 37936a1"`
-(64 minutes) ended **SIGNOFF PASS** with 29 checks passed and none failed
-or pending, the power goal of 119.7 mW among them, and every own check
-passed, the power at the typical load against 115.9 mW among them. Both
-power targets are met: 109.2 mW at the virus load (release 1.2: 140.8) and
-106.3 mW at the typical load (136.3), 22% lower each.
-runs/signoff_run40.txt is the sign-off's output, runs/signoff.csv its
-recorded figures and runs/release_1_3.rst the record of runs 31 to 40.
-Release 1.2 (commit 6a5542f, run 30) is the release before it.
+**Release 1.4** (F5 and F6, doc/design_review.rst) is **not signed off
+yet**. Its last whole sign-off, run 44 at commit 5d0bea1, passed 21 checks,
+among them slack in every mode and corner (shift-mode hold +0.027 ns at
+fast and +0.097 ns at slow), electrical, clocks, routing, DRC, LVS,
+exceptions, coverage and mutants, and failed eight: gatesim, equiv, rtl,
+structure, crossings, power, ir and goals. All eight stopped on one line of
+the final netlist, `wire 6_eco_1_collar_net_0;`, a name that begins with a
+digit, which the ECO stage gave its new collar delay buffer and which
+`write_verilog` leaves unescaped. The scan-shift and four-state checks
+stopped on the same line. Commit 476a3a2 renames such names in the final
+stage; run 45, the sign-off of that commit on the same layout, had not
+ended when this was written. signoff/pending lists the ten misses, and
+runs/release_1_4.rst is the record of runs 41 to 45. Release 1.3 (commit
+37936a1, run 40) is the signed-off release before it.
+
+## Release 1.4
+
+Release 1.4 fixes two faults of release 1.3 (doc/design_review.rst, Faults
+found in release 1.3). Nothing else in the function changes.
+
+- **F5, APB time-out:** a clk-domain access that times out keeps its
+  request and held data even when the request had not been raised yet,
+  because the previous acknowledge was still high (`clk` stopped just after
+  the previous access). ACCESS_STUCK is 1 from the time-out, the request is
+  raised once the previous acknowledge is seen low, and the handshake is
+  held until that request's own acknowledge has risen and fallen, or until
+  a `clk` reset. A write that timed out so takes effect once `clk` runs.
+  `+test=timeout_unraised` of the ECO bench covers it; it fails on release
+  1.3's RTL.
+- **F6, shift mode:** `clk`, `pclk` and `tck` are one tester waveform in
+  shift mode, so constraints/shift.sdc times every path between them for
+  setup and hold and holds no path exception. A capture cycle may pulse
+  all three clocks on one edge. The flow repairs that hold in the tree
+  stage and again, on extracted wires, in a shift round of the ECO stage.
+- **ECO stage:** besides the shift round, it buffers a pin over its slew
+  limit behind a delay cell, and brings a BIST collar whose flip-flops are
+  clocked outside the other registers' arrivals back into them, one tree
+  level higher or behind delay buffers.
 
 ## Release 1.3
 
@@ -94,22 +120,29 @@ What else changed from release 1.2 (run 30):
 | Wire | 3,318,979 um, 474,164 vias | 3,435,778 um, 481,801 vias |
 | Coverage with the extra benches | 98.5% lines, 95.3% branches | 98.5%, 95.6% |
 
-**Releases 1.2, 1.1 and 1.0** stay buildable from their commits. Check one
-out in a folder of its own (`git worktree add ../whimbrel-1.2 6a5542f`),
+**Releases 1.3, 1.2, 1.1 and 1.0** stay buildable from their commits. Check one
+out in a folder of its own (`git worktree add ../whimbrel-1.3 37936a1`),
 link its `build/` to an empty folder, and run `make` and `make signoff`
 there. Release 1.2 (6a5542f, run 30) builds release 1.1 from 13c8994 inside
 its build folder and then makes its metal-only change; its log carries a
 harmless `fatal: not a git repository` from release 1.1's Makefile, which
-takes a table label from git inside the unpacked archive. Release 1.1 is
-13c8994 (run 28) and release 1.0 aab041d (runs 22 and 23).
+takes a table label from git inside the unpacked archive. Release 1.3 is
+37936a1 (run 40), release 1.1 13c8994 (run 28) and release 1.0 aab041d
+(runs 22 and 23). The metal-only change of release 1.2 is kept outside the build
+and CI: eco/release_1_2.patch is its RTL change, and eco/release_1_2/
+holds its scripts and base fingerprint at the paths they had in commit
+6a5542f, where `make metal-eco` runs them. Release 1.4's layout needs none
+of them.
 
 **RTL freeze** is at commit ce515c6 (rtl/ and design.json). Release 1.2
 lifted it for its three fixes (4157f48), and release 1.3 for F4 (bdf5376)
-and the clock gates (cedb7fd). **Outline**, frozen with the RTL and held by
+and the clock gates (cedb7fd), and release 1.4 for F5 (943c69d).
+**Outline**, frozen with the RTL and held by
 the locked `die_area_um2` goal: die 3,812.64 x 888.30 um, 3,386,768 um2,
 core 3,772.32 x 842.94 um (4.48:1) at 52% utilization.
 
-Figures below are from run 40 unless the row says otherwise. "Sign-off" is
+Figures below are release 1.3's, from run 40, unless the row says otherwise;
+run 44's are in runs/release_1_4.rst. "Sign-off" is
 `signoff run signoff/whimbrel_fcc.toml` (1.6d, report.json in its output
 folder), "flow" the flow's own reports.
 
@@ -167,9 +200,27 @@ the measured count (runs/first_synthesis.rst).
 - Hold repair in the tree stage runs on placement estimates, since the
   resizer stops with EST-0104 on global routes there (run 27).
 - The spares are 1.65% of the logic, not 1%, because the 150 um reach sets
-  the count. They are movable until routing; in a development run hold
-  buffers pushed two of them out of reach (nand2 at 156 um), which the run
-  of record did not show.
+  the count. They are movable until routing, and repairs push them aside
+  (run 42: a nor2 spare at 154.5 um). The spare stage after the ECO moves
+  the nearest spare of a type back when its reach is over 149 um, which
+  perturbs the routed layout a little; locking the spares after placement
+  would avoid it.
+- The tree stage places the BIST collars' clock gates on global-route
+  estimates, which can miss the routed tree by 0.6 ns (run 42,
+  `u_bin_mem1`). The ECO stage moves a collar back inside the other
+  registers' arrivals, one tree level or one delay buffer at a time.
+- The shift-mode hold between clocks depends on the routed trees and is
+  met by the ECO stage's shift round; before it, run 42 missed by 0.38 ns.
+  Its margin at fast is small (+0.027 ns in the flow's final report).
+- A simulation that starts with the resets already low gives the
+  flip-flops behind a closed clock gate no reset edge, so the BIST
+  collars, whose gates are closed outside BIST, can start at random
+  values; silicon resets them. `timeout_unraised` pulses `rst_n` with
+  the clocks running for this. The locked bench does not, and sign-off's
+  gate-level runs passed.
+- `timeout_unraised` sweeps a timed-out weight write. A timed-out DROPn
+  clear or read, and `rst_n` during a held, unraised request, are not
+  swept there.
 - The scheduler's copy of the configuration bank is gated on `!busy`, so
   its gate is open in 0.70 of the cycles; a strobe from `u_clk_ctrl` when a
   bank is applied would close it almost always (about 0.4 mW).
@@ -219,12 +270,14 @@ on the placed database (`make early`) and the floorplan and scan check
 (`make check-floorplan`). The flow fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply.
 
-`make` builds release 1.3 through the flow's stages into build/flow
+`make` builds release 1.4 through the flow's stages into build/flow
 (`make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `eco`,
-`final` and `gds`), then writes the hand-off views. `make signoff` runs the
+`final` and `gds`; `eco` ends with the spare stage), then writes the
+hand-off views. `make signoff` runs the
 whole sign-off on build/flow and then the project's own checks (`make
-own-checks`): the review-finding bench on the final netlist, and its
-`drop_clear` run on release 1.2's RTL, where it must fail; the power at the
+own-checks`): the review-finding bench on the final netlist, its
+`drop_clear` run on release 1.2's RTL and its `timeout_unraised` run on
+release 1.3's RTL, where each must fail; the power at the
 typical load against 115.9 mW; scan shift through every chain; the
 four-state simulation; clock skew at every corner and mode on that corner's
 RC; the drop at every clock-tree cell; the floorplan and scan targets on
