@@ -275,7 +275,7 @@ then takes the value computed from the registers' contents before that
 edge. The ``tck`` domain and the
 memories are not scanned; the memories are tested by BIST.
 
-.. list-table:: Scan chains, run 30
+.. list-table:: Scan chains, run 44
    :header-rows: 1
    :widths: 20 20 60
 
@@ -284,10 +284,10 @@ memories are not scanned; the memories are tested by BIST.
      - Flip-flops
    * - 0 to 6
      - ``clk``
-     - 1,224 in chains 0, 2 and 4, 1,225 in chains 1, 3, 5 and 6
+     - 1,226 in each
    * - 7
      - ``pclk``
-     - 266
+     - 267
 
 Memory BIST is reached through the TAP: instruction BIST_CTRL selects the
 memories and starts March C-, and BIST_STATUS returns done, fail and a fail
