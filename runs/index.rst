@@ -476,13 +476,13 @@ stage was not reached.
      - 3,386,768
    * - 45
      - 476a3a2
-     - run 44's layout, final stage onward rebuilt with the names fixed; whole sign-off
+     - run 44's layout, final stage onward rebuilt with the names fixed; whole sign-off of record of release 1.4
      - 58,105
-     - \-
-     - \-
-     - \-
+     - +0.365
+     - 0.000
+     - +0.027
      - 0
-     - not ended when recorded
+     - 0 router, DRC and LVS clean; SIGNOFF PASS, every own check passed
      - 3,386,768
 Records: first_synthesis.rst (runs 1 to 3), placement_16.rst (runs 4 to 6),
 layout_16.rst (runs 7 to 11), route_signoff.rst (runs 13 to 20), closure.rst (runs 21 and 22),
@@ -497,6 +497,6 @@ to 19 give the flow's own slack on extracted wires where they reached the
 ECO stage, and the worst hold over both corners; runs 15 and 16 give the
 figures after clock-tree repair. Run 12 and the runs before it give
 placement estimates.
-runs/signoff.csv holds the main figures of run 40, written by
+runs/signoff.csv holds the main figures of run 45, written by
 ``signoff run --record``; later whole runs are held to them within 2%.
 Bench and mutant results are in doc/verification.rst.

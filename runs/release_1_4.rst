@@ -8,8 +8,10 @@ abandoned. F6 is in the shift mode's constraints, which kept the functional
 mode's hold removals between ``clk``, ``pclk`` and ``tck``. Nothing else in
 the function changes. Run 41 was stopped in detailed routing, run 42 built
 the layout from a clean clone and failed one sign-off check and two own
-checks, run 43 was stopped, and run 44, which rebuilt the ECO stage onward
-on run 42's routed database, is the run of record.
+checks, run 43 was stopped, run 44 rebuilt the ECO stage onward on run
+42's routed database and failed on a netlist name, and run 45, the same
+layout with the final stage onward rebuilt, is the run of record: SIGNOFF
+PASS, with every own check passed.
 
 Test first
 ----------
@@ -176,8 +178,8 @@ power at the typical load.
 Run 43 was run 42's routed database with the delay-cell fix at ba683ed. It
 was stopped in the ECO stage once run 42's skew result was in.
 
-Run 44: the run of record
--------------------------
+Run 44: collars and spares
+--------------------------
 
 Run 44 is a clean clone of main with run 42's build folder copied in; make
 took every stage up to detailed routing as it stood, since their inputs'
@@ -271,5 +273,57 @@ The final stage now renames every instance and net whose name begins with
 a digit, with the prefix ``eco_``, before it writes the database, the DEF,
 the netlists and the SPEF (476a3a2). On run 44's spare-stage database it
 renamed four, and the netlist reads cleanly. Run 45 is run 44's build
-folder with the final stage, the GDS and the views rebuilt at 476a3a2, and
-then ``make signoff``. It had not ended when this record was written.
+folder with the final stage, the GDS and the views rebuilt at 476a3a2 (8
+minutes), and then ``make signoff SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record
+RUN="run 45, commit 476a3a2"`` (60 minutes). The stages through the spare
+stage were not rebuilt, since their inputs' content is the same at
+476a3a2 as where they were built.
+
+.. code-block:: none
+
+   PASS  gatesim      24 of 24 items passed, 236 s
+   PASS  power        5 of 5 items passed, 272 s
+   PASS  drc          3 of 3 items passed, 2749 s
+   SIGNOFF PASS whimbrel_fcc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   own checks passed: check-scan-shift check-four-state check-clock-skew check-clock-drop check-layout check-topmetal2 check-exceptions check-proofs check-views check-review-tests check-review-faults-rtl check-power-typical
+
+Its timing, exceptions, wire and coverage figures equal run 44's above.
+The rest:
+
+.. list-table:: Run 45 against release 1.3 (run 40)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 40
+     - Run 45
+   * - Power, virus load (sign-off) and typical load (own check)
+     - 109.25, 106.31 mW
+     - 109.24, 106.30 mW
+   * - Static IR, worst rail at virus power
+     - 5.13 mV
+     - 5.07 mV
+   * - Drop at clock-tree cells, 1.25 x virus power
+     - 6.41 mV, 3,023 cells
+     - 6.30 mV, 3,037 cells
+   * - ``clk`` skew, slow, typical, fast, every mode
+     - 0.501, 0.331, 0.225 ns
+     - 0.542, 0.350, 0.242 ns
+   * - Worst spare reach
+     - 146.5 um (nand2)
+     - 146.3 um (xor2)
+   * - Scan chains
+     - 7 of 1,224 or 1,225 and one of 266
+     - 7 of 1,226 and one of 267, all shifting
+
+``timeout_unraised`` passed on the final netlist and failed, as expected,
+on release 1.3's RTL; ``drop_clear`` failed on release 1.2's RTL.
+
+Not run
+-------
+
+``make memory-paths`` and ``make power-table`` were not run on release
+1.4's layout, so the memory lags and the power by unit in the README and
+doc/architecture.rst are release 1.3's. No run of release 1.4 was built
+whole from one commit with an empty build folder: runs 42, 44 and 45 each
+rebuilt from the stage whose inputs had changed.

@@ -9,29 +9,31 @@ AXI4-Stream. A pilot-driven phase loop removes the residual clock offset of
 the fiber link. Configuration is over APB3; memory BIST and an IEEE 1149.1 TAP
 are built in. It has eleven SRAM macros and about 58,115 logic cells.
 
-![Routed layout, run 44](runs/layout_route.png)
+![Routed layout, runs 44 and 45](runs/layout_route.png)
 
-*GDS of run 44 (release 1.4 candidate, commit 5d0bea1), drawn with the kit's layer
+*GDS of run 44, the layout of release 1.4 (run 45 renamed four names and
+no shape), drawn with the kit's layer
 colours by scripts/draw_gds.py: the eleven memories in their rows along the
 south and north edges, the TopMetal1 straps with the five wide tap pairs,
 and the routed standard cells between. Die 3,812.64 x 888.30 um.*
 
 ## Status
 
-**Release 1.4** (F5 and F6, doc/design_review.rst) is **not signed off
-yet**. Its last whole sign-off, run 44 at commit 5d0bea1, passed 21 checks,
-among them slack in every mode and corner (shift-mode hold +0.027 ns at
-fast and +0.097 ns at slow), electrical, clocks, routing, DRC, LVS,
-exceptions, coverage and mutants, and failed eight: gatesim, equiv, rtl,
-structure, crossings, power, ir and goals. All eight stopped on one line of
-the final netlist, `wire 6_eco_1_collar_net_0;`, a name that begins with a
-digit, which the ECO stage gave its new collar delay buffer and which
-`write_verilog` leaves unescaped. The scan-shift and four-state checks
-stopped on the same line. Commit 476a3a2 renames such names in the final
-stage; run 45, the sign-off of that commit on the same layout, had not
-ended when this was written. signoff/pending lists the ten misses, and
-runs/release_1_4.rst is the record of runs 41 to 45. Release 1.3 (commit
-37936a1, run 40) is the signed-off release before it.
+**Release 1.4** (F5 and F6, doc/design_review.rst) is commit 476a3a2,
+**signed off by run 45**: `make signoff SIGNOFF_CORES=12
+SIGNOFF_FLAGS=--record RUN="run 45, commit 476a3a2"` (60 minutes) ended
+**SIGNOFF PASS** with 29 checks passed and none failed or pending, the
+power goal of 119.7 mW among them, and every own check passed, the clock
+skew, the spare reach and the power at the typical load among them. Run 45
+is a clone of main whose build folder holds run 42's stages through
+detailed routing (a clean clone of 9a67c15, whose inputs to those stages
+are unchanged at 476a3a2) and run 44's ECO and spare stages (54050ed and
+dd9fcc8, also unchanged since); make rebuilt the final stage, the GDS and
+the views, in 8 minutes. runs/signoff_run45.txt is the sign-off's output,
+runs/signoff.csv its recorded figures and runs/release_1_4.rst the record
+of runs 41 to 45. Later commits add records, documents and release 1.2's
+kept scripts only. Release 1.3 (commit 37936a1, run 40) is the release
+before it.
 
 ## Release 1.4
 
@@ -56,6 +58,20 @@ found in release 1.3). Nothing else in the function changes.
   limit behind a delay cell, and brings a BIST collar whose flip-flops are
   clocked outside the other registers' arrivals back into them, one tree
   level higher or behind delay buffers.
+
+What else changed from release 1.3 (run 40) to release 1.4 (run 45):
+
+| Figure | Release 1.3 | Release 1.4 |
+|---|---|---|
+| Worst setup at slow, sign-off | +0.264 ns | +0.365 ns |
+| Worst hold at fast and slow, sign-off | +0.062, +0.163 ns (`func`) | +0.027, +0.097 ns (`shift`); `func` +0.047, +0.187 ns |
+| `clk` skew, slow, typical, fast | 0.501, 0.331, 0.225 ns | 0.542, 0.350, 0.242 ns |
+| Clock-pin slew at typical | 60.0 ps | 84.9 ps |
+| Power at the virus and typical loads | 109.2, 106.3 mW | 109.2, 106.3 mW |
+| Static IR, worst rail at virus power | 5.13 mV | 5.07 mV |
+| Exceptions and endpoints covered | 44, 22,092 of 70,551 | 36, 796 of 70,567 |
+| Worst spare reach | 146.5 um | 146.3 um |
+| Wire | 3,435,778 um, 481,801 vias | 3,414,243 um, 485,438 vias |
 
 ## Release 1.3
 
@@ -141,20 +157,20 @@ and the clock gates (cedb7fd), and release 1.4 for F5 (943c69d).
 the locked `die_area_um2` goal: die 3,812.64 x 888.30 um, 3,386,768 um2,
 core 3,772.32 x 842.94 um (4.48:1) at 52% utilization.
 
-Figures below are release 1.3's, from run 40, unless the row says otherwise;
-run 44's are in runs/release_1_4.rst. "Sign-off" is
+Figures below are from run 45 unless the row says otherwise. "Sign-off" is
 `signoff run signoff/whimbrel_fcc.toml` (1.6d, report.json in its output
 folder), "flow" the flow's own reports.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Main clock | 137.5 MHz at slow, 1.08 V, 125 C | setup met in every mode and corner, worst +0.264 ns | sign-off slack |
-| Hold at slow and fast | at least 0 ns | met in every mode and corner, worst +0.062 ns (fast), +0.163 ns (slow) | sign-off slack |
-| Clock gate enables | setup and hold at every gate | met at every corner; worst setup +1.411 ns at slow, hold +0.164 ns at fast, listed gate by gate in build/flow/6_final_modes.rpt | flow final report |
-| Clock skew | at most 0.6 ns | 0.501 ns slow, 0.331 ns typical, 0.225 ns fast, the same in every mode (`clk`, each corner on its own RC) | `make check-clock-skew` |
-| Port timing and clock pins | port budgets, 150 ps clock-pin slew | port budgets met; clock-pin slew at most 60.0 ps | sign-off clocks |
-| Static IR per rail | at most 24 mV at 1.25 x virus power | 5.13 mV worst rail at virus power (0.43%), so 6.4 mV at 1.25 x | sign-off ir |
-| IR at clock-tree cells | at most 18 mV at 1.25 x virus power | 6.41 mV on one rail, 12.34 mV both rails together, over 3,023 cells | `make check-clock-drop` |
+| Main clock | 137.5 MHz at slow, 1.08 V, 125 C | setup met in every mode and corner, worst +0.365 ns | sign-off slack |
+| Hold at slow and fast | at least 0 ns | met in every mode and corner, worst +0.027 ns (fast) and +0.097 ns (slow), both in `shift`; `func` +0.047 and +0.187 ns | sign-off slack |
+| Shift-mode hold between clocks | `clk`, `pclk` and `tck` timed together, setup and hold | met at slow and fast, no path exception in `shift` | sign-off slack |
+| Clock gate enables | setup and hold at every gate | met at every corner; worst setup +1.569 ns at slow, hold +0.187 ns at fast, listed gate by gate in build/flow/6_final_modes.rpt | flow final report |
+| Clock skew | at most 0.6 ns | 0.542 ns slow, 0.350 ns typical, 0.242 ns fast, the same in every mode (`clk`, each corner on its own RC) | `make check-clock-skew` |
+| Port timing and clock pins | port budgets, 150 ps clock-pin slew | port budgets met; clock-pin slew at most 84.9 ps | sign-off clocks |
+| Static IR per rail | at most 24 mV at 1.25 x virus power | 5.07 mV worst rail at virus power (0.42%), so 6.3 mV at 1.25 x | sign-off ir |
+| IR at clock-tree cells | at most 18 mV at 1.25 x virus power | 6.30 mV on one rail, 12.54 mV both rails together, over 3,037 cells | `make check-clock-drop` |
 | Electrical | Liberty's slew, capacitance, fanout | met at every corner | sign-off electrical |
 | RTL against the final netlist | every register matched | passed (sign-off rtl, equiv) | sign-off rtl, equiv |
 | Routing | no marker, Metal2 to Metal5 | 0 markers, 0 antenna violations | sign-off routing, antenna |
@@ -164,15 +180,15 @@ folder), "flow" the flow's own reports.
 | Scan | 8 chains, each shifting | all chains shift | `make check-scan-shift` |
 | Four-state | no unknown control output after reset | none | `make check-four-state` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | the block draws no TopMetal2 | `make check-topmetal2` |
-| Constraint exceptions | none inside one clock on a functional path | 44 exceptions over 22,092 of 70,551 timed endpoints, none inside one clock on a functional or memory path | `make check-exceptions` |
+| Constraint exceptions | none inside one clock on a functional path | 36 exceptions (30 path exceptions, none in `shift`, and 6 case analyses) over 796 of 70,567 timed endpoints, none inside one clock on a functional or memory path | `make check-exceptions` |
 | Hand-off views | agree with one another and the layout | agree | `make check-views` |
 | Throughput | one block every 256 cycles | 256 cycles a block (`+test=virus`) | sign-off bench |
 | Outline | about 4.5:1, die at most 3,387,000 um2 | die 3,812.64 x 888.30 um, 3,386,768 um2; core 4.48:1 | floorplan, sign-off goals |
-| Utilization | 52% at the start | 52.3% of logic, spares and memories, 59.2% with buffers, ties and delay cells | `make check-layout` |
-| Spare cells | about 1% of the logic, each type within about 150 um | 963 in 107 clusters (1.65%), all free; worst reach 146.5 um (`nand2`) | `make check-layout` |
+| Utilization | 52% at the start | 52.3% of logic, spares and memories, 59.6% with buffers, ties and delay cells | `make check-layout` |
+| Spare cells | about 1% of the logic, each type within about 150 um | 963 in 107 clusters (1.65%), all free; worst reach 146.3 um (`xor2`) | `make check-layout` |
 | Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | sign-off mutants |
-| Coverage | 90% of lines and branches | 98.5% of lines, 95.6% of branches with the three benches | sign-off coverage |
-| Review findings | each test fails before its fix and passes after | F1 to F4 pass on the RTL and the final netlist; `drop_clear` fails on release 1.2's RTL | sign-off coverage and mutants, `make check-review-tests`, `check-review-faults-rtl` |
+| Coverage | 90% of lines and branches | 98.6% of lines, 95.6% of branches with the three benches | sign-off coverage |
+| Review findings | each test fails before its fix and passes after | F1 to F5 pass on the RTL and the final netlist; `drop_clear` fails on release 1.2's RTL and `timeout_unraised` on release 1.3's | sign-off coverage and mutants, `make check-review-tests`, `check-review-faults-rtl` |
 | Clock gating | each gate within its duty at the typical load; each reset alone with the gates closed | `gating_track` and `gating_resets` pass on the RTL and in the mutants netlist | sign-off coverage and mutants |
 
 The planned 33,000 cells assumed 900 cells per real multiplier; the kit has
@@ -192,7 +208,7 @@ the measured count (runs/first_synthesis.rst).
   under 68 ps in run 37, and a stage on them raised the spread of `clk`
   (runs/release_1_3.rst, runs 38a and 38b).
 - The memory schedule falls short of its aim of no positive median lag at
-  slow, more than in release 1.2: in run 40 the memories' clocks trail the
+  slow, more than in release 1.2: in run 40 (release 1.3) the memories' clocks trail the
   writers of their inputs by a median of -0.06 to 0.66 ns at slow
   (`u_bin_mem1` 0.66, `u_wgt_mem` 0.36; `make memory-paths`), and hold
   repair covers them (worst memory-input hold +0.16 ns at slow). The
@@ -211,7 +227,7 @@ the measured count (runs/first_synthesis.rst).
   registers' arrivals, one tree level or one delay buffer at a time.
 - The shift-mode hold between clocks depends on the routed trees and is
   met by the ECO stage's shift round; before it, run 42 missed by 0.38 ns.
-  Its margin at fast is small (+0.027 ns in the flow's final report).
+  Its margin at fast is small: +0.027 ns in sign-off (run 45).
 - A simulation that starts with the resets already low gives the
   flip-flops behind a closed clock gate no reset edge, so the BIST
   collars, whose gates are closed outside BIST, can start at random
