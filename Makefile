@@ -11,7 +11,7 @@ SIGNOFF_CORES ?= 6
 
 .PHONY: all cases check-rtl early ci picture signoff own-checks check-scan-shift check-four-state check-clock-skew \
   check-clock-drop check-layout check-topmetal2 check-exceptions bist-record check-proofs check-review-tests \
-  check-review-faults-rtl check-power-typical
+  check-review-faults-rtl check-power-typical check-antenna-cases check-antenna-strict
 
 .DEFAULT_GOAL := all
 all: gds final views
@@ -31,7 +31,7 @@ early: $(FLOW_BUILD)/3_place.odb
 # What CI runs: the RTL checks beside the flow through placement
 ci:
 	$(MAKE) -j2 check-rtl place
-	$(MAKE) early check-floorplan
+	$(MAKE) early check-floorplan check-antenna-cases
 
 # Layout pictures: the placed design by unit, and the routed GDS
 picture: $(FLOW_BUILD)/3_place.png $(FINAL)/6_final.png
@@ -49,7 +49,8 @@ SIGNOFF_OUT := build/signoff/whimbrel_fcc
 # --record for a run of record, which renews runs/signoff.csv; without it the figures are held to that file
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-scan-shift check-four-state check-clock-skew check-clock-drop check-layout check-topmetal2 \
-  check-exceptions check-proofs check-views check-review-tests check-review-faults-rtl check-power-typical
+  check-exceptions check-proofs check-views check-review-tests check-review-faults-rtl check-power-typical \
+  check-antenna-cases check-antenna-strict
 
 signoff: gds final
 	status=0; \
@@ -143,6 +144,18 @@ check-proofs:
 	tar -x -f $(PROOFS_ROOT)/release_1_2.tar -C $(PROOFS_ROOT)
 	cp -r tb/proofs $(PROOFS_ROOT)/tb/proofs
 	cd $(PROOFS_ROOT) && bash tb/proofs/prove.sh $(abspath $(CHECKS))/proofs
+
+# Antenna rules on the final GDS with the kit's deck made strict, so that a diode counts only from the metal
+# layer that joins it, and with the memories' own gates and wire, which check_antennas does not see; it
+# takes over half an hour
+ANTENNA_THREADS ?= 8
+check-antenna-strict: $(FINAL)/6_final.gds
+	ANTENNA_THREADS=$(ANTENNA_THREADS) scripts/check_antenna_strict.sh $(FINAL)/6_final.gds whimbrel_fcc \
+	  $(CHECKS)/antenna_strict $(FINAL)/6_final.def $(GDS_LEFS)
+
+# The strict antenna check on small layouts, where it must fail twice and pass once
+check-antenna-cases:
+	scripts/check_antenna_cases.sh $(CHECKS)/antenna_cases
 
 # TopMetal2 wide-line spacing in the GDS
 check-topmetal2: $(FINAL)/6_final.gds

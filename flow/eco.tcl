@@ -1,6 +1,7 @@
 # Engineering change on the routed design
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/diodes.tcl
 
 # One round from ECO_FROM to ECO_TO in ECO_MODE; the flow runs two in func and then one in shift, each
 # on freshly extracted wires
@@ -267,6 +268,9 @@ if {[measure "extracted"] || [llength $collar_moves]} {
   foreach name $held {
     [[ord::get_db_block] findNet $name] setDoNotTouch 0
   }
+
+  # Buffers put ahead of a memory input leave its diode on the driver's side
+  place_edge_diodes [regsub {^[0-9]+_} $to ""]
   detailed_placement
 
   # Reroute every net whose pins changed or moved
@@ -304,6 +308,7 @@ step "checks"
 if {$mode eq "func"} {
   hold_test_inputs
 }
+check_edge_diodes
 check_macros
 check_supplies
 check_constrained

@@ -94,9 +94,9 @@ $(FLOW_BUILD)/4_cts.stamp: $(FLOW_BUILD)/4_1_cts.odb FORCE
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.stamp
 	$(FLOW_ENV) SHIFT_FROM=4_1_cts SHIFT_TO=4_cts $(OPENROAD) -log $(FLOW_BUILD)/4_cts.log flow/hold_shift.tcl
 
-# Global route, repair on routed estimates, antennas
+# Antenna diodes at the memories, global route, repair on routed estimates, antennas
 $(FLOW_BUILD)/5_groute.stamp: $(FLOW_BUILD)/4_cts.odb FORCE
-	@$(STAMP) $@ $(FLOW_BUILD)/4_cts.odb flow/groute.tcl constraints/func.sdc $(FLOW_COMMON) \
+	@$(STAMP) $@ $(FLOW_BUILD)/4_cts.odb flow/groute.tcl flow/diodes.tcl constraints/func.sdc $(FLOW_COMMON) \
 	  -- THREADS=$(THREADS) $(TOOL_VERSIONS)
 
 $(FLOW_BUILD)/5_groute.odb: $(FLOW_BUILD)/5_groute.stamp
@@ -104,7 +104,7 @@ $(FLOW_BUILD)/5_groute.odb: $(FLOW_BUILD)/5_groute.stamp
 
 # Fill and detailed route
 $(FLOW_BUILD)/5_route.stamp: $(FLOW_BUILD)/5_groute.odb FORCE
-	@$(STAMP) $@ $(FLOW_BUILD)/5_groute.odb flow/route.tcl constraints/func.sdc $(FLOW_COMMON) \
+	@$(STAMP) $@ $(FLOW_BUILD)/5_groute.odb flow/route.tcl flow/diodes.tcl constraints/func.sdc $(FLOW_COMMON) \
 	  -- THREADS=$(THREADS) $(TOOL_VERSIONS)
 
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.stamp
@@ -112,7 +112,7 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.stamp
 
 # Repair on extracted wires where needed
 $(FLOW_BUILD)/6_eco.stamp: $(FLOW_BUILD)/5_route.odb FORCE
-	@$(STAMP) $@ $(FLOW_BUILD)/5_route.odb flow/extract.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc \
+	@$(STAMP) $@ $(FLOW_BUILD)/5_route.odb flow/extract.tcl flow/eco.tcl flow/diodes.tcl constraints/func.sdc constraints/shift.sdc \
 	  $(FLOW_COMMON) -- THREADS=$(THREADS) $(TOOL_VERSIONS)
 
 # Two rounds in func, since a round sizes its new buffers on estimates of their nets (run 19), then one
@@ -127,7 +127,7 @@ $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco.stamp
 
 # Spares moved back within reach where repairs pushed them aside
 $(FLOW_BUILD)/6_spare.stamp: $(FLOW_BUILD)/6_eco.odb FORCE
-	@$(STAMP) $@ $(FLOW_BUILD)/6_eco.odb flow/spare_reach.tcl constraints/func.sdc $(FLOW_COMMON) \
+	@$(STAMP) $@ $(FLOW_BUILD)/6_eco.odb flow/spare_reach.tcl flow/diodes.tcl constraints/func.sdc $(FLOW_COMMON) \
 	  -- THREADS=$(THREADS) $(TOOL_VERSIONS)
 
 $(FLOW_BUILD)/6_spare.odb: $(FLOW_BUILD)/6_spare.stamp

@@ -1,12 +1,19 @@
 # Global route
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/diodes.tcl
 
 open_stage 4_cts
 set ::clock_tree_built 1
 read_constraints func
 set_dont_use $dont_use_cells
 free_test_inputs
+
+# Diodes at the memories' edges before any route, so that the global routes take them in
+step "antenna diodes at the memories"
+place_edge_diodes groute
+detailed_placement
+global_connect
 
 # Hold back part of Metal2 and Metal3, where the cells' pins crowd; detailed routing then converges faster
 step "routing resources"
@@ -28,6 +35,7 @@ repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 global_route -start_incremental
+place_edge_diodes groute_repair
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_groute_congestion_repair.rpt
 
@@ -38,6 +46,7 @@ check_antennas -report_file $build/5_groute_antennas.rpt
 
 step "checks"
 global_connect
+check_edge_diodes
 estimate_parasitics -global_routing
 hold_test_inputs
 check_macros

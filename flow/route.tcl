@@ -1,6 +1,7 @@
 # Detailed route
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/diodes.tcl
 
 open_stage 5_groute
 set ::clock_tree_built 1
@@ -34,6 +35,7 @@ while {[check_antennas -report_file $build/5_route_antennas.rpt] && $rounds < 2}
 }
 
 step "checks"
+check_edge_diodes
 check_macros
 check_supplies
 if {![design_is_routed]} {

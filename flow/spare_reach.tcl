@@ -1,6 +1,7 @@
 # Spare reach on the routed design
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/diodes.tcl
 
 # Repairs after placement push spares aside: in run 42 hold cells moved a nor2 spare until a point of the
 # west rows lay 154.5 um from the nearest one, against the 150 um reach. Each type whose reach is over the
@@ -162,6 +163,7 @@ if {[llength $moved]} {
 }
 
 step "checks"
+check_edge_diodes
 check_macros
 check_supplies
 if {![design_is_routed]} {
