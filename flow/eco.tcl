@@ -269,8 +269,8 @@ if {[measure "extracted"] || [llength $collar_moves]} {
     [[ord::get_db_block] findNet $name] setDoNotTouch 0
   }
 
-  # Buffers put ahead of a memory input leave its diode on the driver's side
-  place_edge_diodes [regsub {^[0-9]+_} $to ""]
+  # A buffer put ahead of a memory input leaves the memory's diode on the driver's side
+  connect_edge_diodes [regsub {^[0-9]+_} $to ""]
   detailed_placement
 
   # Reroute every net whose pins changed or moved

@@ -60,7 +60,7 @@ $(FLOW_BUILD)/3_grid.odb: $(FLOW_BUILD)/3_grid.stamp
 # Global placement, scan stitching, spare cells, detailed placement
 $(FLOW_BUILD)/3_place.stamp: $(FLOW_BUILD)/3_grid.odb FORCE
 	@$(STAMP) $@ $(FLOW_BUILD)/3_grid.odb $(FLOW_BUILD)/1_synth_sync.txt flow/place.tcl flow/stitch.tcl \
-	  flow/spares.tcl constraints/func.sdc $(FLOW_COMMON) -- THREADS=$(THREADS) $(TOOL_VERSIONS)
+	  flow/spares.tcl flow/diodes.tcl constraints/func.sdc $(FLOW_COMMON) -- THREADS=$(THREADS) $(TOOL_VERSIONS)
 
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_place.stamp
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_BUILD)/3_place.log flow/place.tcl

@@ -9,9 +9,9 @@ read_constraints func
 set_dont_use $dont_use_cells
 free_test_inputs
 
-# Diodes at the memories' edges before any route, so that the global routes take them in
+# The memories' clock pins take their diodes now that the tree has given each memory its own clock net
 step "antenna diodes at the memories"
-place_edge_diodes groute
+connect_edge_diodes groute
 detailed_placement
 global_connect
 
@@ -35,7 +35,7 @@ repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 global_route -start_incremental
-place_edge_diodes groute_repair
+connect_edge_diodes groute_repair
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_groute_congestion_repair.rpt
 

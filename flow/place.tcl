@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/stitch.tcl
+source $::env(FLOW_DIR)/diodes.tcl
 
 open_stage 3_grid
 read_constraints func
@@ -67,6 +68,10 @@ note [format "east fence %.2f %.2f %.2f %.2f um, %d cells, %.1f%% full; %.1f%% o
 if {$other_area / $free_area > $place_density - 0.03} {
   error "cells outside the east fence leave the placer too little room"
 }
+
+# Each memory input's diode on the free site nearest its pin past the halo, fixed before the placer runs
+step "memory inputs' antenna diodes"
+place_memory_diodes
 
 # Lift the halo blockages for global placement and put them back after it. The placer charges every
 # blockage in the core against the fence's free area, and the cut rows already keep cells out of the halos.
@@ -136,6 +141,7 @@ source $::env(FLOW_DIR)/spares.tcl
 step "repair design"
 estimate_parasitics -placement
 repair_design
+connect_edge_diodes place 0
 
 step "detailed placement"
 detailed_placement
