@@ -270,8 +270,12 @@ if {[measure "extracted"] || [llength $collar_moves]} {
   }
 
   # A buffer put ahead of a memory input leaves the memory's diode on the driver's side
-  connect_edge_diodes [regsub {^[0-9]+_} $to ""]
+  set tag [regsub {^[0-9]+_} $to ""]
+  connect_edge_diodes $tag
   detailed_placement
+  if {[connect_edge_diodes ${tag}_legal]} {
+    detailed_placement
+  }
 
   # Reroute every net whose pins changed or moved
   set rerouted 0

@@ -37,6 +37,12 @@ repair_hold $hold_margin
 global_route -start_incremental
 connect_edge_diodes groute_repair
 detailed_placement
+
+# Legalization can push a gate on a memory output away from its diode (run 48: two flip-flops 31.7 and
+# 32.8 um from theirs, against 30): such a gate gets a diode of its own, legalized once more
+if {[connect_edge_diodes groute_legal]} {
+  detailed_placement
+}
 global_route -end_incremental -congestion_report_file $build/5_groute_congestion_repair.rpt
 
 step "repair antennas"

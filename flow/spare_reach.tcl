@@ -132,6 +132,9 @@ if {[llength $moved]} {
   remove_fillers
   global_route -start_incremental
   detailed_placement
+  if {[connect_edge_diodes spare]} {
+    detailed_placement
+  }
   foreach entry $moved {
     lassign $entry inst old_x old_y type distance
     set insts [spares_of $type]
