@@ -14,7 +14,8 @@
 #   global-route stage, after the tree builder has given the memory its own clock net.
 # - The stages that add or move cells after it call connect_edge_diodes before they legalize: a memory
 #   input whose net has changed, as when repair puts a buffer ahead of it, takes its diode onto the new
-#   net, and a gate on a memory output without a diode within reach gets one beside it.
+#   net, and a gate on a memory output without a diode within reach gets one beside it. A buffer that
+#   repair left driving the diode alone is removed once the diode has moved.
 # - Every stage from global route on checks with check_edge_diodes that each pin keeps its diode.
 
 set edge_diode_master sg13g2_antennanp
@@ -181,6 +182,43 @@ proc place_memory_diodes {} {
   note [format "%d memory inputs' diodes fixed past the halo, the farthest %.1f um past it" $placed $worst]
 }
 
+# Remove the buffers and inverters that drive no load once a diode has left their nets, up the chain.
+# Repair counts a diode as a load: in run 49 it left place-stage buffers driving a memory input's diode
+# alone, and the router stopped on their emptied nets (DRT-0222).
+proc remove_unloaded_buffers {names} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+      set drivers {}
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+          lappend drivers [$iterm getInst]
+        } else {
+          incr loads
+        }
+      }
+      if {$loads} break
+      if {![llength $drivers]} {
+        odb::dbNet_destroy $net
+        break
+      }
+      set driver [lindex $drivers 0]
+      if {[llength $drivers] > 1 || ![regexp {^sg13g2_(buf|dlygate|inv)} [[$driver getMaster] getName]]} {
+        error "[$net getName] has no load once its diode has moved, and [$driver getName] is no buffer"
+      }
+      set upstream [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+      set net $upstream
+    }
+  }
+  return $removed
+}
+
 # Put each memory input's diode on the pin's net, unless memories is 0, and add a diode beside each gate on
 # a memory output that has none within reach; the caller legalizes and connects supplies
 proc connect_edge_diodes {tag {memories 1}} {
@@ -188,6 +226,7 @@ proc connect_edge_diodes {tag {memories 1}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $edge_diode_master]
   set moved 0
+  set left {}
   foreach input [expr {$memories ? [memory_inputs] : {}}] {
     lassign $input wrapper iterm
     set name [memory_diode_name $wrapper $iterm]
@@ -198,6 +237,7 @@ proc connect_edge_diodes {tag {memories 1}} {
     set pin [$diode findITerm A]
     if {[$pin getNet] ne [$iterm getNet]} {
       if {[$pin getNet] ne "NULL"} {
+        lappend left [[$pin getNet] getName]
         $pin disconnect
       }
       $pin connect [$iterm getNet]
@@ -218,8 +258,10 @@ proc connect_edge_diodes {tag {memories 1}} {
     [$diode findITerm A] connect [$load getNet]
     incr created
   }
-  note "$moved memory inputs' diodes moved onto their pins' nets, $created diodes added beside gates on memory outputs"
-  return [expr {$moved + $created}]
+  set removed [remove_unloaded_buffers $left]
+  note "$moved memory inputs' diodes moved onto their pins' nets, $removed buffers left without a load removed,\
+    $created diodes added beside gates on memory outputs"
+  return [expr {$moved + $removed + $created}]
 }
 
 # Every memory input has its diode on its net within reach, and every gate on a memory output one
