@@ -12,10 +12,11 @@
 #   nearest the pin in the rows past the halo, and fixes it there. It is named after its memory and pin
 #   (edge_diode_u_bin_mem0_A_DIN_16) and joined to the pin's net; a clock pin's diode is joined in the
 #   global-route stage, after the tree builder has given the memory its own clock net.
-# - The stages that add or move cells after it call connect_edge_diodes before they legalize: a memory
-#   input whose net has changed, as when repair puts a buffer ahead of it, takes its diode onto the new
-#   net, and a gate on a memory output without a diode within reach gets one beside it. A buffer that
-#   repair left driving the diode alone is removed once the diode has moved.
+# - The stages that add or move cells after it call connect_edge_diodes before they legalize, and again
+#   after, since legalization can push a gate away from its diode: a memory input whose net has changed,
+#   as when repair puts a buffer ahead of it, takes its diode onto the new net, and a gate on a memory
+#   output without a diode within reach gets one beside it. A buffer that repair left driving the diode
+#   alone is removed once the diode has moved.
 # - Every stage from global route on checks with check_edge_diodes that each pin keeps its diode.
 
 set edge_diode_master sg13g2_antennanp

@@ -149,6 +149,18 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
+# Fix the spares where they are legal, so that later repairs place around them. Left free, the ECO
+# stage's legalization moved a nor2 and an inv spare by up to 30 um in run 50, until points of the rows
+# lay 154 and 155 um from the nearest ones, against the 150 um reach.
+set fixed 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr fixed
+  }
+}
+note "$fixed spare cells fixed in place"
+
 # Report how far legalization left each gate from its centroid
 set worst_offset 0.0
 dict for {inst entry} $gate_centroids {

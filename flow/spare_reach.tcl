@@ -3,9 +3,10 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/diodes.tcl
 
-# Repairs after placement push spares aside: in run 42 hold cells moved a nor2 spare until a point of the
-# west rows lay 154.5 um from the nearest one, against the 150 um reach. Each type whose reach is over the
-# target gets its nearest spare moved toward the worst point.
+# Repairs after placement pushed spares aside: in run 42 hold cells moved a nor2 spare until a point of
+# the west rows lay 154.5 um from the nearest one, against the 150 um reach. The placement stage now fixes
+# the spares; this stage measures the reach again on the routed design, and a type whose reach is over
+# the target gets its nearest spare moved toward the worst point, and fixed there.
 open_stage 6_eco
 set ::clock_tree_built 1
 read_constraints func
@@ -134,6 +135,9 @@ if {[llength $moved]} {
   detailed_placement
   if {[connect_edge_diodes spare]} {
     detailed_placement
+  }
+  foreach entry $moved {
+    [lindex $entry 0] setPlacementStatus FIRM
   }
   foreach entry $moved {
     lassign $entry inst old_x old_y type distance
