@@ -153,7 +153,8 @@ check-antenna-strict: $(FINAL)/6_final.gds
 	ANTENNA_THREADS=$(ANTENNA_THREADS) scripts/check_antenna_strict.sh $(FINAL)/6_final.gds whimbrel_fcc \
 	  $(CHECKS)/antenna_strict $(FINAL)/6_final.def $(GDS_LEFS)
 
-# The strict antenna check on small layouts, where it must fail twice and pass once
+# The strict antenna check on small layouts, where it must fail twice, pass once and pass one gate that
+# stands between the limit of 200 and the allowance of 220
 check-antenna-cases:
 	scripts/check_antenna_cases.sh $(CHECKS)/antenna_cases
 

@@ -641,6 +641,42 @@ Macro placement, pin placement, keep-outs and the grid are scripts in
 flow/ that find memories, ports and nets by query and derive every
 coordinate from the outline.
 
+Antenna diodes at the memories
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's antenna check (check_antennas) takes each memory input's
+gate area from the memory's LEF, but not the memory's own wire to that
+gate, which the LEF gives as ANTENNAPARTIALMETALAREA: over the gate area
+it is up to 81.5 of the limit of 200 (``A_ADDR[7]`` of the two-port
+memory, 41%). In the GDS the memories' gates and wire are there, so a net
+into a memory can pass the flow and break the rule on the mask. A new
+route moves such a fault to another net, so every memory net is
+protected, not only those that have failed:
+
+* Each memory input has an ``sg13g2_antennanp`` of its own. The placement
+  stage puts it, before global placement, on the free site nearest the
+  pin in the rows past the halo, and fixes it there. It is named after
+  its memory and pin (``edge_diode_u_bin_mem0_A_DIN_16``).
+* Each gate that a memory output drives has a diode beside it. The
+  placement stage adds it before legalization.
+* A clock pin's diode joins the memory's own clock net in the
+  global-route stage, after the tree stage has built it.
+* When a repair puts a buffer ahead of a memory input, the global-route
+  stage and each ECO round move the pin's diode onto the new net. A
+  buffer that then drives nothing is removed.
+* The same stages add a diode beside any gate on a memory output that
+  has none within 30 um, before and after they legalize.
+* The global-route, route, ECO and spare stages stop when a memory input's
+  diode is not on its pin's net or lies more than 20 um past the halo, or
+  when a gate on a memory output has no diode within 40 um. The 10 um
+  between the two figures is left for later legalization, such as that
+  inside repair_antennas.
+
+A diode protects a gate only from the metal layer that joins them. Beside
+the pin, the router joins it on the lowest layers. ``make
+check-antenna-strict`` holds the GDS to that reading of the rule
+(:doc:`verification`).
+
 Spare cells
 ~~~~~~~~~~~
 

@@ -256,6 +256,18 @@ TopMetal2. TopMetal2 is the chip's: the block draws none (``make
 check-topmetal2``), so chip straps and wires may cross it on TopMetal2 under
 the spacing rule above.
 
+Antennas
+--------
+
+The abstract (whimbrel_fcc.lef) carries no antenna values for the block's
+pins: no ANTENNAGATEAREA, ANTENNADIFFAREA or ANTENNAPARTIALMETALAREA. A
+chip-level check_antennas therefore sees neither the gates behind the
+block's inputs nor the block's own wire to them, the same gap that the
+block closes at its memories (:doc:`architecture`, Antenna diodes at the
+memories). Put an antenna diode beside each input pin of the block, and
+judge the chip's GDS, with the block's GDS in it, by the kit's antenna deck
+made strict as ``make check-antenna-strict`` makes it.
+
 Test
 ----
 

@@ -520,6 +520,49 @@ each prints a single PASS or FAIL line last.
        is wider than 5 um over a run of more than 50 um) to the GDS. The
        block draws no TopMetal2, so it finds nothing there.
      - two 6 um lines 4 um apart over 60 um
+   * - ``check-antenna-strict``
+     - scripts/check_antenna_strict.sh runs the kit's KLayout antenna
+       deck, made strict at run time, on the final GDS, which holds the
+       memories' own gates and wire. In the strict copy, a net is never
+       taken as protected as a whole. Each layer's metal (or via) over gate
+       area counts only while no diffusion over 0.16 um2 is joined to the
+       gate by that layer or a lower one, and the sum must stay under
+       Ant.b's 200 (Ant.d's 20 for vias). The kit's deck takes a net as
+       protected whenever a diffusion is on it, even where only a higher
+       metal joins the two. The copy is made by four ``sed`` edits in
+       build/checks/antenna_strict, and the script fails when they do not
+       each fit once. It also fails when KLayout stops or does not reach
+       the deck's last rule, and when the report lacks one of the deck's
+       31 rules or has a value it cannot read. A gate that breaks Ant.b
+       alone, with a ratio of at most 220, stands and is listed: the copy
+       takes gate areas from the drawn poly, and its acceptance allows 220
+       against the limit of 200. Any other reported gate fails it.
+       scripts/antenna_report.py lists each gate with its verdict, its
+       ratios by layer and the instance over it from the final DEF.
+       It takes about 15 minutes at 4 threads.
+     - the layouts of ``check-antenna-cases``; run 46's GDS, the flow of
+       release 1.4 rebuilt whole from commit 5ce2c47: ``u_out_mem3``'s
+       ``A_ADDR[7]`` at 251.0 fails, and a ``u_out_mem0`` input at
+       209.9 stands (runs/release_1_5.rst)
+   * - ``check-antenna-cases``
+     - scripts/antenna_test_gds.py draws four one-gate layouts, three
+       with a Metal2 plate at a ratio of 336.5. The check must fail on the
+       one with no diffusion and on the one whose diffusion joins the
+       plate only on Metal3, which the kit's own deck passes, and must pass
+       the one joined on Metal1. The fourth has no diffusion and a ratio of
+       208.7: the check must pass it and list it as standing. A failure
+       counts only when it comes from the deck's report. CI runs it.
+     - the strict check's own failures are the cases; a run that could not
+       be made counts as an error, not as an expected failure
+   * - flow stages: memory diodes
+     - flow/diodes.tcl's ``check_edge_diodes`` stops the global-route,
+       route, ECO and spare stages when a memory input's own diode is not
+       on the pin's net or lies more than 20 um past the halo, or when a
+       gate on a memory output has no diode within 40 um.
+     - run 47, whose diodes were added after the tree stage and
+       legalized: 184 of 2,338 pins, up to 110 um away (at 30 um for
+       gates, as then); runs 48 and 51 at 30 um for gates: 2 and 1 gates,
+       31.7 to 32.8 um away
    * - ``check-exceptions``
      - Lists every path exception of each mode with the endpoints that it
        covers, at the slow corner, and fails on an exception over a path

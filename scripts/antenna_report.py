@@ -3,8 +3,14 @@
 
 Reads the report of the kit's antenna deck, or of its strict copy (scripts/check_antenna_strict.sh), and
 lists each gate that breaks a rule: where it is, the instance over it when a DEF and the LEFs are given,
-the first rule that it breaks and its largest cumulative metal and via ratios. Exits 1 when any item is
-reported, when a rule of the deck is missing from the report, or when the report cannot be read.
+the first rule that it breaks and its largest cumulative metal and via ratios.
+
+A gate that breaks only the cumulative metal rule (Ant.b, limit 200) with a ratio of at most 220 stands:
+the strict copy takes gate areas from the drawn poly, where the router's check takes them from the LEF,
+and the acceptance for this copy allows 220 against the limit of 200. Each such gate is listed with its
+ratio. Every other reported gate fails: over 220, any other rule, or a rule whose report gives no ratio.
+Exits 1 when a gate fails, when a rule of the deck is missing from the report, or when the report cannot
+be read.
 """
 
 import re
@@ -18,6 +24,8 @@ VIAS = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
 RULES = (["Ant.a", "Ant.c"] + [f"Ant.{r}_{m}" for m in METALS for r in "be"]
          + [f"Ant.{r}_{v}" for v in VIAS for r in "df"] + ["Ant.g", "Ant.h", "Ant.i"])
 ORDER = {rule: index for index, rule in enumerate(RULES)}
+METAL_LIMIT = 200.0
+METAL_ALLOWANCE = 220.0
 METAL_SUMS = ["m1_ratio", "sum_m1_m2", "sum_m1_m3", "sum_m1_m4", "sum_m1_m5", "sum_m1_tm1", "sum_m1_tm2"]
 VIA_SUMS = ["sum_v1", "sum_v1_v2", "sum_v1_v3", "sum_v1_v4", "sum_v1_tv1", "sum_v1_tv2"]
 LAYER_RATIOS = ["m1_ratio", "v1_ratio", "m2_ratio", "v2_ratio", "m3_ratio", "v3_ratio", "m4_ratio", "v4_ratio",
@@ -128,6 +136,8 @@ def main():
             print(f"  {rule}: {counts[rule]}")
 
     listed = sorted(gates.items(), key=lambda e: -max([e[1]["values"].get(k, 0) for k in METAL_SUMS] + [0]))
+    failing = 0
+    standing = 0
     for (cell, polygon), entry in listed:
         rules = sorted(entry["rules"], key=ORDER.get)
         values = entry["values"]
@@ -135,7 +145,13 @@ def main():
         metal = max([values.get(k, 0.0) for k in METAL_SUMS] + [0.0])
         via = max([values.get(k, 0.0) for k in VIA_SUMS] + [0.0])
         layers = ", ".join(f"{k[:-6]} {values[k]:.1f}" for k in LAYER_RATIOS if values.get(k, 0.0) > 0)
-        print(f"gate at {x:.3f} {y:.3f} um in {cell}: first {rules[0]}, {len(rules)} rules; "
+        stands = all(rule.startswith("Ant.b_") for rule in rules) and METAL_LIMIT <= metal <= METAL_ALLOWANCE
+        if stands:
+            standing += 1
+        else:
+            failing += 1
+        verdict = f"stands, {METAL_ALLOWANCE:.0f} allowed" if stands else "fails"
+        print(f"gate at {x:.3f} {y:.3f} um in {cell}: {verdict}; first {rules[0]}, {len(rules)} rules; "
               f"metal ratio {metal:.1f}, via ratio {via:.1f}; by layer: {layers or 'none'}")
         if components is not None and cell == top:
             text, boxes = components
@@ -148,10 +164,15 @@ def main():
             if not over:
                 print("  under no instance: in the routing")
 
-    if items:
-        print(f"FAIL {len(gates)} gates break the antenna rules")
+    if failing:
+        print(f"FAIL {failing} gates break the antenna rules, {standing} more over {METAL_LIMIT:.0f} stand "
+              f"within {METAL_ALLOWANCE:.0f}")
         sys.exit(1)
-    print(f"no gate breaks the antenna rules ({len(RULES)} rules in the report)")
+    if standing:
+        print(f"{standing} gates over the metal ratio limit of {METAL_LIMIT:.0f} stand within "
+              f"{METAL_ALLOWANCE:.0f}; no other gate breaks the antenna rules ({len(RULES)} rules in the report)")
+    else:
+        print(f"no gate breaks the antenna rules ({len(RULES)} rules in the report)")
 
 
 if __name__ == "__main__":

@@ -7,6 +7,8 @@ plate of about 21.8 um2, a ratio of about 335 against the limit of 200, and one 
   late_diode   the diffusion joins the net only on Metal3, after the plate: fails, though the kit's own
                deck takes the net as protected
   early_diode  the diffusion joins the gate on Metal1: passes
+  standing     no diffusion, and a plate of 13.5 um2, a ratio of about 209: over the limit, within the
+               allowance of 220, so it is listed and passes
 The layer numbers are the kit's (Activ 1, GatPoly 5, Cont 6, Metal1 8, Metal2 10, Via1 19, Via2 29,
 Metal3 30). The cell is named 'antenna_test'.
 """
@@ -19,8 +21,8 @@ ACTIV, GATPOLY, CONT, METAL1, METAL2, VIA1, VIA2, METAL3 = 1, 5, 6, 8, 10, 19, 2
 
 
 def main():
-    if len(sys.argv) != 3 or sys.argv[1] not in ("plain", "late_diode", "early_diode"):
-        sys.exit("usage: antenna_test_gds.py plain|late_diode|early_diode OUT.gds")
+    if len(sys.argv) != 3 or sys.argv[1] not in ("plain", "late_diode", "early_diode", "standing"):
+        sys.exit("usage: antenna_test_gds.py plain|late_diode|early_diode|standing OUT.gds")
     case = sys.argv[1]
     layout = db.Layout()
     layout.dbu = 0.001
@@ -35,9 +37,12 @@ def main():
     box(CONT, 0.62, 0.41, 0.74, 0.52)
     box(METAL1, 0.55, 0.35, 0.85, 0.6)
     box(VIA1, 0.6, 0.38, 0.79, 0.57)
-    box(METAL2, 0.55, 0.35, 6.0, 4.35)
+    if case == "standing":
+        box(METAL2, 0.55, 0.35, 4.0, 4.26)
+    else:
+        box(METAL2, 0.55, 0.35, 6.0, 4.35)
 
-    if case == "plain":
+    if case in ("plain", "standing"):
         pass
     else:
         # The diffusion with its contact and Metal1

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # The strict antenna check on small layouts of scripts/antenna_test_gds.py: it must fail on a gate with no
-# diffusion and on one whose diffusion joins it only above the plate, and pass where Metal1 joins them
+# diffusion and on one whose diffusion joins it only above the plate, pass where Metal1 joins them, and
+# pass a gate at a ratio between the limit of 200 and the allowance of 220 while listing it as standing
 # (check_antenna_cases.sh OUTDIR)
 
 set -u -o pipefail
@@ -10,7 +11,7 @@ outdir=$1
 mkdir -p "$outdir"
 python=${PYTHON_EXE:-python3}
 wrong=0
-for entry in plain:fail late_diode:fail early_diode:pass; do
+for entry in plain:fail late_diode:fail early_diode:pass standing:stands; do
   case=${entry%%:*}
   expected=${entry#*:}
   rm -rf "$outdir/$case" "$outdir/$case.gds"
@@ -23,6 +24,9 @@ for entry in plain:fail late_diode:fail early_diode:pass; do
     > "$outdir/$case.log" 2>&1
   status=$?
   got=$([ $status -eq 0 ] && echo pass || echo fail)
+  if [ "$got" = pass ] && grep -q "gates over the metal ratio limit of 200 stand within 220" "$outdir/$case.log"; then
+    got=stands
+  fi
   # A failure must come from the deck's own report, not from a run that could not be made
   if [ "$got" = fail ] && ! grep -q "gates break the antenna rules" "$outdir/$case.log"; then
     got="error"

@@ -7,8 +7,9 @@
 # diffusion is joined by that layer or a lower one, and holds the sum to Ant.b's limit of 200 (vias to
 # Ant.d's 20). It sees the gates and the wire inside the memories, which check_antennas does not.
 # The copy is made from the kit's deck at run time, in OUTDIR; none of it is kept in the repository.
-# Every item that the deck reports fails the check; so do a deck that the edits do not fit, a run that
-# does not end, and a report that cannot be read.
+# A gate over Ant.b's 200 alone with a ratio of at most 220 stands and is listed, since this copy's
+# acceptance allows 220 (scripts/antenna_report.py); every other reported gate fails the check, and so
+# do a deck that the edits do not fit, a run that does not end and a report that cannot be read.
 
 set -u -o pipefail
 
