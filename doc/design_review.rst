@@ -875,3 +875,36 @@ fix.
        the shift-mode hold repair of run 42, 117 ``pclk``-to-``clk``
        endpoints missed hold by up to 0.800 ns at slow and 12
        ``tck``-to-``clk`` endpoints by up to 1.899 ns.
+
+Faults found in release 1.4
+---------------------------
+
+One fault was found in release 1.4's layout after its sign-off and is
+fixed in release 1.5. The check that finds it fails on release 1.4's GDS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 22 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F7
+     - A memory input's net breaks the antenna rule in the GDS:
+       ``u_out_mem3``'s ``A_ADDR[7]``, on the ECO stage's slew net, at
+       251.0 on Metal3 against 200. The router's check does not add the
+       memory's own wire (up to 81.5 of the ratio), and sign-off's antenna
+       check and the kit's KLayout deck take a net as protected when any
+       diffusion is on it, even where only a higher metal joins the two.
+     - high
+     - Each memory input has a diode of its own beside its pin, fixed
+       before global placement, and each gate on a memory output one beside
+       it; the stages after placement keep them on the pins' nets
+       (:doc:`architecture`, Antenna diodes at the memories).
+     - ``make check-antenna-strict`` on the final GDS, and its cases in
+       ``make check-antenna-cases``. Run 46 (release 1.4 rebuilt from
+       5ce2c47): ``gate at 2223.750 790.457 um in whimbrel_fcc: fails;
+       first Ant.b_Metal3, 5 rules; metal ratio 251.0``. Run 52: no memory
+       net reported.

@@ -484,6 +484,76 @@ stage was not reached.
      - 0
      - 0 router, DRC and LVS clean; SIGNOFF PASS, every own check passed
      - 3,386,768
+   * - 46
+     - 5ce2c47
+     - clean clone, whole flow from an empty build folder (release 1.4 rebuilt); the strict antenna check failed on u_out_mem3's A_ADDR[7] at 251.0
+     - 58,105
+     - +0.365
+     - 0.000
+     - +0.027
+     - 0
+     - 0 router; not signed off
+     - 3,386,768
+   * - 47
+     - e92a8f7
+     - run 46's stages through the tree; diodes added after the tree; global-route stage stopped, 184 pins without a diode within reach
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 3,386,768
+   * - 48
+     - c4079fb
+     - run 46's grid stage; memory diodes fixed before global placement; global-route stage stopped, 2 gates 31.7 and 32.8 um from their diodes
+     - \-
+     - +0.46 (placement)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 3,386,768
+   * - 49
+     - d4df0e7
+     - run 48's tree stage; detailed routing stopped on 20 emptied nets (DRT-0222)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 3,386,768
+   * - 50
+     - 7926d69
+     - run 46's grid stage; routed and through the ECO stage; spare stage stopped, nor2 and inv reach 154 and 155 um
+     - \-
+     - +0.277 (ECO, func)
+     - 0.000
+     - +0.062 (ECO, func)
+     - 0
+     - 0 router
+     - 3,386,768
+   * - 51
+     - 054bcd1
+     - run 46's grid stage; spares fixed; global-route stage stopped, one gate 31.0 um from its diode
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 3,386,768
+   * - 52
+     - ac96ab1, ef59c2e
+     - run 46's grid stage, then the whole flow at ac96ab1; sign-off of record of release 1.5 at ef59c2e, whose flow inputs are unchanged
+     - 58,105
+     - +0.227
+     - 0.000
+     - +0.044
+     - 0
+     - 0 router, DRC and LVS clean; SIGNOFF PASS; strict antenna check passed
+     - 3,386,768
 Records: first_synthesis.rst (runs 1 to 3), placement_16.rst (runs 4 to 6),
 layout_16.rst (runs 7 to 11), route_signoff.rst (runs 13 to 20), closure.rst (runs 21 and 22),
 release_check.rst (run 23, release 1.0 rebuilt from its commit),
@@ -491,12 +561,13 @@ release_1_1.rst (runs 24 to 28, release 1.1),
 release_1_2.rst (runs 29 and 30, release 1.2, the metal-only change),
 release_1_3.rst (runs 31 to 40, release 1.3, clock gating),
 release_1_4.rst (runs 41 to 45, release 1.4),
+release_1_5.rst (runs 46 to 52, release 1.5),
 apb_placement.rst (a placement trial of the APB unit on run 19's grid
 database). Runs 13
 to 19 give the flow's own slack on extracted wires where they reached the
 ECO stage, and the worst hold over both corners; runs 15 and 16 give the
 figures after clock-tree repair. Run 12 and the runs before it give
 placement estimates.
-runs/signoff.csv holds the main figures of run 45, written by
+runs/signoff.csv holds the main figures of run 52, written by
 ``signoff run --record``; later whole runs are held to them within 2%.
 Bench and mutant results are in doc/verification.rst.

@@ -9,31 +9,80 @@ AXI4-Stream. A pilot-driven phase loop removes the residual clock offset of
 the fiber link. Configuration is over APB3; memory BIST and an IEEE 1149.1 TAP
 are built in. It has eleven SRAM macros and about 58,115 logic cells.
 
-![Routed layout, runs 44 and 45](runs/layout_route.png)
+![Routed layout, run 52](runs/layout_route.png)
 
-*GDS of run 44, the layout of release 1.4 (run 45 renamed four names and
-no shape), drawn with the kit's layer
+*GDS of run 52, the layout of release 1.5, drawn with the kit's layer
 colours by scripts/draw_gds.py: the eleven memories in their rows along the
 south and north edges, the TopMetal1 straps with the five wide tap pairs,
 and the routed standard cells between. Die 3,812.64 x 888.30 um.*
 
 ## Status
 
-**Release 1.4** (F5 and F6, doc/design_review.rst) is commit 476a3a2,
-**signed off by run 45**: `make signoff SIGNOFF_CORES=12
-SIGNOFF_FLAGS=--record RUN="run 45, commit 476a3a2"` (60 minutes) ended
-**SIGNOFF PASS** with 29 checks passed and none failed or pending, the
-power goal of 119.7 mW among them, and every own check passed, the clock
-skew, the spare reach and the power at the typical load among them. Run 45
-is a clone of main whose build folder holds run 42's stages through
-detailed routing (a clean clone of 9a67c15, whose inputs to those stages
-are unchanged at 476a3a2) and run 44's ECO and spare stages (54050ed and
-dd9fcc8, also unchanged since); make rebuilt the final stage, the GDS and
-the views, in 8 minutes. runs/signoff_run45.txt is the sign-off's output,
-runs/signoff.csv its recorded figures and runs/release_1_4.rst the record
-of runs 41 to 45. Later commits add records, documents and release 1.2's
-kept scripts only. Release 1.3 (commit 37936a1, run 40) is the release
-before it.
+**Release 1.5** (antenna diodes at the memories, runs/release_1_5.rst) is
+commit ef59c2e, **signed off by run 52**: `make signoff SIGNOFF_CORES=12
+SIGNOFF_FLAGS=--record RUN="run 52, commit ef59c2e"` ended
+**SIGNOFF PASS** (29 checks passed, none failed or pending) in 60 minutes,
+and every own check passed, the strict antenna check, the clock skew, the
+spare reach and the power at the typical load among them. The strict antenna check on
+its GDS reports no memory net, and lists one net that stands over the
+limit of 200 within the allowance of 220 (`trst_n`'s buffer at 200.3;
+Open and known weaknesses). Run 52 is a clean clone of ac96ab1 whose build
+folder held run 46's synthesis, floorplan, scan and grid stages (run 46 is
+a clean clone of 5ce2c47 built whole from an empty build folder, and those
+stages' inputs are unchanged); make built every later stage at ac96ab1,
+and ef59c2e changes the strict check's scripts and documents only.
+runs/signoff_run52.txt is the sign-off's output, runs/signoff.csv its
+recorded figures and runs/release_1_5.rst the record of runs 46 to 52.
+Release 1.4 (commit 476a3a2, run 45) is the release before it; its GDS
+breaks the antenna rule at `u_out_mem3`'s `A_ADDR[7]` (251.0, run 46).
+
+## Release 1.5
+
+Release 1.5 protects every net into and out of a memory against the
+antenna rule. Nothing in the function, the RTL or the constraints changes.
+Release 1.4's GDS broke the rule at `u_out_mem3`'s `A_ADDR[7]`: 251.0 on
+Metal3 against 200 in run 46, which rebuilt release 1.4 whole from commit
+5ce2c47. The router's check_antennas does not add a memory's own wire to
+its inputs (up to 81.5 of the ratio in the memories' LEFs), and the kit's
+KLayout deck takes a net as protected when any diffusion is on it, even
+where only a higher metal joins the two (runs/release_1_5.rst).
+
+- **Diodes at the memories** (flow/diodes.tcl, doc/architecture.rst,
+  Antenna diodes at the memories): each of the 1,938 memory inputs has an
+  `sg13g2_antennanp` of its own. It is fixed before global placement on the
+  free site nearest its pin past the halo, at most 10.7 um past it, and
+  named after its memory and pin. Each of the 400 gates on a memory
+  output has a diode beside it. When repair puts a buffer ahead of a memory
+  input, the diode moves to the new net, and a buffer left driving nothing
+  is removed. Every stage from global route on stops when a pin lacks its
+  diode.
+- **Spares fixed after placement:** the placement stage now fixes the
+  spare cells, so the later repairs place around them.
+- **Strict antenna check** (`make check-antenna-strict`, an own check of
+  `make signoff`): the kit's deck, copied at run time with four edits, so
+  that a diffusion counts only from the metal layer that joins it. It runs
+  on the final GDS with the memories' gates and wire in it. A gate over
+  200 with a ratio of at most 220 stands, since the copy's acceptance
+  allows 220, and is listed; any other fails. `make
+  check-antenna-cases` runs it on four small layouts, where it must fail
+  twice and pass twice, one of those passes being a gate that stands.
+  CI runs that check.
+
+What else changed from release 1.4 (run 45) to release 1.5 (run 52):
+
+| Figure | Release 1.4 | Release 1.5 |
+|---|---|---|
+| Strict antenna check on the GDS | not run (run 46, the same layout rebuilt: fails, 251.0 at `u_out_mem3` `A_ADDR[7]`) | passes; one net stands at 200.3 |
+| Worst setup at slow, sign-off | +0.365 ns | +0.227 ns |
+| Worst hold at fast and slow, sign-off | +0.027, +0.097 ns (`shift`) | +0.044 ns (`shift`), +0.239 ns; `func` +0.064 ns at fast |
+| `clk` skew, slow, typical, fast | 0.542, 0.350, 0.242 ns | 0.573, 0.365, 0.235 ns |
+| Clock-pin slew at typical | 84.9 ps | 88.7 ps |
+| Power at the virus and typical loads | 109.2, 106.3 mW | 109.0, 106.0 mW |
+| Static IR, worst rail at virus power | 5.07 mV | 5.09 mV |
+| Exceptions | 36 | 36 |
+| Worst spare reach | 146.3 um | 144.9 um |
+| Wire | 3,414,243 um, 485,438 vias | 3,431,654 um, 488,799 vias |
+| Antenna diodes | 118, all from repair (run 46) | 1,938 at memory inputs, 408 at gates on memory outputs, 49 from repair |
 
 ## Release 1.4
 
@@ -136,19 +185,19 @@ What else changed from release 1.2 (run 30):
 | Wire | 3,318,979 um, 474,164 vias | 3,435,778 um, 481,801 vias |
 | Coverage with the extra benches | 98.5% lines, 95.3% branches | 98.5%, 95.6% |
 
-**Releases 1.3, 1.2, 1.1 and 1.0** stay buildable from their commits. Check one
-out in a folder of its own (`git worktree add ../whimbrel-1.3 37936a1`),
+**Releases 1.4, 1.3, 1.2, 1.1 and 1.0** stay buildable from their commits. Check one
+out in a folder of its own (`git worktree add ../whimbrel-1.4 476a3a2`),
 link its `build/` to an empty folder, and run `make` and `make signoff`
 there. Release 1.2 (6a5542f, run 30) builds release 1.1 from 13c8994 inside
 its build folder and then makes its metal-only change; its log carries a
 harmless `fatal: not a git repository` from release 1.1's Makefile, which
-takes a table label from git inside the unpacked archive. Release 1.3 is
-37936a1 (run 40), release 1.1 13c8994 (run 28) and release 1.0 aab041d
+takes a table label from git inside the unpacked archive. Release 1.4 is
+476a3a2 (run 45), release 1.3 37936a1 (run 40), release 1.1 13c8994 (run 28) and release 1.0 aab041d
 (runs 22 and 23). The metal-only change of release 1.2 is kept outside the build
 and CI: eco/release_1_2.patch is its RTL change, and eco/release_1_2/
 holds its scripts and base fingerprint at the paths they had in commit
-6a5542f, where `make metal-eco` runs them. Release 1.4's layout needs none
-of them.
+6a5542f, where `make metal-eco` runs them. The layouts of releases 1.4 and
+1.5 need none of them.
 
 **RTL freeze** is at commit ce515c6 (rtl/ and design.json). Release 1.2
 lifted it for its three fixes (4157f48), and release 1.3 for F4 (bdf5376)
@@ -157,35 +206,36 @@ and the clock gates (cedb7fd), and release 1.4 for F5 (943c69d).
 the locked `die_area_um2` goal: die 3,812.64 x 888.30 um, 3,386,768 um2,
 core 3,772.32 x 842.94 um (4.48:1) at 52% utilization.
 
-Figures below are from run 45 unless the row says otherwise. "Sign-off" is
+Figures below are from run 52 unless the row says otherwise. "Sign-off" is
 `signoff run signoff/whimbrel_fcc.toml` (1.6d, report.json in its output
 folder), "flow" the flow's own reports.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Main clock | 137.5 MHz at slow, 1.08 V, 125 C | setup met in every mode and corner, worst +0.365 ns | sign-off slack |
-| Hold at slow and fast | at least 0 ns | met in every mode and corner, worst +0.027 ns (fast) and +0.097 ns (slow), both in `shift`; `func` +0.047 and +0.187 ns | sign-off slack |
+| Main clock | 137.5 MHz at slow, 1.08 V, 125 C | setup met in every mode and corner, worst +0.227 ns | sign-off slack |
+| Hold at slow and fast | at least 0 ns | met in every mode and corner, worst +0.044 ns (fast, `shift`) and +0.239 ns (slow); `func` +0.064 ns at fast | sign-off slack |
 | Shift-mode hold between clocks | `clk`, `pclk` and `tck` timed together, setup and hold | met at slow and fast, no path exception in `shift` | sign-off slack |
-| Clock gate enables | setup and hold at every gate | met at every corner; worst setup +1.569 ns at slow, hold +0.187 ns at fast, listed gate by gate in build/flow/6_final_modes.rpt | flow final report |
-| Clock skew | at most 0.6 ns | 0.542 ns slow, 0.350 ns typical, 0.242 ns fast, the same in every mode (`clk`, each corner on its own RC) | `make check-clock-skew` |
-| Port timing and clock pins | port budgets, 150 ps clock-pin slew | port budgets met; clock-pin slew at most 84.9 ps | sign-off clocks |
-| Static IR per rail | at most 24 mV at 1.25 x virus power | 5.07 mV worst rail at virus power (0.42%), so 6.3 mV at 1.25 x | sign-off ir |
-| IR at clock-tree cells | at most 18 mV at 1.25 x virus power | 6.30 mV on one rail, 12.54 mV both rails together, over 3,037 cells | `make check-clock-drop` |
+| Clock gate enables | setup and hold at every gate | met at every corner; worst setup +2.112 ns at slow, hold +0.172 ns at fast, listed gate by gate in build/flow/6_final_modes.rpt | flow final report |
+| Clock skew | at most 0.6 ns | 0.573 ns slow, 0.365 ns typical, 0.235 ns fast, the same in every mode (`clk`, each corner on its own RC) | `make check-clock-skew` |
+| Port timing and clock pins | port budgets, 150 ps clock-pin slew | port budgets met; clock-pin slew at most 88.7 ps | sign-off clocks |
+| Static IR per rail | at most 24 mV at 1.25 x virus power | 5.09 mV worst rail at virus power (0.42%), so 6.4 mV at 1.25 x | sign-off ir |
+| IR at clock-tree cells | at most 18 mV at 1.25 x virus power | 6.36 mV on one rail, 12.38 mV both rails together, over 2,976 cells | `make check-clock-drop` |
 | Electrical | Liberty's slew, capacitance, fanout | met at every corner | sign-off electrical |
 | RTL against the final netlist | every register matched | passed (sign-off rtl, equiv) | sign-off rtl, equiv |
 | Routing | no marker, Metal2 to Metal5 | 0 markers, 0 antenna violations | sign-off routing, antenna |
+| Antennas on the GDS, with the memories' gates and wire | ratio at most 200 (the kit's strict deck; up to 220 may stand) | no memory net reported; one net stands at 200.3 (`trst_n`'s `sg13g2_buf_8`) | `make check-antenna-strict` |
 | DRC, LVS | clean | clean: the kit's main and extra rules (862 rules), and every pin of every instance | sign-off drc, lvs |
-| Power at the virus load | at most 119.7 mW (15% below release 1.2) | 109.2 mW at typical | sign-off power, goals |
-| Power at the typical load | at most 115.9 mW | 106.3 mW | `make check-power-typical` |
+| Power at the virus load | at most 119.7 mW (15% below release 1.2) | 109.0 mW at typical | sign-off power, goals |
+| Power at the typical load | at most 115.9 mW | 106.0 mW | `make check-power-typical` |
 | Scan | 8 chains, each shifting | all chains shift | `make check-scan-shift` |
 | Four-state | no unknown control output after reset | none | `make check-four-state` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | the block draws no TopMetal2 | `make check-topmetal2` |
-| Constraint exceptions | none inside one clock on a functional path | 36 exceptions (30 path exceptions, none in `shift`, and 6 case analyses) over 796 of 70,567 timed endpoints, none inside one clock on a functional or memory path | `make check-exceptions` |
+| Constraint exceptions | none inside one clock on a functional path | 36 exceptions (30 path exceptions, none in `shift`, and 6 case analyses) over 792 of 70,565 timed endpoints, none inside one clock on a functional or memory path | `make check-exceptions` |
 | Hand-off views | agree with one another and the layout | agree | `make check-views` |
 | Throughput | one block every 256 cycles | 256 cycles a block (`+test=virus`) | sign-off bench |
 | Outline | about 4.5:1, die at most 3,387,000 um2 | die 3,812.64 x 888.30 um, 3,386,768 um2; core 4.48:1 | floorplan, sign-off goals |
-| Utilization | 52% at the start | 52.3% of logic, spares and memories, 59.6% with buffers, ties and delay cells | `make check-layout` |
-| Spare cells | about 1% of the logic, each type within about 150 um | 963 in 107 clusters (1.65%), all free; worst reach 146.3 um (`xor2`) | `make check-layout` |
+| Utilization | 52% at the start | 52.7% of logic, spares and memories, 59.7% with buffers, ties and delay cells | `make check-layout` |
+| Spare cells | about 1% of the logic, each type within about 150 um | 963 in 107 clusters (1.65%), all free and fixed since placement; worst reach 144.9 um (`nand2`) | `make check-layout` |
 | Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | sign-off mutants |
 | Coverage | 90% of lines and branches | 98.6% of lines, 95.6% of branches with the three benches | sign-off coverage |
 | Review findings | each test fails before its fix and passes after | F1 to F5 pass on the RTL and the final netlist; `drop_clear` fails on release 1.2's RTL and `timeout_unraised` on release 1.3's | sign-off coverage and mutants, `make check-review-tests`, `check-review-faults-rtl` |
@@ -208,26 +258,40 @@ the measured count (runs/first_synthesis.rst).
   under 68 ps in run 37, and a stage on them raised the spread of `clk`
   (runs/release_1_3.rst, runs 38a and 38b).
 - The memory schedule falls short of its aim of no positive median lag at
-  slow, more than in release 1.2: in run 40 (release 1.3) the memories' clocks trail the
-  writers of their inputs by a median of -0.06 to 0.66 ns at slow
-  (`u_bin_mem1` 0.66, `u_wgt_mem` 0.36; `make memory-paths`), and hold
-  repair covers them (worst memory-input hold +0.16 ns at slow). The
-  schedule keeps the skew within 0.6 ns first.
+  slow, more than in release 1.2: in run 52 (release 1.5) the memories' clocks trail the
+  writers of their inputs by a median of -0.16 to 0.60 ns at slow
+  (`u_bin_mem1` 0.60, `u_wgt_mem` 0.51; `make memory-paths`, which
+  `make signoff` runs), and hold repair covers them (worst memory-input
+  hold +0.24 ns at slow). The schedule keeps the skew within 0.6 ns first.
 - Hold repair in the tree stage runs on placement estimates, since the
   resizer stops with EST-0104 on global routes there (run 27).
 - The spares are 1.65% of the logic, not 1%, because the 150 um reach sets
-  the count. They are movable until routing, and repairs push them aside
-  (run 42: a nor2 spare at 154.5 um). The spare stage after the ECO moves
-  the nearest spare of a type back when its reach is over 149 um, which
-  perturbs the routed layout a little; locking the spares after placement
-  would avoid it.
+  the count. Since release 1.5 the placement stage fixes them, so repairs
+  no longer push them aside (run 50, before: 154 and 155 um), and the
+  spare stage after the ECO moved none in run 52.
+- The strict antenna check lists one net over the limit of 200 that
+  stands within the allowance of 220: the input of `wire12454`, an
+  `sg13g2_buf_8` on `trst_n`, at 200.3, almost all on Metal5 (199.1), in
+  run 52. The router's check, which takes gate areas from the LEF, passes
+  it, and its repair after routing and in the ECO rounds keeps no margin.
+  No memory net is reported.
+- The strict check names the instance over each gate, not the pin: a gate
+  inside a memory is given by its place. Run 46's second fault, at 209.9,
+  is an input of `u_out_mem0` near `A_ADDR[0]` and `A_ADDR[1]`.
+- A gate on a memory output in a crowded row can be pushed from its diode
+  by legalization again after it gets a new one. In run 52 each of the ECO
+  rounds' six calls added one diode beside a gate, and the farthest gate
+  ended 30.8 um from its nearest diode, within the check's 40 um.
+- The abstract carries no antenna values for the block's pins
+  (doc/integration.rst, Antennas), so the chip's check_antennas does not
+  see the block's gates and wire behind them.
 - The tree stage places the BIST collars' clock gates on global-route
   estimates, which can miss the routed tree by 0.6 ns (run 42,
   `u_bin_mem1`). The ECO stage moves a collar back inside the other
   registers' arrivals, one tree level or one delay buffer at a time.
 - The shift-mode hold between clocks depends on the routed trees and is
   met by the ECO stage's shift round; before it, run 42 missed by 0.38 ns.
-  Its margin at fast is small: +0.027 ns in sign-off (run 45).
+  Its margin at fast is small: +0.044 ns in sign-off (run 52).
 - A simulation that starts with the resets already low gives the
   flip-flops behind a closed clock gate no reset edge, so the BIST
   collars, whose gates are closed outside BIST, can start at random
@@ -282,11 +346,12 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/whimbrel_fcc.toml --only lock,design,bench,mutants,coverage`
 beside the flow through placement (`make place`), then the early sign-off run
-on the placed database (`make early`) and the floorplan and scan check
-(`make check-floorplan`). The flow fails on an unconstrained endpoint, a
+on the placed database (`make early`), the floorplan and scan check
+(`make check-floorplan`) and the strict antenna check on its three small
+layouts (`make check-antenna-cases`). The flow fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply.
 
-`make` builds release 1.4 through the flow's stages into build/flow
+`make` builds release 1.5 through the flow's stages into build/flow
 (`make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `eco`,
 `final` and `gds`; `eco` ends with the spare stage), then writes the
 hand-off views. `make signoff` runs the
@@ -297,7 +362,10 @@ release 1.3's RTL, where each must fail; the power at the
 typical load against 115.9 mW; scan shift through every chain; the
 four-state simulation; clock skew at every corner and mode on that corner's
 RC; the drop at every clock-tree cell; the floorplan and scan targets on
-the final layout; the TopMetal2 spacing rule; the endpoints under every
+the final layout; the TopMetal2 spacing rule; the antenna rules on the
+final GDS with the kit's deck made strict (`make check-antenna-strict`,
+over half an hour) and that deck on its three small layouts; the
+endpoints under every
 constraint exception; the equivalence proofs of release 1.2's surviving
 mutants, on release 1.2's RTL; and
 the agreement of the hand-off views. It then writes the pin table, the drop
@@ -320,8 +388,10 @@ cache folder if it should survive a new checkout.
 
 Tools: the machine's `signoff` command (the project's sign-off, 1.6d), Yosys
 with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog 12 or later, Python
-3 with numpy, KLayout's Python module (`$PYTHON_EXE`) for the GDS and the
-pictures, and the IHP SG13G2 kit under `$PDK_ROOT`.
+3 with numpy, KLayout (the `klayout` command for the strict antenna check,
+its Python module `$PYTHON_EXE` for the GDS and the pictures), and the IHP
+SG13G2 kit under `$PDK_ROOT`, whose KLayout antenna deck the strict check
+copies at run time.
 
 ## Hand-off views
 
